@@ -1,0 +1,412 @@
+Match resolve interface
+=======================
+
+This document specifies what you see at the ports and registers of
+``match_resolve`` and of its partition ``table_group``. It is written so that
+the block can be verified from it alone. Sizes are given for the planned
+configuration of four tables per group (16 tables, 8 result buses). Where a
+number follows from ``TABLES_PER_GROUP``, the formula is given as well.
+
+Terms
+-----
+
+A *lookup* is the resolution of one hit vector for one table. The clk edge at
+which ``hit_flag`` and ``hit_index`` are sampled is called edge *n* of that
+lookup. *Sampled high at edge k* means the value seen by a register clocked at
+edge k.
+
+Top-level ports
+---------------
+
+``B`` is the number of result buses (``NUM_BUSES`` = 8) and ``C`` the number of
+scan chains (``SCAN_CHAINS`` = 12).
+
+============================ ===== ======= =============================================
+Port                         Dir   Width   Description
+============================ ===== ======= =============================================
+``clk``                      in    1       Core clock, 889 ps
+``rst_n``                    in    1       Core reset, active low, asynchronous to every clock
+``hit_flag``                 in    16      Hit flag of TCAM block b in bit b
+``hit_index``                in    144     Index of block b in bits ``9b+8:9b``
+``result_valid``             out   B       Bus b carries a record
+``result_action``            out   21B     Action-data address, bus b in ``21b+20:21b``
+``result_instr``             out   8B      Instruction address
+``result_meter``             out   14B     Meter pointer
+``result_stateful``          out   14B     Stateful pointer
+``result_next``              out   9B      Next table
+``pclk``                     in    1       APB clock, 10 ns
+``presetn``                  in    1       APB reset, active low
+``apb_paddr``                in    16      Byte address
+``apb_psel``                 in    1       APB3 select
+``apb_penable``              in    1       APB3 enable
+``apb_pwrite``               in    1       APB3 write
+``apb_pwdata``               in    32      Write data
+``apb_prdata``               out   32      Read data
+``apb_pready``               out   1       Transfer done
+``apb_pslverr``              out   1       Transfer error
+``sens_clk``                 in    1       Sensor reference clock, 10 ns
+``sens_rst_n``               in    1       Sensor reset, active low
+``scan_en``                  in    1       Scan shift enable
+``test_mode``                in    1       Test mode, bypasses reset synchronizers
+``scan_in``                  in    C       Scan chain inputs
+``scan_out``                 out   C       Scan chain outputs
+============================ ===== ======= =============================================
+
+Every output is driven by a register, and every input except the clocks,
+resets and scan controls is sampled by a register without logic in between.
+
+Scan chains 2g and 2g+1 run through group g. Chains 8 and 9 hold the spine's
+clk registers, chain 10 the pclk registers and chain 11 the sens_clk
+registers. In functional mode ``scan_en`` and ``test_mode`` must be 0, and
+``scan_out`` has no meaning.
+
+Lookups
+-------
+
+Slot crossbar
+~~~~~~~~~~~~~
+
+The 16 TCAM blocks are placed on 16 slots. Slot s takes block
+``SLOT_MAP[s]``, so that the slot flag of s is ``hit_flag[SLOT_MAP[s]]`` and
+its index is the 9-bit index of that block. One block may feed several slots.
+
+Resolution
+~~~~~~~~~~
+
+Table t owns the slots ``FIRST`` to ``LAST`` of its ``TABLE_SLOTS`` register,
+both included. When ``FIRST`` is greater than ``LAST`` the table owns no slot
+and never hits. The slot requests of the table are the slot flags within its
+range. If no request is set, the lookup is a *miss*. Otherwise the winner is
+the lowest-numbered requesting slot w, and the hit address is::
+
+    a = {rank[3:0], index[8:0]},  rank = w - FIRST
+
+Slot ranges of different tables may overlap. Each table resolves its own range
+independently, so a slot in two ranges serves both tables in the same cycle.
+
+Indirection address
+~~~~~~~~~~~~~~~~~~~
+
+The entry size of the table (``SIZE`` in ``TABLE_CTRL``) selects k address bits
+of sub-word select:
+
+=========== ============ ======= ===================
+``SIZE``    Entry bits   k       Entries per word
+=========== ============ ======= ===================
+0           8            4       16
+1           16           3       8
+2           32           2       4
+3           64           1       2
+=========== ============ ======= ===================
+
+The word address is ``w = a >> k`` (12 bits, upper bits zero) and the sub-word
+is ``a[k-1:0]``. The macro is ``m = MACRO_BASE + w[11:8]``, computed without
+wrap-around, and the row is ``w[7:0]``. Entry i of a word occupies bits
+``i*E+E-1 : i*E`` of the 128-bit word, with E the entry size.
+
+The lookup is *in range* when m is below 4 and ``MACRO_OWNER[m]`` is enabled
+and names table t. A lookup of an enabled table that hits and is out of range
+sets the table's ``RANGE_ERROR`` flag and gives an invalid record.
+
+Extraction
+~~~~~~~~~~
+
+The selected entry is zero-extended to 64 bits (X). Each of the five fields f
+has an offset o (0 to 63), a length l (0 to 31) and a base, and its value is::
+
+    field = (((X >> o) & ((1 << l) - 1)) + base) mod 2^W
+
+with W the field's width. A length of W or more therefore keeps all W bits, and
+a length of 0 gives the base.
+
+=============== ======= ======= =============================
+Field f         Index   Width   Output port
+=============== ======= ======= =============================
+Action-data     0       21      ``result_action``
+Instruction     1       8       ``result_instr``
+Meter           2       14      ``result_meter``
+Stateful        3       14      ``result_stateful``
+Next table      4       9       ``result_next``
+=============== ======= ======= =============================
+
+Record
+~~~~~~
+
+The record of a lookup is valid when the table was enabled at stage 4 of the
+lookup, the lookup hit, and it was in range. An invalid record has every field
+zero.
+
+Merge onto result buses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Table t drives bus ``TABLE_BUS[t].BUS`` when ``TABLE_BUS[t].EN`` is set. A bus
+number of ``NUM_BUSES`` or more drives no bus. In each cycle a bus carries the
+valid record of the lowest-numbered table mapped to it. If no mapped table has
+a valid record, ``result_valid[b]`` is low and every field of bus b is zero. If
+two or more mapped tables have valid records in the same cycle, bit b of
+``BUS_COLLISION`` is set. The configuration is expected to make tables that
+share a bus exclusive, so a collision indicates a configuration fault.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every table accepts one hit vector on every clk edge, and nothing stalls. The
+record of the lookup sampled at edge n is driven on the result ports from edge
+n+9 until edge n+10, so the action unit samples it at edge n+10. The latency is
+exactly 10 cycles.
+
+A register takes effect from the clk edge at which it is written. A lookup in
+flight reads each register at the stage that uses it:
+
+=========================== ================================================
+Register                    Read by the lookup at
+=========================== ================================================
+``SLOT_MAP``                edge n+1
+``TABLE_CTRL.EN``           edge n+3 (stage 4), once per lookup
+``TABLE_SLOTS``             edge n+3
+``TABLE_CTRL.SIZE``         edges n+4 and n+7
+``TABLE_CTRL.MACRO_BASE``   edge n+4
+``MACRO_OWNER``             edges n+4 and n+6
+``FIELD_POS``, ``FIELD_BASE`` edge n+8
+``TABLE_BUS``               edge n+9
+=========================== ================================================
+
+You must change a table's registers only while the table is disabled, and you
+must not change ``SLOT_MAP`` or ``MACRO_OWNER`` while a table that uses them is
+enabled. A lookup that meets such a change may give either the old or the new
+outcome in each field. Disabling a table makes every lookup whose stage 4 comes
+after the write invalid. Lookups that have passed stage 4 complete.
+
+APB
+---
+
+The slave follows APB3 with 32-bit data. ``apb_paddr[1:0]`` is ignored.
+``apb_pready`` is low in the first access cycle, so every transfer has at least
+one wait state. ``apb_pslverr`` and ``apb_prdata`` are meaningful only in the
+cycle in which ``apb_pready`` is high, and are zero otherwise. A read that
+completes with ``apb_pslverr`` returns zero.
+
+A sensor register transfer completes in the second access cycle, unless it
+waits as described under Sensor. A core register transfer is carried to the clk
+domain by a four-phase handshake and completes in about 4 to 8 pclk cycles. The
+order of effects is the order of the transfers, because one transfer completes
+before the next one starts.
+
+Register map
+------------
+
+``apb_paddr[15:12]`` selects a region.
+
+========== ============ ===================================================
+Region     Domain       Contents
+========== ============ ===================================================
+0x0        clk          Spine registers
+0x1 - 0x4  clk          Group 0 to 3, word address ``apb_paddr[11:2]``
+0x8        pclk         Sensor registers
+others     none         Unmapped
+========== ============ ===================================================
+
+Spine registers
+~~~~~~~~~~~~~~~
+
+================== ========== ====== ===================================================
+Register           Address    Access Fields (reset value)
+================== ========== ====== ===================================================
+``BLOCK_ID``       0x0000     RO     ``[31:16]`` 0x4D52, ``[15:8]`` NUM_BUSES, ``[7:0]`` TABLES_PER_GROUP
+``BUS_COLLISION``  0x0004     W1C    ``[B-1:0]`` sticky collision flag of each bus (0)
+``SLOT_MAP0``      0x0010     RW     ``[4s+3:4s]`` block of slot s, s = 0 to 7 (0x76543210)
+``SLOT_MAP1``      0x0014     RW     ``[4s+3:4s]`` block of slot s+8 (0xFEDCBA98)
+``TABLE_BUS[t]``   0x0040+4t  RW     ``[8]`` EN (0), ``[3:0]`` BUS (0), t = 0 to 15
+================== ========== ====== ===================================================
+
+A flag of a W1C register that is set by hardware in the cycle in which software
+clears it stays set. Unlisted bits read as zero and ignore writes.
+
+Group registers
+~~~~~~~~~~~~~~~
+
+Addresses are offsets from the group's region base (0x1000 for group 0, up to
+0x4000 for group 3). Table t of group g is table ``g * TABLES_PER_GROUP + t``
+at the top. Macro m of group g is used only by tables of group g.
+
+======================= =================== ====== ============================================
+Register                Offset              Access Fields (reset value)
+======================= =================== ====== ============================================
+``TABLE_CTRL[t]``       0x080t + 0x000      RW     ``[9:8]`` MACRO_BASE (0), ``[5:4]`` SIZE (0), ``[0]`` EN (0)
+``TABLE_SLOTS[t]``      0x080t + 0x004      RW     ``[11:8]`` LAST (0), ``[3:0]`` FIRST (0)
+``TABLE_STATUS[t]``     0x080t + 0x008      W1C    ``[0]`` RANGE_ERROR (0)
+``FIELD_POS[t][f]``     0x080t + 0x010 + 4f RW     ``[12:8]`` LENGTH (0), ``[5:0]`` OFFSET (0)
+``FIELD_BASE[t][f]``    0x080t + 0x030 + 4f RW     ``[W-1:0]`` BASE (0)
+``MACRO_OWNER[m]``      0x400 + 0x20m       RW     ``[8]`` EN (0), ``[2:0]`` TABLE (0)
+``ACC_ROW[m]``          0x404 + 0x20m       RW     ``[7:0]`` ROW (0)
+``ACC_CMD[m]``          0x408 + 0x20m       RW     ``[31]`` BUSY (RO, 0), ``[0]`` WRITE (0)
+``ACC_DATA[m][i]``      0x410 + 0x20m + 4i  RW     Word bits ``[32i+31:32i]``, i = 0 to 3 (no reset)
+======================= =================== ====== ============================================
+
+The offset of table t is ``0x080 * t``, so up to eight tables fit below 0x400.
+t runs to ``TABLES_PER_GROUP - 1``, and f runs from 0 to 4 in the field order
+above. ``MACRO_OWNER.TABLE`` is the group-local table number. ``ACC_DATA``
+has no reset value and keeps its content through every reset.
+
+Sensor registers
+~~~~~~~~~~~~~~~~
+
+=============== ========== ====== =====================================================
+Register        Address    Access Fields (reset value)
+=============== ========== ====== =====================================================
+``SENS_CTRL``   0x8000     RW     ``[6:4]`` CHANNEL (0), ``[0]`` EN (0)
+``SENS_DATA``   0x8004     RO     ``[31]`` VALID (0), ``[18:16]`` CHANNEL (0), ``[11:0]`` CODE (0)
+=============== ========== ====== =====================================================
+
+Error responses
+~~~~~~~~~~~~~~~
+
+A transfer completes with ``apb_pslverr`` high and has no effect in these
+cases:
+
+#. The address is unmapped: a region other than those listed, an offset that
+   names no register, or a table number of ``TABLES_PER_GROUP`` or more.
+#. A write to a read-only register (``BLOCK_ID``, ``SENS_DATA``).
+#. A write to ``ACC_ROW[m]``, ``ACC_CMD[m]`` or ``ACC_DATA[m][i]`` while
+   ``ACC_CMD[m].BUSY`` is set. The pending access is not changed.
+#. A core register transfer (regions 0x0 to 0x4) that starts while the pclk
+   side sees the core reset, or that was under way when the core reset ended
+   (see Resets).
+#. A sensor register transfer while the pclk side sees the sensor reset.
+
+Indirection memory access
+-------------------------
+
+Each macro has its own access registers, so an access to one macro never waits
+for another. To write a word, you write ``ACC_ROW``, the four ``ACC_DATA``
+words and then ``ACC_CMD`` with WRITE = 1. To read, you write ``ACC_ROW`` and
+then ``ACC_CMD`` with WRITE = 0, poll ``ACC_CMD`` until BUSY is clear, and read
+``ACC_DATA``. Writing ``ACC_CMD`` sets BUSY.
+
+A pending access is issued to the macro at stage 5 in the first clk cycle in
+which no lookup of the macro's owner table reads the macro. A lookup reads the
+macro only if the lookup is valid up to stage 5 and in range for that macro.
+BUSY clears when the write has been performed, or when the read word has been
+loaded into ``ACC_DATA``. An access is never lost, but it waits for as long as
+the owner table reads the macro in every cycle. To force idle cycles, disable
+the owner table or clear ``MACRO_OWNER[m].EN``.
+
+A write affects every lookup whose stage 5 comes after the write's stage 5 and
+no earlier lookup. A read returns the word as written by every write before
+it.
+
+Resets
+------
+
+Each clock domain has its own reset input, which must be held low for at least
+four cycles of its own clock. Each reset is synchronized by two flip-flops in
+its domain and then acts synchronously. In the descriptions below, k is the
+first edge of the domain's clock at which its reset input is sampled high.
+The domain's logic runs from edge k+2. Inside ``table_group`` it runs from edge
+k+3, because the group registers its reset once more.
+
+Core reset (``rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Clears every spine and group register that has a reset value, so every table
+  is disabled, and clears the pipeline's valid flags and every pending
+  indirection access. The indirection memory and ``ACC_DATA`` keep their
+  contents.
+* ``result_valid`` and every result field are low by the end of a reset of the
+  minimum width, and stay low until a table is enabled.
+* The hit vector sampled at edge k+2 is the first that is resolved.
+* A core register transfer that starts while the pclk side sees the core reset
+  completes at once with PSLVERR. A transfer that is already waiting for the
+  clk side when the core reset arrives is completed by the clk side after the
+  reset ends, with PSLVERR, and is not performed. A transfer whose request
+  reaches the clk side after the reset ends is performed normally.
+* An indirection write that meets a core reset completes with PSLVERR. The
+  addressed row then holds either its old or its new word, so you must repeat
+  the write.
+* A core register transfer whose setup phase starts 4 or more pclk cycles
+  after ``rst_n`` rises completes normally. One that starts earlier completes
+  either normally with its effect, or with PSLVERR and no effect.
+
+APB reset (``presetn``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Clears the APB slave, the pclk side of both handshakes, ``SENS_CTRL`` and
+  ``SENS_DATA``. ``apb_pready`` is low while the slave is in reset.
+* The sens_clk side sees the synchronized APB reset and then turns the monitor
+  off (enable and channel 0) and drops any sample that is waiting, so that the
+  sensor state agrees with ``SENS_CTRL``.
+* The clk side completes a core register transfer that was under way and
+  returns its handshake to idle. Whether such a transfer takes effect is not
+  defined. No transfer is performed that the APB master did not start after
+  the reset.
+* The first transfer is accepted at edge k+2: a transfer whose access phase
+  covers edge k+2 completes with ``apb_pready`` high at edge k+3 at the
+  earliest. Before that, ``apb_pready`` stays low and the transfer waits.
+
+Sensor reset (``sens_rst_n``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Turns the monitor off, drops any waiting sample, and clears the sens_clk
+  copy of the controls.
+* While the pclk side sees it, ``SENS_CTRL`` reads and writes and
+  ``SENS_DATA`` reads complete with PSLVERR, and ``SENS_CTRL`` and
+  ``SENS_DATA`` (VALID included) are cleared.
+* A control update that was under way is acknowledged without effect.
+* Sensor registers are accessible again 4 pclk cycles after ``sens_rst_n``
+  rises, at the latest.
+
+Sensor
+------
+
+The voltage and thermal monitor runs on ``sens_clk``. ``SENS_CTRL`` holds the
+controls on the pclk side. A write to ``SENS_CTRL`` clears ``SENS_DATA.VALID``
+and sends the new controls to the sens_clk side. If the previous control update
+has not yet been acknowledged by the sens_clk side, the write waits with
+``apb_pready`` low until it has. The sens_clk side drives the monitor's
+``enable`` and ``channel`` from its copy.
+
+When the monitor signals ``code_valid``, the sens_clk side takes the code
+together with the channel of its copy in that cycle, and sends both as one word
+to the pclk side, unless the previous sample has not yet been acknowledged. In
+that case the new code is dropped. The pclk side loads the word into
+``SENS_DATA`` and sets VALID. Reading ``SENS_DATA`` returns the word and clears
+VALID, so each sample is seen once. Because the channel travels with its code,
+a sample taken before a channel change is identified by its CHANNEL field.
+
+Partition ports
+---------------
+
+``table_group`` has these ports, all on its spine-facing edge. T is
+``TABLES_PER_GROUP`` and P is ``GROUP_CHAINS`` = 2.
+
+===================== ===== ======= ============================================
+Port                  Dir   Width   Description
+===================== ===== ======= ============================================
+``clk``               in    1       Core clock
+``rst_n``             in    1       Synchronized core reset from the spine, active low
+``slot_flag``         in    16      Slot flags, stage 2 register of the spine
+``slot_index``        in    144     Slot indices, slot s in ``9s+8:9s``
+``record_valid``      out   T       Record of local table t in bit t
+``record_action``     out   21T     Fields of table t at ``W*t+W-1:W*t``
+``record_instr``      out   8T
+``record_meter``      out   14T
+``record_stateful``   out   14T
+``record_next``       out   9T
+``cfg_req``           in    1       One-cycle request
+``cfg_write``         in    1       Write when high
+``cfg_addr``          in    10      Word address within the group
+``cfg_wdata``         in    32      Write data
+``cfg_ack``           out   1       One-cycle acknowledge
+``cfg_err``           out   1       Error, valid with ``cfg_ack``
+``cfg_rdata``         out   32      Read data, valid with ``cfg_ack``, else zero
+``scan_en``           in    1       Scan shift enable
+``test_mode``         in    1       Test mode
+``scan_in``           in    P       Scan chain inputs
+``scan_out``          out   P       Scan chain outputs
+===================== ===== ======= ============================================
+
+Every group input is sampled by a register at the pin, and every output is
+driven by a register. The group records are the stage 9 registers. A
+configuration request sampled at edge j performs its write at edge j+1 and
+drives ``cfg_ack`` from edge j+1 to j+2. A new request must not be sent before
+the acknowledge of the previous one has been sampled.
