@@ -316,10 +316,11 @@ Core reset (``rst_n``)
   minimum width, and stay low until a table is enabled.
 * The hit vector sampled at edge k+2 is the first that is resolved.
 * A core register transfer that starts while the pclk side sees the core reset
-  completes at once with PSLVERR. A transfer that is already waiting for the
-  clk side when the core reset arrives is completed by the clk side after the
-  reset ends, with PSLVERR, and is not performed. A transfer whose request
-  reaches the clk side after the reset ends is performed normally.
+  completes at once with PSLVERR. The pclk side never withdraws a request
+  that it has raised. A request that is high when the clk side leaves reset
+  is answered with PSLVERR and not performed, and a request that rises after
+  that is performed normally. A register write that was performed before the
+  reset is cleared by the reset, whatever the response.
 * An indirection write that meets a core reset completes with PSLVERR. The
   addressed row then holds either its old or its new word, so you must repeat
   the write.
@@ -410,3 +411,16 @@ driven by a register. The group records are the stage 9 registers. A
 configuration request sampled at edge j performs its write at edge j+1 and
 drives ``cfg_ack`` from edge j+1 to j+2. A new request must not be sent before
 the acknowledge of the previous one has been sampled.
+
+Monitor model
+-------------
+
+The testbench and the gate-level simulations use a behavioural model of the
+monitor with the ports ``ref_clk``, ``enable``, ``channel[2:0]``,
+``code[11:0]`` and ``code_valid``. While ``enable`` is high, it pulses
+``code_valid`` for one ``ref_clk`` cycle after every 16 cycles in which
+``enable`` and ``channel`` have not changed, with ``code[11:9]`` equal to the
+channel and ``code[8:0]`` equal to the number of conversions since the
+monitor was last disabled, modulo 512. A change of ``channel`` or ``enable``
+restarts the count of 16. The outputs change only after a rising edge of
+``ref_clk``.
