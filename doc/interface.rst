@@ -166,7 +166,7 @@ Register                    Read by the lookup at
 ``TABLE_SLOTS``             edge n+3
 ``TABLE_CTRL.SIZE``         edges n+4 and n+7
 ``TABLE_CTRL.MACRO_BASE``   edge n+4
-``MACRO_OWNER``             edges n+4 and n+6
+``MACRO_OWNER``             edge n+4
 ``FIELD_POS``, ``FIELD_BASE`` edge n+8
 ``TABLE_BUS``               edge n+9
 =========================== ================================================
