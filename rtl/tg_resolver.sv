@@ -1,0 +1,62 @@
+// Table resolver
+
+module tg_resolver
+  import match_resolve_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                reset,
+  input  logic [NUM_SLOTS-1:0]                slot_flag,
+  input  logic [NUM_SLOTS-1:0][INDEX_BITS-1:0] slot_index,
+  input  logic                                table_enable,
+  input  logic [SLOT_BITS-1:0]                slot_first,
+  input  logic [SLOT_BITS-1:0]                slot_last,
+  output logic                                hit_valid,
+  output logic [HIT_ADDR_BITS-1:0]            hit_address
+);
+
+  logic [NUM_SLOTS-1:0]  from_first;
+  logic [NUM_SLOTS-1:0]  to_last;
+  logic [NUM_SLOTS-1:0]  slot_request;
+  logic [NUM_SLOTS-1:0]  slot_grant;
+  logic                  hit;
+  logic [INDEX_BITS-1:0] winner_index;
+  logic [SLOT_BITS-1:0]  winner_slot;
+  logic [RANK_BITS-1:0]  rank;
+
+  // Mask the slot flags to the table's range
+  assign from_first = {NUM_SLOTS{1'b1}} << slot_first;
+  assign to_last = {NUM_SLOTS{1'b1}} >> (SLOT_BITS'(NUM_SLOTS - 1) - slot_last);
+  assign slot_request = slot_flag & from_first & to_last;
+
+  tg_priority_tree u_tree (
+    .request (slot_request),
+    .grant   (slot_grant),
+    .any     (hit)
+  );
+
+  // Select the winning index and slot by the one-hot grant
+  always_comb begin
+    winner_index = '0;
+    winner_slot = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      winner_index |= slot_index[s] & {INDEX_BITS{slot_grant[s]}};
+      winner_slot |= SLOT_BITS'(s) & {SLOT_BITS{slot_grant[s]}};
+    end
+  end
+
+  assign rank = winner_slot - slot_first;
+
+  // Register the hit
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hit_valid <= 1'b0;
+    end else begin
+      hit_valid <= table_enable & hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_address <= {rank, winner_index};
+  end
+
+endmodule
