@@ -421,6 +421,8 @@ monitor with the ports ``ref_clk``, ``enable``, ``channel[2:0]``,
 ``code_valid`` for one ``ref_clk`` cycle after every 16 cycles in which
 ``enable`` and ``channel`` have not changed, with ``code[11:9]`` equal to the
 channel and ``code[8:0]`` equal to the number of conversions since the
-monitor was last disabled, modulo 512. A change of ``channel`` or ``enable``
+monitor was last disabled, this one included and modulo 512, so the first code
+after an enable ends in 1. Between pulses the code holds its last value, and
+it reads zero while the monitor is disabled. A change of ``channel`` or ``enable``
 restarts the count of 16. The outputs change only after a rising edge of
 ``ref_clk``.
