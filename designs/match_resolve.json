@@ -1,0 +1,103 @@
+{
+  "top": "match_resolve",
+  "files": [
+    "rtl/match_resolve_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_sync.sv",
+    "rtl/indirection_ram.sv",
+    "rtl/tg_address.sv",
+    "rtl/tg_config_port.sv",
+    "rtl/tg_entry_select.sv",
+    "rtl/tg_extractor.sv",
+    "rtl/tg_field_extract.sv",
+    "rtl/tg_macro.sv",
+    "rtl/tg_priority_block.sv",
+    "rtl/tg_priority_tree.sv",
+    "rtl/tg_resolver.sv",
+    "rtl/tg_table_registers.sv",
+    "rtl/tg_word_select.sv",
+    "rtl/table_group.sv",
+    "rtl/mr_apb_slave.sv",
+    "rtl/mr_config_master.sv",
+    "rtl/mr_merge.sv",
+    "rtl/mr_sensor_control.sv",
+    "rtl/mr_sensor_registers.sv",
+    "rtl/mr_slot_crossbar.sv",
+    "rtl/mr_spine_registers.sv",
+    "rtl/match_resolve.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "sens_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "sens_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "match_resolve_tb",
+    "files": [
+      "tb/match_resolve_ref.sv",
+      "tb/match_resolve_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/match_resolve_ref.sv",
+  "macros": [
+    "fakeram_256x128",
+    "vt_monitor",
+    "table_group"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/match_resolve.func.sdc",
+      "constraints/match_resolve.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Low Power Circuits for Multiple Match Resolution and Detection in Ternary CAMs"
+    ]
+  }
+}

@@ -1,0 +1,81 @@
+{
+  "top": "table_group",
+  "files": [
+    "rtl/match_resolve_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/synchronizer.sv",
+    "rtl/reset_sync.sv",
+    "rtl/indirection_ram.sv",
+    "rtl/tg_address.sv",
+    "rtl/tg_config_port.sv",
+    "rtl/tg_entry_select.sv",
+    "rtl/tg_extractor.sv",
+    "rtl/tg_field_extract.sv",
+    "rtl/tg_macro.sv",
+    "rtl/tg_priority_block.sv",
+    "rtl/tg_priority_tree.sv",
+    "rtl/tg_resolver.sv",
+    "rtl/tg_table_registers.sv",
+    "rtl/tg_word_select.sv",
+    "rtl/table_group.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "match_resolve_tb",
+    "files": [
+      "rtl/mr_apb_slave.sv",
+      "rtl/mr_config_master.sv",
+      "rtl/mr_merge.sv",
+      "rtl/mr_sensor_control.sv",
+      "rtl/mr_sensor_registers.sv",
+      "rtl/mr_slot_crossbar.sv",
+      "rtl/mr_spine_registers.sv",
+      "rtl/match_resolve.sv",
+      "tb/match_resolve_ref.sv",
+      "tb/match_resolve_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_group0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/match_resolve_ref.sv",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/table_group.func.sdc",
+      "constraints/table_group.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Low Power Circuits for Multiple Match Resolution and Detection in Ternary CAMs"
+    ]
+  }
+}

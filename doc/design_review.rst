@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements, hunting three kinds of failure: ordinary operation, limits,
+errors and mode changes, and budgets. A second reading of the plan added the
+cases R8 to R10, and the reset handshake analysis during the interface
+specification added R11. Each finding below was worked through as a concrete
+case, and the plan was fixed without easing a requirement. The last column
+names the test or run that covers it. Where that test has not yet passed, the
+open item is listed in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - High
+     - Table 0 hits macro 0 every cycle while a write to macro 0 is pending.
+       With one set of access registers per group, a write to macro 2 is
+       refused and never uses its own table's idle cycles, and data written
+       for the next access overwrites the pending word.
+     - Access registers (row, data, command, busy) for each macro. Only a
+       write to a busy macro's own access registers is refused, with PSLVERR
+       and no change.
+     - Testbench run ``test=access``: sustained hits on one macro while the
+       other macros are written and read, and a write to the busy macro's
+       registers answered with PSLVERR.
+   * - R2
+     - Medium
+     - Spine registers clocked about 280 ps after the block pin and group
+       registers about 560 ps after it. Hold at FF misses by 110 to 130 ps on
+       every slot and configuration bit, and the stage 9 to 10 setup path
+       loses the same amount.
+     - 280 ps is only the share from the block pin to the group pins. The
+       spine's own registers are balanced to the groups' total arrival within
+       30 ps, and every sink stays under 600 ps.
+     - Flat timing script at SS and FF after the first clock trees (not yet
+       run).
+   * - R3
+     - High
+     - A sensor reset alone while a sample is in flight. The pclk side reports
+       the cleared code 0 as a valid reading, and a toggle mismatch turns the
+       sensor back on after the reset.
+     - Four-phase handshakes in both directions, sample data held without
+       reset so that only a real sample can be captured, sensor register
+       accesses answered with PSLVERR during the sensor reset, and the pclk
+       copy of the controls cleared by it.
+     - Testbench run ``test=resets``: sensor reset alone mid-conversion and
+       APB reset alone, each with an access in the first cycle after it ends.
+   * - R4
+     - Medium
+     - Two sensor control writes 20 ns apart (channel 1, then 6). The
+       sens_clk side can capture a torn channel (7), and samples tear the same
+       way in the other direction.
+     - Each word is held until it is acknowledged. A control write waits with
+       PREADY low while the previous update is unacknowledged.
+     - Testbench run ``test=sensor``: back-to-back control writes over a
+       sweep of pclk to sens_clk phase.
+   * - R5
+     - High
+     - A table's configuration bank is clock-gated by its write decode. No
+       write occurs during a core reset, so the gate stays closed and the
+       synchronous reset never loads. The table stays enabled after reset.
+     - The gate enable of every register bank that has a reset value is ORed
+       with the domain's synchronized reset.
+     - Testbench run ``test=resets`` (core reset with tables enabled) and the
+       four-state reset simulation (not yet written).
+   * - R6
+     - High
+     - A core reset of 5 to 15 ns while the request of an APB write is high.
+       The clk side leaves reset, sees the request still high and performs the
+       write with cleared data, while APB may get OKAY or PSLVERR.
+     - Minimum reset width of four cycles of the domain's own clock. A request
+       that is high when the clk side leaves reset is answered with PSLVERR and
+       not performed.
+     - Testbench run ``test=resets``: minimum-width core reset pulses at
+       several phases during an APB write and an indirection command.
+   * - R7
+     - Medium
+     - The platform's SRAM view charges 1.345 pJ on every clock edge whatever
+       the chip enable, about 3.2 mW per macro at 1.125 GHz with leakage, not
+       the specification's 2.0 mW. Adding 2.0 mW on top would count 5.2 mW.
+     - Both grids are sized for 3.2 mW per macro and no extra macro power is
+       added in the sign-off configuration, which is conservative against
+       2.0 mW.
+     - IR drop runs at both levels (not yet run).
+   * - R8
+     - High
+     - A core reset of about 7 clk cycles seen late by pclk. The pclk side
+       raises a write request just after the clk side has left reset and seen
+       the request low, so the clk side performs the write. The pclk side then
+       sees the reset, answers PSLVERR and drops the request, although a table
+       may now be enabled. A 4-cycle reset can be missed by pclk altogether.
+     - The pclk side never withdraws a request that it has raised, and every
+       raised request gets exactly one acknowledge from the clk side. PSLVERR
+       without a request is given only for a transfer that starts while pclk
+       sees the reset. A missed reset is then harmless, because the clk side
+       answers every request that was high when it left reset with PSLVERR
+       and performs every later one.
+     - Testbench run ``test=resets``: a 7-cycle core reset with a write raised
+       just after it ends.
+   * - R9
+     - High
+     - The sensor runs on channel 0 with a sample waiting in the crossing. A
+       write selects channel 1 and the next read returns a valid channel 0
+       code. The waiting sample arrives later and is also marked valid, so
+       software takes one channel's code for another's.
+     - The channel in use travels with each code in the same handshake word
+       and is returned in ``SENS_DATA``. A control write clears VALID.
+     - Testbench run ``test=sensor``: a channel change followed by reads.
+   * - R10
+     - Medium
+     - An APB reset alone while the sensor runs on channel 5. The pclk
+       registers return to off and channel 0, but the monitor keeps running
+       on channel 5, so the read-back disagrees with the sensor.
+     - The sens_clk side turns the monitor off, selects channel 0 and drops
+       any waiting sample when it sees the synchronized APB reset.
+     - Testbench run ``test=resets``: APB reset alone with the sensor on.
+   * - R11
+     - Medium
+     - A reset flag that the clk side holds until pclk acknowledges it, with a
+       level acknowledge. A second core reset arriving before pclk has lowered
+       its acknowledge finds a stale high acknowledge, clears the flag at once
+       and lets a request that pclk later answers with PSLVERR be performed.
+     - No reset flag handshake. The rule of R8 (no withdrawn request, one
+       acknowledge for each request) gives a consistent response without one.
+     - Testbench run ``test=resets``: back-to-back minimum-width core resets
+       during APB writes.

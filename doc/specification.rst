@@ -1,0 +1,237 @@
+Match resolve specification
+===========================
+
+``match_resolve`` resolves the TCAM hits of one match-action stage into action
+records. Each clk cycle the 16 TCAM blocks of the stage deliver a hit flag and
+a 9-bit priority-encoded index each. Up to 16 logical tables share these
+blocks. For each table the block resolves the winning block, forms a hit
+address, reads a packed indirection entry from SRAM, extracts five fields
+from it and adds per-table bases, giving a 67-bit record. The 16 records are
+merged onto eight result buses for the action unit. Configuration, including
+writes to the indirection memory, is over APB.
+
+The block is implemented in ASAP7 at 1.125 GHz (889 ps) as a top level,
+``match_resolve``, with four copies of one hardened partition,
+``table_group``. The ports, registers and the behaviour that you can observe
+are specified in the interface document (doc/interface.rst). This document
+gives the plan: the pipeline, the hierarchy and its sizes, the floorplan, the
+clocking, the power grid, the timing budgets and the test approach.
+
+Function
+--------
+
+The spine's slot crossbar places TCAM block ``SLOT_MAP[s]`` on slot s, so
+that a table owns a range of consecutive slots in rank order. For each table,
+a lookahead priority tree over the 16 slot requests picks the winning slot,
+using the block lookahead of "Low Power Circuits for Multiple Match Resolution
+and Detection in Ternary CAMs", section 3.3 (Lookahead and Bypassing): the 16
+requests form four blocks of four, each block computes an any-request signal,
+and a block is enabled only when no higher-priority block has a request. The
+hit address is the winner's rank within the table followed by its 9-bit index.
+
+The entry size of the table (8, 16, 32 or 64 bits) splits the hit address into
+a word address and a sub-word select. The word address selects a macro of the
+table's pool and a row. The extractor shifts the zero-extended entry right by
+each field's offset, masks it to the field's length and adds the field's
+base. The merge crossbar drives each bus from the tables mapped to it, and
+flags a collision if two valid records meet.
+
+Pipeline
+--------
+
+Every table takes one hit vector per cycle and nothing stalls. The latency is
+exactly 10 cycles: the vector sampled at edge n is in the result register from
+edge n+9 and is sampled by the action unit at edge n+10.
+
+====== ============= ================================================ ==========================
+Stage  Level         Work                                             Register at its end
+====== ============= ================================================ ==========================
+1      top, north    none                                             hit input (160)
+2      top, north    slot crossbar, 16:1 per slot                     slot vector (160)
+3      group         none                                             group input (160)
+4      group         slot mask, priority tree, index select, rank     hit address (13), hit
+5      group         shift, macro select, owner check, arbitration    SRAM control
+6      group         SRAM read                                        inside the macro
+7      group         select the table's macro                         read word (128)
+8      group         sub-word select                                  entry (64)
+9      group         extractor                                        record (67), group output
+10     top, south    merge crossbar, collision detect                 result buses (536)
+====== ============= ================================================ ==========================
+
+Every port of both levels is registered, so each level boundary lies between
+two registers and carries only wire delay and the logic of one side.
+
+Hierarchy and sizing
+--------------------
+
+The sizing parameter ``TABLES_PER_GROUP`` is held in ``match_resolve_pkg``,
+so that the top instantiates ``table_group`` without a parameter override.
+The table count is four times it and the bus count half the table count. The
+number of TCAM blocks (16), slots (16) and macros (four per group) does not
+depend on it.
+
+=================== ==================================================== ===============
+Level               Contents                                             Planned cells
+=================== ==================================================== ===============
+``table_group`` x4  group input, resolvers, address, four SRAMs, read,   24,000 each
+                    sub-word, extractor, table and access registers
+``match_resolve``   hit input, slot crossbar, configuration master,      15,000
+                    spine registers, APB slave, sensor logic, merge
+                    crossbar, result registers
+=================== ==================================================== ===============
+
+Memories
+~~~~~~~~
+
+The indirection memory of each group is four ``fakeram_256x128`` macros of the
+ASAP7 platform (16.72 x 84 um, pins on M4 along one long edge, obstruction on
+M1 to M4), each behind the ``indirection_ram`` wrapper. Each macro belongs to
+one table at a time (``MACRO_OWNER``), and a table's pool is the run of macros
+from its ``MACRO_BASE``. The macro has a typical timing view only, so it is
+timed with a 10% derate. Its read data is 218 ps after the clock, with 50 ps
+setup and hold. The platform's behavioural model ORs write data into the word,
+so the project uses its own model (models/fakeram_256x128.sv), which writes
+the word as a single-port SRAM does.
+
+Clock gates (``ICGx1_ASAP7_75t_R``) and synchronizers are also behind
+wrappers (``clock_gate``, ``synchronizer`` and ``reset_sync``).
+
+Sensor
+~~~~~~
+
+The voltage and thermal monitor ``vt_monitor`` is a black box of 20 x 16 um
+(20.304 x 16.2 um in its LEF, a whole number of placement sites and rows)
+with views written by the project in ip/vt_monitor/ from the analog team's
+figures. It obstructs M1 to M5, has its signal pins on one edge and its supply
+pins on M5, and needs a 5 um halo free of cells and no signal routing below M6
+over it. It runs on ``sens_clk``, and its controls and samples cross to pclk by
+four-phase handshakes.
+
+Clocks, resets and modes
+------------------------
+
+========== ========== ============ ============
+Clock      Port       func         shift
+========== ========== ============ ============
+clk        clk        889 ps       10 ns
+pclk       pclk       10 ns        10 ns
+sens_clk   sens_clk   10 ns        10 ns
+========== ========== ============ ============
+
+The three clocks are asynchronous to each other. The uncertainty is 27 ps for
+setup and 8 ps for hold on every clock. The functional mode ``func`` has
+``scan_en`` and ``test_mode`` at 0, and the scan shift mode ``shift`` has both
+at 1. Only these two modes are signed off.
+
+Each domain has its own reset input, held low for at least four cycles of its
+own clock. The ASAP7 scan flops have no asynchronous reset, so every reset is
+synchronized by two flops in its domain and used synchronously. In test mode
+the reset pin bypasses the synchronizer. Pipeline data flops have no reset,
+and valid and control flops do. A clock-gated register bank that has a reset
+value has its gate enable ORed with the synchronized reset, because a
+synchronous reset cannot act through a closed gate. The group registers the
+spine's synchronized core reset once more.
+
+Crossings carry held words qualified by a synchronized request or
+acknowledge. The core path from pclk to clk and the sensor paths between pclk
+and sens_clk are four-phase handshakes. The pclk side never withdraws a
+request that it has raised, so every request gets exactly one acknowledge and
+its response always agrees with its effect (see the design review, R8).
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Hits enter on the north edge of the
+spine, are registered and crossed onto slots in the north spine, and fan out
+to the four groups, whose pins all sit on their spine-facing edges. Records
+leave the groups at the south ends of those edges and converge on the merge
+crossbar and the result registers in the south spine, next to the 536 result
+pins on the south edge.
+
+Partition
+~~~~~~~~~
+
+The four SRAMs form two columns of two at the group's outer edge, mirrored so
+that their pins face the spine, and flush with the outer, north and south
+edges. Two stacked macros are 168 um tall, which sets the group's height. The
+inner column's pins and logic use a channel of at least 15 um between the
+columns, because rows narrower than 14 um beside a macro get no well taps.
+The datapath fills the area beside the spine edge. The width follows from the
+utilization target of 53% (standard cells, taps and macros over the core).
+
+Top level
+~~~~~~~~~
+
+The west groups are placed R0 and the east groups MY, flush with the die's
+west and east edges and on the routing tracks. A 10 um channel lies between
+the upper and lower pairs, which keeps every channel within the
+specification's 12 um. The spine, about 50 um wide, holds at its north end
+the hit and APB pins, the hit input registers, the slot crossbar and the pclk
+domain, in the middle the sensor with its halo, the sens_clk logic and the
+configuration master, and at the south end the merge crossbar and the result
+registers. The 536 result pins are spread over M5 and M7.
+
+Clock tree
+----------
+
+The clock pin is on the north edge at the spine. A trunk runs down the spine
+to the die centre and on to each group's clock pin at the middle of its spine
+edge. Insertion from the block pin to every flop and SRAM is at most 600 ps
+across both levels, planned as at most 280 ps from the block pin to each group
+pin and at most 270 ps inside the group, with 50 ps of margin for OCV. The
+spine's own registers exchange data with the group registers, so they are
+balanced to the groups' total arrival (about 540 ps, taken from the group's
+timing view) within 30 ps, and not to the group pins. SRAM clock pins are
+driven from the group's trunk and not from leaf clusters. Port registers get
+balanced branches within 30 ps of their mean.
+
+Power grid
+----------
+
+The group's grid uses M1 and M2 rails with M5 and M6 straps, and its M6
+straps are its supply pins. The top adds M7 straps joined to the groups' M6
+and M8 and M9 straps fed at the chip's bump points. The static IR drop limit of
+2% per rail is shared as 0.5% inside a group and 1.5% at the top, because the
+drops of the two levels add. The sensor's supply pins get at most 1%.
+
+The specification gives 2.0 mW per SRAM, but the platform's SRAM view charges
+1.345 pJ on every clock edge whatever the chip enable, about 3.2 mW per macro
+at 1.125 GHz with leakage. Sign-off reads that view, so both grids are sized
+for 3.2 mW per macro, which is conservative against 2.0 mW.
+
+Timing budgets
+--------------
+
+The top's port budgets are the specification's: 356 ps input delay on
+``hit_*``, 445 ps output delay on ``result_*`` with a 10 fF load, 5 ns on
+``apb_*`` in func, and 5 ns on every port in shift. Port delays count from the
+mean clock arrival at the port registers.
+
+The group's budgets are the project's own and are derived from the top's
+wires. A slot bit leaves the stage 2 register in the north spine and travels
+up to about 200 um to the farthest group pin. With about 60 ps of clock to
+output and about 1 ps per um of buffered wire at the slow corner, that takes
+about 260 ps, so the group's ``slot_*`` inputs are given 0.45 of the period
+(400 ps) as input delay. A record bit of an upper group leaves the group's
+output register at its pin and crosses about 180 um of spine to the merge
+crossbar, which adds about 150 ps of logic, so ``record_*`` outputs are given
+0.55 of the period (489 ps) as output delay. The ``cfg_*`` ports and the
+remaining ports get 0.5. No multicycle or false path is planned inside one
+clock. Crossings are bounded by ``set_max_delay -ignore_clock_latency`` with
+the hold check removed, each with a written reason in the constraints.
+
+Test
+----
+
+Scan is full. Every flop is a scan flop except the first stage of each
+synchronizer, and the chains stay within one clock domain, so no lockup
+latches are needed. Clock gates take ``scan_en`` on their test enable. Chains
+are stitched by placement in a flow stage of their own, because the stock
+scan replacement fails on ASAP7. Each group has two chains, and the spine has
+two chains for clk and one each for pclk and sens_clk.
+
+The self-checking top-level testbench drives the block from the interface
+document against an untimed reference model (tb/match_resolve_ref.sv). Its
+sustained workload run prints ``FIGURE lookups_per_cycle`` (1.0 required)
+and ``FIGURE latency_cycles`` (10 required) and gives the activity for power.
+The groups are tested where they stand, by the top's testbench.
