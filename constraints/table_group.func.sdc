@@ -1,0 +1,66 @@
+# Table group, functional mode
+
+# Core clock
+set clk_period 889
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Propagate the clock once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Mode
+# Hold scan shift off, because the functional mode never shifts
+set_case_analysis 0 [get_ports scan_en]
+# Hold the reset bypass off, so the group's reset comes from its own register
+set_case_analysis 0 [get_ports test_mode]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Give the SRAM twice the derate, because its Liberty is typical only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Slot vector
+# The spine's stage 2 register reaches the farthest group pin over about 200 um
+set slot_inputs [get_ports {slot_flag[*] slot_index[*]}]
+set_input_delay {*}$outside -max [expr {0.45 * $clk_period}] $slot_inputs
+set_input_delay {*}$outside -min 0 $slot_inputs
+
+# Records
+# An upper group's record crosses about 180 um of spine and the merge crossbar
+set record_outputs [get_ports {record_valid[*] record_action[*] record_instr[*] record_meter[*] record_stateful[*] record_next[*]}]
+set_output_delay {*}$outside -max [expr {0.55 * $clk_period}] $record_outputs
+set_output_delay {*}$outside -min 0 $record_outputs
+
+# Configuration bus
+# The configuration master in the middle of the spine is registered at both ends
+set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set cfg_outputs [get_ports {cfg_ack cfg_err cfg_rdata[*]}]
+set_input_delay {*}$outside -max [expr {0.5 * $clk_period}] $cfg_inputs
+set_input_delay {*}$outside -min 0 $cfg_inputs
+set_output_delay {*}$outside -max [expr {0.5 * $clk_period}] $cfg_outputs
+set_output_delay {*}$outside -min 0 $cfg_outputs
+
+# Reset, test and scan ports
+# The spine's synchronized core reset and the scan ports split the period evenly
+set other_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
+set other_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max [expr {0.5 * $clk_period}] $other_inputs
+set_input_delay {*}$outside -min 0 $other_inputs
+set_output_delay {*}$outside -max [expr {0.5 * $clk_period}] $other_outputs
+set_output_delay {*}$outside -min 0 $other_outputs
