@@ -1,0 +1,177 @@
+# Match resolve implementation
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.DEFAULT_GOAL := place
+
+# Tools and settings
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+THREADS ?= 8
+VT_LIST ?= LVT RVT SLVT
+CLOCK_PERIOD ?= 889
+BUILD ?= build
+export FLOW_HOME THREADS VT_LIST CLOCK_PERIOD
+
+# RTL of each level
+# designs/*.json lists the same files.
+shared_rtl := \
+  rtl/match_resolve_pkg.sv \
+  rtl/clock_gate.sv \
+  rtl/synchronizer.sv \
+  rtl/reset_sync.sv
+table_group_rtl := $(shared_rtl) \
+  rtl/indirection_ram.sv \
+  $(sort $(wildcard rtl/tg_*.sv)) \
+  rtl/table_group.sv
+match_resolve_rtl := $(shared_rtl) \
+  $(sort $(wildcard rtl/mr_*.sv)) \
+  rtl/table_group.sv \
+  rtl/match_resolve.sv \
+  ip/vt_monitor/vt_monitor.v
+
+# Clocks of the stand-in constraints, in ps
+table_group_clocks := clk:889
+match_resolve_clocks := clk:889 pclk:10000 sens_clk:10000
+
+# Views that the top reads
+group_views := $(BUILD)/table_group/views
+group_view_files := $(group_views)/table_group.lef \
+  $(foreach corner,ss tt ff,$(group_views)/table_group_$(corner).lib)
+monitor_view_files := ip/vt_monitor/vt_monitor.lef \
+  $(foreach corner,ss tt ff,ip/vt_monitor/vt_monitor_$(corner).lib)
+table_group_views :=
+match_resolve_views := $(group_view_files) $(monitor_view_files)
+
+settings = $(THREADS) $(VT_LIST) $(CLOCK_PERIOD)
+session_scripts = flow/kit.tcl flow/setup.tcl flow/$(1)/config.tcl
+
+# Constraints of a level and mode, or the stand-in until they exist
+sdc = $(if $(wildcard constraints/$(1).$(2).sdc),constraints/$(1).$(2).sdc,$(BUILD)/$(1)/clock_only.sdc)
+strict = $(if $(wildcard constraints/$(1).func.sdc),1,0)
+
+# Run an OpenROAD stage: level, log name, script, extra environment
+define openroad
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "flow: $(1) $(2)"
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STRICT=$(call strict,$(1)) \
+	  FUNC_SDC=$(call sdc,$(1),func) SHIFT_SDC=$(call sdc,$(1),shift) $(4) \
+	  $(OPENROAD) -exit -no_init -no_splash flow/$(3).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
+endef
+
+# Rules of one level
+define level_rules
+$(1)_build := $(BUILD)/$(1)
+
+$$($(1)_build)/clock_only.sdc:
+	@mkdir -p $$(@D)
+	@for clock in $$($(1)_clocks); do \
+	  echo "create_clock -name $$$${clock%%:*} -period $$$${clock##*:} [get_ports $$$${clock%%:*}]"; \
+	done > $$@
+
+# Synthesis
+$$($(1)_build)/1_synth.stamp: FORCE
+	@scripts/stamp.sh $$@ "$$(settings)" flow/kit.tcl flow/synth.tcl flow/$(1)/config.tcl $$($(1)_rtl)
+$$($(1)_build)/1_synth.v: $$($(1)_build)/1_synth.stamp
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@echo "flow: $(1) synthesis"
+	LEVEL=$(1) BUILD_DIR=$$(@D) RTL_FILES="$$($(1)_rtl)" \
+	  $$(YOSYS) -c flow/synth.tcl 2>&1 | tee $$(@D)/logs/1_synth.log > /dev/null
+	@grep -A3 "Chip area for" $$(@D)/reports/1_synth_stat.rpt | head -4
+
+# Floorplan with macros, pins and taps
+$$($(1)_build)/2_1_floorplan.stamp: $$($(1)_build)/1_synth.stamp FORCE
+	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
+	  flow/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl \
+	  $$(call sdc,$(1),func) $$($(1)_views)
+$$($(1)_build)/2_1_floorplan.odb: $$($(1)_build)/2_1_floorplan.stamp \
+  | $$($(1)_build)/1_synth.v $$(call sdc,$(1),func) $$($(1)_views)
+	$$(call openroad,$(1),2_1_floorplan,floorplan)
+
+# Power grid
+$$($(1)_build)/2_2_pdn.stamp: $$($(1)_build)/2_1_floorplan.stamp FORCE
+	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
+	  flow/pdn.tcl flow/$(1)/grid.tcl
+$$($(1)_build)/2_2_pdn.odb: $$($(1)_build)/2_2_pdn.stamp | $$($(1)_build)/2_1_floorplan.odb
+	$$(call openroad,$(1),2_2_pdn,pdn)
+
+# Scan replacement
+$$($(1)_build)/2_3_scan_replace.stamp: $$($(1)_build)/2_2_pdn.stamp FORCE
+	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) flow/scan_replace.tcl
+$$($(1)_build)/2_3_scan_replace.odb: $$($(1)_build)/2_3_scan_replace.stamp | $$($(1)_build)/2_2_pdn.odb
+	$$(call openroad,$(1),2_3_scan_replace,scan_replace)
+
+# Global placement
+$$($(1)_build)/3_1_global_place.stamp: $$($(1)_build)/2_3_scan_replace.stamp FORCE
+	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
+	  flow/global_place.tcl $$(call sdc,$(1),func)
+$$($(1)_build)/3_1_global_place.odb: $$($(1)_build)/3_1_global_place.stamp | $$($(1)_build)/2_3_scan_replace.odb
+	$$(call openroad,$(1),3_1_global_place,global_place)
+
+# Scan stitching by placement
+$$($(1)_build)/3_2_scan_stitch.stamp: $$($(1)_build)/3_1_global_place.stamp FORCE
+	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) flow/scan_stitch.tcl
+$$($(1)_build)/3_2_scan_stitch.odb: $$($(1)_build)/3_2_scan_stitch.stamp | $$($(1)_build)/3_1_global_place.odb
+	$$(call openroad,$(1),3_2_scan_stitch,scan_stitch)
+
+# Repair and detailed placement
+$$($(1)_build)/3_3_detail_place.stamp: $$($(1)_build)/3_2_scan_stitch.stamp FORCE
+	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
+	  flow/detail_place.tcl $$(call sdc,$(1),func)
+$$($(1)_build)/3_3_detail_place.odb: $$($(1)_build)/3_3_detail_place.stamp | $$($(1)_build)/3_2_scan_stitch.odb
+	$$(call openroad,$(1),3_3_detail_place,detail_place)
+
+# Placed timing at the slow corner
+$$($(1)_build)/3_4_placed_timing.stamp: $$($(1)_build)/3_3_detail_place.stamp FORCE
+	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
+	  flow/placed_timing.tcl $$(call sdc,$(1),func) $$(call sdc,$(1),shift)
+$$($(1)_build)/reports/3_4_placed_figures_func.txt: $$($(1)_build)/3_4_placed_timing.stamp \
+  | $$($(1)_build)/3_3_detail_place.odb
+	$$(call openroad,$(1),3_4_placed_timing_func,placed_timing,MODE=func)
+	$$(call openroad,$(1),3_4_placed_timing_shift,placed_timing,MODE=shift)
+	@cat $$@
+
+# Stage targets
+$(1)-synth: $$($(1)_build)/1_synth.v
+$(1)-floorplan: $$($(1)_build)/2_1_floorplan.odb
+$(1)-pdn: $$($(1)_build)/2_2_pdn.odb
+$(1)-scan: $$($(1)_build)/2_3_scan_replace.odb
+$(1)-global-place: $$($(1)_build)/3_1_global_place.odb
+$(1)-stitch: $$($(1)_build)/3_2_scan_stitch.odb
+$(1)-place: $$($(1)_build)/3_3_detail_place.odb $$($(1)_build)/reports/3_4_placed_figures_func.txt
+$(1)-clean:
+	rm -rf $$($(1)_build)
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global-place $(1)-stitch $(1)-place $(1)-clean
+endef
+
+$(foreach level,table_group match_resolve,$(eval $(call level_rules,$(level))))
+
+# Group views for the top
+# Each corner is written in its own session, because with several corners
+# loaded every view takes the slow clock-to-output.
+$(BUILD)/table_group/views.stamp: $(BUILD)/table_group/3_3_detail_place.stamp FORCE
+	@scripts/stamp.sh $@ "$(settings)" $< $(call session_scripts,table_group) \
+	  flow/views.tcl $(call sdc,table_group,func)
+$(group_view_files) &: $(BUILD)/table_group/views.stamp | $(BUILD)/table_group/3_3_detail_place.odb
+	@mkdir -p $(group_views)
+	$(call openroad,table_group,4_views_ss,views,CORNER=SS)
+	$(call openroad,table_group,4_views_tt,views,CORNER=TT)
+	$(call openroad,table_group,4_views_ff,views,CORNER=FF)
+
+# Placement pictures
+doc/images/%_placement.png: $(BUILD)/%/3_3_detail_place.odb doc/images/placement.tcl doc/images/placement.py
+	BUILD_DIR=$(BUILD)/$* SHAPES=$(BUILD)/$*/placement_shapes.txt \
+	  $(OPENROAD) -exit -no_init -no_splash doc/images/placement.tcl 2>&1 | tail -1
+	$(PYTHON) doc/images/placement.py $(BUILD)/$*/placement_shapes.txt $@ 400
+
+# Top targets
+ci: table_group-global-place
+views: $(group_view_files)
+place: table_group-place views match_resolve-place
+images: doc/images/table_group_placement.png doc/images/match_resolve_placement.png
+
+FORCE:
+.PHONY: ci views place images FORCE

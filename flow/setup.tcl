@@ -1,0 +1,200 @@
+# Session setup
+
+source flow/kit.tcl
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+source flow/$level/config.tcl
+set_thread_count $::env(THREADS)
+
+# Read the timing views of one corner
+proc read_timing_views {corner} {
+  source $::platform_dir/liberty_suppressions.tcl
+  foreach file [concat [cell_liberty $corner] [dict get $::macro_liberty $corner]] {
+    read_liberty $file
+  }
+}
+
+# Mark the cells the flow must not pick
+proc set_cell_dont_use {} {
+  foreach pattern [dont_use_patterns] {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells]} {
+      set_dont_use $cells
+    }
+  }
+}
+
+# Read the constraints of a mode
+# A constraint that names no object is an error, because it would silently
+# leave paths untimed.
+proc read_constraints {mode} {
+  set file $::env([string toupper $mode]_SDC)
+  puts "constraints: reading $file"
+  utl::redirectStringBegin
+  read_sdc $file
+  set messages [utl::redirectStringEnd]
+  puts -nonewline $messages
+  set misses [regexp -all -inline -line {^.*(not found|no valid objects).*$} $messages]
+  if {[llength $misses]} {
+    utl::error FLW 1 "$file names objects that do not exist:\n[join $misses \n]"
+  }
+}
+
+# Stop on endpoints that no constraint reaches
+# Before stitching, the scan inputs of the flip-flops are left open and are
+# skipped. With the stand-in clock constraints (STRICT=0) misses are only
+# reported.
+proc check_constrained {{skip_scan_inputs 0}} {
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock
+  set messages [utl::redirectStringEnd]
+  set misses {}
+  foreach line [split $messages \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^Warning:} $line]} {
+      continue
+    }
+    if {$skip_scan_inputs && [string match */SI $line]} {
+      continue
+    }
+    lappend misses $line
+  }
+  if {[llength $misses]} {
+    puts "constraints: [llength $misses] endpoints unconstrained or unclocked"
+    puts [join [lrange $misses 0 19] \n]
+    if {$::env(STRICT)} {
+      utl::error FLW 2 "the design has unconstrained endpoints or unclocked registers"
+    }
+    return
+  }
+  puts "constraints: every endpoint is constrained"
+}
+
+# Find the instances of a master
+proc instances_of {master_pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  set keyed {}
+  foreach inst $found {
+    lappend keyed [list [$inst getName] $inst]
+  }
+  set sorted {}
+  foreach item [lsort -dictionary -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  return $sorted
+}
+
+# Stop on a macro that is off the die, off the grid or overlapping
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isFixed]} {
+      utl::error FLW 3 "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+        || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      utl::error FLW 4 "macro $name lies outside the die"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      utl::error FLW 5 "macro $name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      if {$other eq $inst} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        utl::error FLW 6 "macro $name overlaps [$other getName]"
+      }
+    }
+  }
+  puts "macros: [llength $macros] placed legally"
+}
+
+# Stop on a supply pin without a net
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        if {$open < 10} {
+          puts "supplies: [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+        }
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    utl::error FLW 7 "$open supply pins are unconnected"
+  }
+  puts "supplies: every supply pin is connected"
+}
+
+# Set the parasitics estimate
+proc set_wire_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  # The kit's clock wire estimate is for M2 and M3, while the tree is routed
+  # on M5 and above.
+  set_wire_rc -clock -layer M5
+}
+
+# Write a checkpoint
+proc write_checkpoint {name} {
+  puts "checkpoint: writing $::build_dir/$name.odb"
+  write_db $::build_dir/$name.odb
+}
+
+# Set the routing layers of the level
+proc set_routing_limits {} {
+  set layers $::min_routing_layer-$::max_routing_layer
+  set_routing_layers -signal $layers -clock M4-$::max_routing_layer
+  set_global_routing_layer_adjustment $layers 0.25
+}
+
+# Count cells and area
+# Utilization counts standard cells, taps and macros over the core, as the
+# floorplan target does.
+proc design_figures {} {
+  set block [ord::get_db_block]
+  set cells 0
+  set taps 0
+  set cell_area 0.0
+  set tap_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match TAPCELL* [$master getName]]} {
+      incr taps
+      set tap_area [expr {$tap_area + $area}]
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+  return [dict create cells $cells taps $taps cell_area_um2 [format %.1f $cell_area] \
+    tap_area_um2 [format %.1f $tap_area] macro_area_um2 [format %.1f $macro_area] \
+    core_area_um2 [format %.1f $core_area] utilization_pct [format %.1f $utilization]]
+}

@@ -1,0 +1,31 @@
+# Table group settings
+
+set design_name table_group
+
+# Macros and black boxes
+set black_boxes [list $ram_master]
+set macro_lefs [list $ram_lef]
+set macro_liberty [dict create SS [list $ram_liberty] TT [list $ram_liberty] FF [list $ram_liberty]]
+
+# Outline
+# Heights are whole multiples of 2.16 um, the common pitch of the M4 tracks
+# (0.048) and the rows (0.27), so that the group's pins land on the top's
+# tracks in every copy.
+set die_width 102.384
+set die_height 170.64
+
+# SRAM columns
+# The outer column's pins face a channel of at least 15 um, because shorter
+# rows beside a macro get no taps.
+set ram_channel 18.144
+set ram_orient MY
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Placement
+set place_density 0.60
+
+# Scan chains per clock port
+set scan_chains {clk {0 1}}

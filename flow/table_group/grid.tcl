@@ -1,0 +1,24 @@
+# Table group power grid
+
+# Connect the supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps
+# The M6 straps are the group's supply pins, which the top reaches from M7.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAM supplies
+# The M4 supply bars of each SRAM take vias from the M5 straps that cross it.
+define_pdn_grid -name ram -macro -cells $ram_master -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid ram -layers {M4 M5}
