@@ -28,8 +28,15 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
+
+# Clock drivers
+# Leave the clocks undriven while a timing view is written, because
+# write_timing_model would add the driver's delay to every arc of the view.
+if {![info exists ::writing_timing_view] || !$::writing_timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+}
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
