@@ -102,6 +102,7 @@ module mr_apb_slave
   );
 
   // Find a transfer that is not yet answered.
+  // Acting on the registered select alone lets a sensor transfer complete in its second access cycle, so PENABLE is not used.
   // The registered inputs still show the finished transfer in the cycle after PREADY, so skip that cycle.
   assign pending = psel_q & !pready_q & !done_q;
 

@@ -17,7 +17,8 @@ module mr_slot_crossbar
   logic [INDEX_BITS-1:0] hit_index_q [NUM_BLOCKS];
   logic [NUM_SLOTS-1:0]  slot_flag_next;
 
-  // Register the hit flags at the pins
+  // Register the hit flags at the pins.
+  // These flops take no reset, so that nothing sits between pin and flop. The slot flags carry the reset.
   always_ff @(posedge clk) begin
     hit_flag_q <= hit_flag;
   end
