@@ -361,8 +361,8 @@ Sensor
 
 The voltage and thermal monitor runs on ``sens_clk``. ``SENS_CTRL`` holds the
 controls on the pclk side. A write to ``SENS_CTRL`` clears ``SENS_DATA.VALID``
-and sends the new controls to the sens_clk side. If the previous control update
-has not yet been acknowledged by the sens_clk side, the write waits with
+and sends the new controls to the sens_clk side. If the handshake of the previous
+control update has not yet returned to idle, the write waits with
 ``apb_pready`` low until it has. The sens_clk side drives the monitor's
 ``enable`` and ``channel`` from its copy.
 
@@ -371,7 +371,8 @@ together with the channel of its copy in that cycle, and sends both as one word
 to the pclk side, unless the previous sample has not yet been acknowledged. In
 that case the new code is dropped. The pclk side loads the word into
 ``SENS_DATA`` and sets VALID. Reading ``SENS_DATA`` returns the word and clears
-VALID, so each sample is seen once. Because the channel travels with its code,
+VALID, so each sample is seen once. A sample that arrives in the same cycle as
+a read or a control write sets VALID, so it is not lost. Because the channel travels with its code,
 a sample taken before a channel change is identified by its CHANNEL field.
 
 Partition ports
