@@ -425,7 +425,7 @@ proc is_passthrough {master} {
 proc chain_steps {net} {
   set steps {}
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
+    if {[regexp {^scan_out\[\d+\]$} [$bterm getName]]} {
       lappend steps [list port [$bterm getName]]
     }
   }
