@@ -17,28 +17,42 @@ module tg_extractor
   output logic [FIELD_BITS-1:0]                  record_fields
 );
 
-  localparam int FIELD_WIDTH [NUM_FIELDS] = '{ACTION_BITS, INSTR_BITS, METER_BITS, STATEFUL_BITS, NEXT_BITS};
-  localparam int FIELD_LSB [NUM_FIELDS] = '{
-    0,
-    ACTION_BITS,
-    ACTION_BITS + INSTR_BITS,
-    ACTION_BITS + INSTR_BITS + METER_BITS,
-    ACTION_BITS + INSTR_BITS + METER_BITS + STATEFUL_BITS
-  };
+  // Field widths and positions in record order
+  function automatic int field_width(input int f);
+    case (f)
+      0: return ACTION_BITS;
+      1: return INSTR_BITS;
+      2: return METER_BITS;
+      3: return STATEFUL_BITS;
+      default: return NEXT_BITS;
+    endcase
+  endfunction
+
+  function automatic int field_lsb(input int f);
+    int lsb;
+    lsb = 0;
+    for (int i = 0; i < f; i++) begin
+      lsb += field_width(i);
+    end
+    return lsb;
+  endfunction
 
   logic [FIELD_BITS-1:0] field_value;
   logic                  record_load;
   logic                  record_clk;
 
   for (genvar f = 0; f < NUM_FIELDS; f++) begin : g_field
+    localparam int WIDTH = field_width(f);
+    localparam int LSB = field_lsb(f);
+
     tg_field_extract #(
-      .WIDTH (FIELD_WIDTH[f])
+      .WIDTH (WIDTH)
     ) u_field (
       .entry  (entry),
       .offset (field_offset[f]),
       .length (field_length[f]),
-      .base   (field_base[FIELD_LSB[f] +: FIELD_WIDTH[f]]),
-      .value  (field_value[FIELD_LSB[f] +: FIELD_WIDTH[f]])
+      .base   (field_base[LSB +: WIDTH]),
+      .value  (field_value[LSB +: WIDTH])
     );
   end
 

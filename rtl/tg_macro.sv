@@ -40,6 +40,7 @@ module tg_macro
   logic [ROW_BITS-1:0]                         ram_row;
   logic                                        read_issued;
   logic                                        read_returned;
+  logic [REGISTERS-1:0][CFG_DATA_BITS-1:0]     register_value;
 
   // Owner register
   clock_gate u_owner_gate (
@@ -156,12 +157,18 @@ module tg_macro
   );
 
   // Read back the registers
+  assign register_value[OWNER] = CFG_DATA_BITS'({owner_enable, 5'b0, owner_table});
+  assign register_value[ROW] = CFG_DATA_BITS'(access_row);
+  assign register_value[COMMAND] = {busy, 30'b0, access_write};
+
+  for (genvar i = 0; i < DATA_WORDS; i++) begin : g_read
+    assign register_value[DATA+i] = access_data[i];
+  end
+
   always_comb begin
-    read_data = {CFG_DATA_BITS{register_select[OWNER]}} & CFG_DATA_BITS'({owner_enable, 5'b0, owner_table});
-    read_data |= {CFG_DATA_BITS{register_select[ROW]}} & CFG_DATA_BITS'(access_row);
-    read_data |= {CFG_DATA_BITS{register_select[COMMAND]}} & {busy, 30'b0, access_write};
-    for (int i = 0; i < DATA_WORDS; i++) begin
-      read_data |= {CFG_DATA_BITS{register_select[DATA+i]}} & access_data[i];
+    read_data = '0;
+    for (int i = 0; i < REGISTERS; i++) begin
+      read_data |= register_value[i] & {CFG_DATA_BITS{register_select[i]}};
     end
   end
 

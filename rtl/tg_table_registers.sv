@@ -31,19 +31,30 @@ module tg_table_registers
   localparam int POSITION = 3;
   localparam int BASE = 3 + NUM_FIELDS;
 
-  localparam int FIELD_WIDTH [NUM_FIELDS] = '{ACTION_BITS, INSTR_BITS, METER_BITS, STATEFUL_BITS, NEXT_BITS};
-  localparam int FIELD_LSB [NUM_FIELDS] = '{
-    0,
-    ACTION_BITS,
-    ACTION_BITS + INSTR_BITS,
-    ACTION_BITS + INSTR_BITS + METER_BITS,
-    ACTION_BITS + INSTR_BITS + METER_BITS + STATEFUL_BITS
-  };
+  // Field widths and positions in record order
+  function automatic int field_width(input int f);
+    case (f)
+      0: return ACTION_BITS;
+      1: return INSTR_BITS;
+      2: return METER_BITS;
+      3: return STATEFUL_BITS;
+      default: return NEXT_BITS;
+    endcase
+  endfunction
+
+  function automatic int field_lsb(input int f);
+    int lsb;
+    lsb = 0;
+    for (int i = 0; i < f; i++) begin
+      lsb += field_width(i);
+    end
+    return lsb;
+  endfunction
 
   logic                                     control_clk;
   logic                                     slots_clk;
   logic                                     range_error;
-  logic [NUM_FIELDS-1:0][CFG_DATA_BITS-1:0] base_read;
+  logic [REGISTERS-1:0][CFG_DATA_BITS-1:0]  register_value;
 
   // Table control
   clock_gate u_control_gate (
@@ -96,7 +107,8 @@ module tg_table_registers
 
   // Field positions and bases
   for (genvar f = 0; f < NUM_FIELDS; f++) begin : g_field
-    localparam int WIDTH = FIELD_WIDTH[f];
+    localparam int WIDTH = field_width(f);
+    localparam int LSB = field_lsb(f);
 
     logic                   position_clk;
     logic                   base_clk;
@@ -139,18 +151,20 @@ module tg_table_registers
       end
     end
 
-    assign field_base[FIELD_LSB[f] +: WIDTH] = base_value;
-    assign base_read[f] = CFG_DATA_BITS'(base_value);
+    assign field_base[LSB +: WIDTH] = base_value;
+    assign register_value[POSITION+f] = CFG_DATA_BITS'({length_value, 2'b0, offset_value});
+    assign register_value[BASE+f] = CFG_DATA_BITS'(base_value);
   end
 
   // Read back the registers
+  assign register_value[CONTROL] = CFG_DATA_BITS'({macro_base, 2'b0, entry_size, 3'b0, table_enable});
+  assign register_value[SLOTS] = CFG_DATA_BITS'({slot_last, 4'b0, slot_first});
+  assign register_value[STATUS] = CFG_DATA_BITS'(range_error);
+
   always_comb begin
-    read_data = {CFG_DATA_BITS{register_select[CONTROL]}} & CFG_DATA_BITS'({macro_base, 2'b0, entry_size, 3'b0, table_enable});
-    read_data |= {CFG_DATA_BITS{register_select[SLOTS]}} & CFG_DATA_BITS'({slot_last, 4'b0, slot_first});
-    read_data |= {CFG_DATA_BITS{register_select[STATUS]}} & CFG_DATA_BITS'(range_error);
-    for (int f = 0; f < NUM_FIELDS; f++) begin
-      read_data |= {CFG_DATA_BITS{register_select[POSITION+f]}} & CFG_DATA_BITS'({field_length[f], 2'b0, field_offset[f]});
-      read_data |= {CFG_DATA_BITS{register_select[BASE+f]}} & base_read[f];
+    read_data = '0;
+    for (int i = 0; i < REGISTERS; i++) begin
+      read_data |= register_value[i] & {CFG_DATA_BITS{register_select[i]}};
     end
   end
 
