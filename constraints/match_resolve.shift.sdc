@@ -33,11 +33,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Give the SRAM twice the derate, because its Liberty is typical only
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
-
-# Give the sensor the same, because its three corner views carry one set of figures
+# Give the sensor twice the derate, because its three corner views carry one set of figures
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */vt_monitor]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */vt_monitor]
 
