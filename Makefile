@@ -27,9 +27,8 @@ table_group_rtl := $(shared_rtl) \
   rtl/indirection_ram.sv \
   $(sort $(wildcard rtl/tg_*.sv)) \
   rtl/table_group.sv
-match_resolve_rtl := $(shared_rtl) \
+match_resolve_rtl := $(table_group_rtl) \
   $(sort $(wildcard rtl/mr_*.sv)) \
-  rtl/table_group.sv \
   rtl/match_resolve.sv \
   ip/vt_monitor/vt_monitor.v
 
@@ -46,6 +45,9 @@ monitor_view_files := ip/vt_monitor/vt_monitor.lef \
 table_group_views :=
 match_resolve_views := $(group_view_files) $(monitor_view_files)
 
+# A stage's stamp hashes its scripts, its settings and the content of the
+# previous stage's output, so a stage that rewrites the same output stops
+# the chain of reruns.
 settings = $(THREADS) $(VT_LIST) $(CLOCK_PERIOD)
 session_scripts = flow/kit.tcl flow/setup.tcl flow/$(1)/config.tcl
 
@@ -83,53 +85,51 @@ $$($(1)_build)/1_synth.v: $$($(1)_build)/1_synth.stamp
 	@grep -A3 "Chip area for" $$(@D)/reports/1_synth_stat.rpt | head -4
 
 # Floorplan with macros, pins and taps
-$$($(1)_build)/2_1_floorplan.stamp: $$($(1)_build)/1_synth.stamp FORCE
+$$($(1)_build)/2_1_floorplan.stamp: $$($(1)_build)/1_synth.v $$($(1)_views) FORCE
 	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
 	  flow/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl \
 	  $$(call sdc,$(1),func) $$($(1)_views)
-$$($(1)_build)/2_1_floorplan.odb: $$($(1)_build)/2_1_floorplan.stamp \
-  | $$($(1)_build)/1_synth.v $$(call sdc,$(1),func) $$($(1)_views)
+$$($(1)_build)/2_1_floorplan.odb: $$($(1)_build)/2_1_floorplan.stamp
 	$$(call openroad,$(1),2_1_floorplan,floorplan)
 
 # Power grid
-$$($(1)_build)/2_2_pdn.stamp: $$($(1)_build)/2_1_floorplan.stamp FORCE
+$$($(1)_build)/2_2_pdn.stamp: $$($(1)_build)/2_1_floorplan.odb FORCE
 	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
 	  flow/pdn.tcl flow/$(1)/grid.tcl
-$$($(1)_build)/2_2_pdn.odb: $$($(1)_build)/2_2_pdn.stamp | $$($(1)_build)/2_1_floorplan.odb
+$$($(1)_build)/2_2_pdn.odb: $$($(1)_build)/2_2_pdn.stamp
 	$$(call openroad,$(1),2_2_pdn,pdn)
 
 # Scan replacement
-$$($(1)_build)/2_3_scan_replace.stamp: $$($(1)_build)/2_2_pdn.stamp FORCE
+$$($(1)_build)/2_3_scan_replace.stamp: $$($(1)_build)/2_2_pdn.odb FORCE
 	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) flow/scan_replace.tcl
-$$($(1)_build)/2_3_scan_replace.odb: $$($(1)_build)/2_3_scan_replace.stamp | $$($(1)_build)/2_2_pdn.odb
+$$($(1)_build)/2_3_scan_replace.odb: $$($(1)_build)/2_3_scan_replace.stamp
 	$$(call openroad,$(1),2_3_scan_replace,scan_replace)
 
 # Global placement
-$$($(1)_build)/3_1_global_place.stamp: $$($(1)_build)/2_3_scan_replace.stamp FORCE
+$$($(1)_build)/3_1_global_place.stamp: $$($(1)_build)/2_3_scan_replace.odb FORCE
 	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
 	  flow/global_place.tcl $$(call sdc,$(1),func)
-$$($(1)_build)/3_1_global_place.odb: $$($(1)_build)/3_1_global_place.stamp | $$($(1)_build)/2_3_scan_replace.odb
+$$($(1)_build)/3_1_global_place.odb: $$($(1)_build)/3_1_global_place.stamp
 	$$(call openroad,$(1),3_1_global_place,global_place)
 
 # Scan stitching by placement
-$$($(1)_build)/3_2_scan_stitch.stamp: $$($(1)_build)/3_1_global_place.stamp FORCE
+$$($(1)_build)/3_2_scan_stitch.stamp: $$($(1)_build)/3_1_global_place.odb FORCE
 	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) flow/scan_stitch.tcl
-$$($(1)_build)/3_2_scan_stitch.odb: $$($(1)_build)/3_2_scan_stitch.stamp | $$($(1)_build)/3_1_global_place.odb
+$$($(1)_build)/3_2_scan_stitch.odb: $$($(1)_build)/3_2_scan_stitch.stamp
 	$$(call openroad,$(1),3_2_scan_stitch,scan_stitch)
 
 # Repair and detailed placement
-$$($(1)_build)/3_3_detail_place.stamp: $$($(1)_build)/3_2_scan_stitch.stamp FORCE
+$$($(1)_build)/3_3_detail_place.stamp: $$($(1)_build)/3_2_scan_stitch.odb FORCE
 	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
 	  flow/detail_place.tcl $$(call sdc,$(1),func)
-$$($(1)_build)/3_3_detail_place.odb: $$($(1)_build)/3_3_detail_place.stamp | $$($(1)_build)/3_2_scan_stitch.odb
+$$($(1)_build)/3_3_detail_place.odb: $$($(1)_build)/3_3_detail_place.stamp
 	$$(call openroad,$(1),3_3_detail_place,detail_place)
 
 # Placed timing at the slow corner
-$$($(1)_build)/3_4_placed_timing.stamp: $$($(1)_build)/3_3_detail_place.stamp FORCE
+$$($(1)_build)/3_4_placed_timing.stamp: $$($(1)_build)/3_3_detail_place.odb FORCE
 	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
 	  flow/placed_timing.tcl $$(call sdc,$(1),func) $$(call sdc,$(1),shift)
-$$($(1)_build)/reports/3_4_placed_figures_func.txt: $$($(1)_build)/3_4_placed_timing.stamp \
-  | $$($(1)_build)/3_3_detail_place.odb
+$$($(1)_build)/reports/3_4_placed_figures_func.txt: $$($(1)_build)/3_4_placed_timing.stamp
 	$$(call openroad,$(1),3_4_placed_timing_func,placed_timing,MODE=func)
 	$$(call openroad,$(1),3_4_placed_timing_shift,placed_timing,MODE=shift)
 	@cat $$@
@@ -152,10 +152,10 @@ $(foreach level,table_group match_resolve,$(eval $(call level_rules,$(level))))
 # Group views for the top
 # Each corner is written in its own session, because with several corners
 # loaded every view takes the slow clock-to-output.
-$(BUILD)/table_group/views.stamp: $(BUILD)/table_group/3_3_detail_place.stamp FORCE
+$(BUILD)/table_group/views.stamp: $(BUILD)/table_group/3_3_detail_place.odb FORCE
 	@scripts/stamp.sh $@ "$(settings)" $< $(call session_scripts,table_group) \
 	  flow/views.tcl $(call sdc,table_group,func)
-$(group_view_files) &: $(BUILD)/table_group/views.stamp | $(BUILD)/table_group/3_3_detail_place.odb
+$(group_view_files) &: $(BUILD)/table_group/views.stamp
 	@mkdir -p $(group_views)
 	$(call openroad,table_group,4_views_ss,views,CORNER=SS)
 	$(call openroad,table_group,4_views_tt,views,CORNER=TT)

@@ -40,6 +40,17 @@ proc read_constraints {mode} {
   }
 }
 
+# Free the scan enable for design repair
+# Held constant, its net to every scan flop is left unbuffered. It is held
+# again for timing repair, because its paths are false in the mode.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+proc hold_scan_enable {value} {
+  set_case_analysis $value [get_ports scan_en]
+}
+
 # Stop on endpoints that no constraint reaches
 # Before stitching, the scan inputs of the flip-flops are left open and are
 # skipped. With the stand-in clock constraints (STRICT=0) misses are only

@@ -6,6 +6,7 @@ set design_name table_group
 set black_boxes [list $ram_master]
 set macro_lefs [list $ram_lef]
 set macro_liberty [dict create SS [list $ram_liberty] TT [list $ram_liberty] FF [list $ram_liberty]]
+set synth_macro_liberty [list $ram_liberty]
 
 # Outline
 # Heights are whole multiples of 2.16 um, the common pitch of the M4 tracks

@@ -1,0 +1,25 @@
+# Global placement
+
+source flow/setup.tcl
+read_db $build_dir/2_3_scan_replace.odb
+read_timing_views SS
+read_constraints func
+set_cell_dont_use
+set_wire_parasitics
+set_routing_limits
+
+# Place
+global_placement -density $place_density -timing_driven -routability_driven
+
+# Report
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+# Check what the next stages rely on
+global_connect
+check_constrained 1
+check_macros
+check_supplies
+write_checkpoint 3_1_global_place

@@ -1,0 +1,31 @@
+# Group views for the top
+
+source flow/setup.tcl
+read_db $build_dir/3_3_detail_place.odb
+set corner $::env(CORNER)
+read_timing_views $corner
+
+# Read the constraints without drivers and case analysis
+# write_timing_model would count an input's driving cell into every arc, and
+# the top sets its own drivers. Without case analysis the scan arcs stay in the
+# view, so the top's shift mode can time them.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+rename set_case_analysis {}
+proc set_case_analysis {args} {}
+read_constraints func
+set_wire_parasitics
+estimate_parasitics -placement
+
+# Write the timing view of this corner
+file mkdir $build_dir/views
+set suffix [string tolower $corner]
+set liberty $build_dir/views/${design_name}_$suffix.lib
+puts "views: writing $liberty"
+write_timing_model -library_name ${design_name}_$suffix -cell_name $design_name $liberty
+
+# Write the abstract once
+if {$corner eq "SS"} {
+  puts "views: writing $build_dir/views/$design_name.lef"
+  write_abstract_lef -bloat_occupied_layers $build_dir/views/$design_name.lef
+}
