@@ -86,8 +86,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/match_resolve.func.sdc",
-      "constraints/match_resolve.shift.sdc"
+      "constraints/match_resolve.func.sdc"
     ]
   },
   "goal": {

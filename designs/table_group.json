@@ -64,8 +64,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/table_group.func.sdc",
-      "constraints/table_group.shift.sdc"
+      "constraints/table_group.func.sdc"
     ]
   },
   "goal": {

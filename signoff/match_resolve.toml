@@ -29,3 +29,9 @@ name = "table_group"
 lef = "build/table_group/views/table_group.lef"
 gds = "build/table_group/6_final.gds"
 lib = { slow = "build/table_group/views/table_group_ss.lib", typical = "build/table_group/views/table_group_tt.lib", fast = "build/table_group/views/table_group_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched into chains after synthesis"

@@ -17,3 +17,38 @@ sdc = ["constraints/table_group.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
+
+# Port budgets of the partition, derived from the top level's wires
+[[timing.port]]
+name = "slot_*"
+modes = ["func"]
+input_pct = [0.0, 45.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "record_*"
+modes = ["func"]
+output_pct = [0.0, 55.0]
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched into chains after synthesis"
