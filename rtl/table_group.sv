@@ -53,7 +53,8 @@ module table_group
   logic [T-1:0][MACRO_BITS-1:0]          macro_base;
   logic [T-1:0][SLOT_BITS-1:0]           slot_first;
   logic [T-1:0][SLOT_BITS-1:0]           slot_last;
-  logic [T-1:0][NUM_FIELDS-1:0][OFFSET_BITS-1:0] field_offset;
+  logic [T-1:0][NUM_FIELDS-1:0][7:0]    field_byte_select;
+  logic [T-1:0][NUM_FIELDS-1:0][7:0]    field_bit_select;
   logic [T-1:0][NUM_FIELDS-1:0][LENGTH_BITS-1:0] field_length;
   logic [T-1:0][FIELD_BITS-1:0]          field_base;
 
@@ -129,7 +130,8 @@ module table_group
       .macro_base      (macro_base[t]),
       .slot_first      (slot_first[t]),
       .slot_last       (slot_last[t]),
-      .field_offset    (field_offset[t]),
+      .field_byte_select (field_byte_select[t]),
+      .field_bit_select  (field_bit_select[t]),
       .field_length    (field_length[t]),
       .field_base      (field_base[t])
     );
@@ -194,7 +196,8 @@ module table_group
       .scan_en       (scan_en),
       .entry_valid   (entry_valid[t]),
       .entry         (entry[t]),
-      .field_offset  (field_offset[t]),
+      .field_byte_select (field_byte_select[t]),
+      .field_bit_select  (field_bit_select[t]),
       .field_length  (field_length[t]),
       .field_base    (field_base[t]),
       .record_valid  (record_valid[t]),

@@ -10,7 +10,8 @@ module tg_extractor
   input  logic                                   scan_en,
   input  logic                                   entry_valid,
   input  logic [ENTRY_BITS-1:0]                  entry,
-  input  logic [NUM_FIELDS-1:0][OFFSET_BITS-1:0] field_offset,
+  input  logic [NUM_FIELDS-1:0][7:0]             field_byte_select,
+  input  logic [NUM_FIELDS-1:0][7:0]             field_bit_select,
   input  logic [NUM_FIELDS-1:0][LENGTH_BITS-1:0] field_length,
   input  logic [FIELD_BITS-1:0]                  field_base,
   output logic                                   record_valid,
@@ -41,6 +42,8 @@ module tg_extractor
   logic                  record_load;
   logic                  record_clk;
 
+  assign record_load = entry_valid & ~reset;
+
   for (genvar f = 0; f < NUM_FIELDS; f++) begin : g_field
     localparam int WIDTH = field_width(f);
     localparam int LSB = field_lsb(f);
@@ -48,17 +51,18 @@ module tg_extractor
     tg_field_extract #(
       .WIDTH (WIDTH)
     ) u_field (
-      .entry  (entry),
-      .offset (field_offset[f]),
-      .length (field_length[f]),
-      .base   (field_base[LSB +: WIDTH]),
-      .value  (field_value[LSB +: WIDTH])
+      .load        (record_load),
+      .entry       (entry),
+      .byte_select (field_byte_select[f]),
+      .bit_select  (field_bit_select[f]),
+      .length      (field_length[f]),
+      .base        (field_base[LSB +: WIDTH]),
+      .value       (field_value[LSB +: WIDTH])
     );
   end
 
   // Open the gate once more after the last valid record, and during reset,
   // so that an invalid record is loaded as zero
-  assign record_load = entry_valid & ~reset;
 
   clock_gate u_record_gate (
     .clk         (clk),
@@ -68,7 +72,7 @@ module tg_extractor
   );
 
   always_ff @(posedge record_clk) begin
-    record_fields <= field_value & {FIELD_BITS{record_load}};
+    record_fields <= field_value;
   end
 
   always_ff @(posedge clk) begin

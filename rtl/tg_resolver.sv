@@ -19,9 +19,9 @@ module tg_resolver
   logic [NUM_SLOTS-1:0]  slot_request;
   logic [NUM_SLOTS-1:0]  slot_grant;
   logic                  hit;
+  logic [NUM_SLOTS-1:0][RANK_BITS-1:0] slot_rank;
   logic [INDEX_BITS-1:0] winner_index;
-  logic [SLOT_BITS-1:0]  winner_slot;
-  logic [RANK_BITS-1:0]  rank;
+  logic [RANK_BITS-1:0]  winner_rank;
 
   // Mask the slot flags to the table's range
   assign from_first = {NUM_SLOTS{1'b1}} << slot_first;
@@ -34,17 +34,20 @@ module tg_resolver
     .any     (hit)
   );
 
-  // Select the winning index and slot by the one-hot grant
-  always_comb begin
-    winner_index = '0;
-    winner_slot = '0;
-    for (int s = 0; s < NUM_SLOTS; s++) begin
-      winner_index |= slot_index[s] & {INDEX_BITS{slot_grant[s]}};
-      winner_slot |= SLOT_BITS'(s) & {SLOT_BITS{slot_grant[s]}};
-    end
+  // Form each slot's rank from the registers alone, off the lookup path
+  for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_rank
+    assign slot_rank[s] = RANK_BITS'(s) - slot_first;
   end
 
-  assign rank = winner_slot - slot_first;
+  // Select the winning index and rank by the one-hot grant
+  always_comb begin
+    winner_index = '0;
+    winner_rank = '0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      winner_index |= slot_index[s] & {INDEX_BITS{slot_grant[s]}};
+      winner_rank |= slot_rank[s] & {RANK_BITS{slot_grant[s]}};
+    end
+  end
 
   // Register the hit
   always_ff @(posedge clk) begin
@@ -56,7 +59,7 @@ module tg_resolver
   end
 
   always_ff @(posedge clk) begin
-    hit_address <= {rank, winner_index};
+    hit_address <= {winner_rank, winner_index};
   end
 
 endmodule

@@ -20,7 +20,8 @@ module tg_table_registers
   output logic [MACRO_BITS-1:0]                  macro_base,
   output logic [SLOT_BITS-1:0]                   slot_first,
   output logic [SLOT_BITS-1:0]                   slot_last,
-  output logic [NUM_FIELDS-1:0][OFFSET_BITS-1:0] field_offset,
+  output logic [NUM_FIELDS-1:0][7:0]             field_byte_select,
+  output logic [NUM_FIELDS-1:0][7:0]             field_bit_select,
   output logic [NUM_FIELDS-1:0][LENGTH_BITS-1:0] field_length,
   output logic [FIELD_BITS-1:0]                  field_base
 );
@@ -112,6 +113,8 @@ module tg_table_registers
 
     logic                   position_clk;
     logic                   base_clk;
+    logic [7:0]             byte_select;
+    logic [7:0]             bit_select;
     logic [OFFSET_BITS-1:0] offset_value;
     logic [LENGTH_BITS-1:0] length_value;
     logic [WIDTH-1:0]       base_value;
@@ -123,17 +126,30 @@ module tg_table_registers
       .gated_clk   (position_clk)
     );
 
+    // Keep the offset as one-hot byte and bit selects, which take the
+    // decoder off the stage 9 path
     always_ff @(posedge position_clk) begin
       if (reset) begin
-        offset_value <= '0;
+        byte_select <= 8'b1;
+        bit_select <= 8'b1;
         length_value <= '0;
       end else begin
-        offset_value <= write_data[OFFSET_BITS-1:0];
+        byte_select <= 8'b1 << write_data[5:3];
+        bit_select <= 8'b1 << write_data[2:0];
         length_value <= write_data[8 +: LENGTH_BITS];
       end
     end
 
-    assign field_offset[f] = offset_value;
+    assign field_byte_select[f] = byte_select;
+    assign field_bit_select[f] = bit_select;
+
+    // Encode the offset for read-back
+    always_comb begin
+      offset_value = '0;
+      for (int i = 0; i < 8; i++) begin
+        offset_value |= {3'(i) & {3{byte_select[i]}}, 3'(i) & {3{bit_select[i]}}};
+      end
+    end
     assign field_length[f] = length_value;
 
     clock_gate u_base_gate (
