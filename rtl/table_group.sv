@@ -52,7 +52,7 @@ module table_group
   logic [T-1:0][1:0]                     entry_size;
   logic [T-1:0][MACRO_BITS-1:0]          macro_base;
   logic [T-1:0][SLOT_BITS-1:0]           slot_first;
-  logic [T-1:0][SLOT_BITS-1:0]           slot_last;
+  logic [T-1:0][NUM_SLOTS-1:0]           slot_range;
   logic [T-1:0][NUM_FIELDS-1:0][7:0]    field_byte_select;
   logic [T-1:0][NUM_FIELDS-1:0][7:0]    field_bit_select;
   logic [T-1:0][NUM_FIELDS-1:0][LENGTH_BITS-1:0] field_length;
@@ -129,7 +129,7 @@ module table_group
       .entry_size      (entry_size[t]),
       .macro_base      (macro_base[t]),
       .slot_first      (slot_first[t]),
-      .slot_last       (slot_last[t]),
+      .slot_range      (slot_range[t]),
       .field_byte_select (field_byte_select[t]),
       .field_bit_select  (field_bit_select[t]),
       .field_length    (field_length[t]),
@@ -143,7 +143,7 @@ module table_group
       .slot_index   (slot_index_q),
       .table_enable (table_enable[t]),
       .slot_first   (slot_first[t]),
-      .slot_last    (slot_last[t]),
+      .slot_range   (slot_range[t]),
       .hit_valid    (hit_valid[t]),
       .hit_address  (hit_address[t])
     );

@@ -45,9 +45,8 @@ module tg_config_port
   logic [MACRO_REGISTERS-1:0]      access_register;
   logic [MACROS_PER_GROUP-1:0]     macro_conflict;
   logic                            mapped;
-  logic                            busy_conflict;
   logic                            error;
-  logic                            write_allowed;
+  logic                            write_request;
   logic [CFG_DATA_BITS-1:0]        read_data;
 
   // Register the request at the pins
@@ -96,25 +95,24 @@ module tg_config_port
     end
   end
 
+  // Select the addressed register, and refuse unmapped words and tables and
+  // writes to the access registers of a busy macro
+  assign write_request = request & request_write;
+  assign access_register = {{(MACRO_REGISTERS-1){1'b1}}, 1'b0};
+
   for (genvar t = 0; t < TABLES_PER_GROUP; t++) begin : g_table
     assign table_select[t] = table_register & {TABLE_REGISTERS{table_space & (table_number == LOCAL_TABLE_BITS'(t))}};
+    assign table_write[t] = table_select[t] & {TABLE_REGISTERS{write_request}};
   end
-
-  // Refuse unmapped words and tables, and writes to the access registers of a busy macro
-  assign access_register = {{(MACRO_REGISTERS-1){1'b1}}, 1'b0};
 
   for (genvar m = 0; m < MACROS_PER_GROUP; m++) begin : g_macro
     assign macro_select[m] = macro_register & {MACRO_REGISTERS{macro_space & (macro_number == MACRO_BITS'(m))}};
     assign macro_conflict[m] = macro_busy[m] & |(macro_select[m] & access_register);
+    assign macro_write[m] = macro_select[m] & {MACRO_REGISTERS{write_request & ~macro_conflict[m]}};
   end
 
   assign mapped = |table_select | |macro_select;
-  assign busy_conflict = |macro_conflict;
-  assign error = request & (~mapped | (request_write & busy_conflict));
-  assign write_allowed = request & request_write & ~error;
-
-  assign table_write = table_select & {(TABLES_PER_GROUP*TABLE_REGISTERS){write_allowed}};
-  assign macro_write = macro_select & {(MACROS_PER_GROUP*MACRO_REGISTERS){write_allowed}};
+  assign error = request & (~mapped | (request_write & |macro_conflict));
 
   // Gather read data
   always_comb begin

@@ -9,13 +9,11 @@ module tg_resolver
   input  logic [NUM_SLOTS-1:0][INDEX_BITS-1:0] slot_index,
   input  logic                                table_enable,
   input  logic [SLOT_BITS-1:0]                slot_first,
-  input  logic [SLOT_BITS-1:0]                slot_last,
+  input  logic [NUM_SLOTS-1:0]                slot_range,
   output logic                                hit_valid,
   output logic [HIT_ADDR_BITS-1:0]            hit_address
 );
 
-  logic [NUM_SLOTS-1:0]  from_first;
-  logic [NUM_SLOTS-1:0]  to_last;
   logic [NUM_SLOTS-1:0]  slot_request;
   logic [NUM_SLOTS-1:0]  slot_grant;
   logic                  hit;
@@ -24,9 +22,7 @@ module tg_resolver
   logic [RANK_BITS-1:0]  winner_rank;
 
   // Mask the slot flags to the table's range
-  assign from_first = {NUM_SLOTS{1'b1}} << slot_first;
-  assign to_last = {NUM_SLOTS{1'b1}} >> (SLOT_BITS'(NUM_SLOTS - 1) - slot_last);
-  assign slot_request = slot_flag & from_first & to_last;
+  assign slot_request = slot_flag & slot_range;
 
   tg_priority_tree u_tree (
     .request (slot_request),

@@ -19,7 +19,7 @@ module tg_table_registers
   output logic [1:0]                             entry_size,
   output logic [MACRO_BITS-1:0]                  macro_base,
   output logic [SLOT_BITS-1:0]                   slot_first,
-  output logic [SLOT_BITS-1:0]                   slot_last,
+  output logic [NUM_SLOTS-1:0]                   slot_range,
   output logic [NUM_FIELDS-1:0][7:0]             field_byte_select,
   output logic [NUM_FIELDS-1:0][7:0]             field_bit_select,
   output logic [NUM_FIELDS-1:0][LENGTH_BITS-1:0] field_length,
@@ -54,6 +54,8 @@ module tg_table_registers
 
   logic                                     control_clk;
   logic                                     slots_clk;
+  logic [SLOT_BITS-1:0]                     slot_last;
+  logic [NUM_SLOTS-1:0]                     write_range;
   logic                                     range_error;
   logic [REGISTERS-1:0][CFG_DATA_BITS-1:0]  register_value;
 
@@ -77,7 +79,9 @@ module tg_table_registers
     end
   end
 
-  // Slot range
+  // Slot range, kept decoded as well to take the comparisons off stage 4
+  assign write_range = ({NUM_SLOTS{1'b1}} << write_data[3:0]) & ({NUM_SLOTS{1'b1}} >> (SLOT_BITS'(NUM_SLOTS - 1) - write_data[11:8]));
+
   clock_gate u_slots_gate (
     .clk         (clk),
     .enable      (register_write[SLOTS] | reset),
@@ -89,9 +93,11 @@ module tg_table_registers
     if (reset) begin
       slot_first <= '0;
       slot_last <= '0;
+      slot_range <= NUM_SLOTS'(1);
     end else begin
       slot_first <= write_data[3:0];
       slot_last <= write_data[11:8];
+      slot_range <= write_range;
     end
   end
 
