@@ -42,6 +42,7 @@ module tg_extractor
   logic                  record_load;
   logic                  record_clk;
 
+  // Extract the fields, which come out as zero unless the record is valid
   assign record_load = entry_valid & ~reset;
 
   for (genvar f = 0; f < NUM_FIELDS; f++) begin : g_field

@@ -157,7 +157,7 @@ module tg_macro
   );
 
   // Read back the registers
-  assign register_value[OWNER] = CFG_DATA_BITS'({owner_enable, 5'b0, owner_table});
+  assign register_value[OWNER] = CFG_DATA_BITS'({owner_enable, 8'(owner_table)});
   assign register_value[ROW] = CFG_DATA_BITS'(access_row);
   assign register_value[COMMAND] = {busy, 30'b0, access_write};
 

@@ -156,6 +156,7 @@ module tg_table_registers
         offset_value |= {3'(i) & {3{byte_select[i]}}, 3'(i) & {3{bit_select[i]}}};
       end
     end
+
     assign field_length[f] = length_value;
 
     clock_gate u_base_gate (
