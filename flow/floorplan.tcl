@@ -14,6 +14,7 @@ read_constraints func
 
 # Make the rows and tracks
 # The core fills the die, because the macros stand flush with its edges.
+lassign [die_size] die_width die_height
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]

@@ -69,6 +69,20 @@ hilomap -singleton -hicell [vt_cell TIEHIx1 $primary_vt] H -locell [vt_cell TIEL
 insbuf -buf [vt_cell BUFx2 $primary_vt] A Y
 check -assert -mapped
 
+# Drop the parameters of black-box instances
+# Slang passes the module's local parameters along, and OpenROAD's netlist
+# reader takes none.
+foreach module $black_boxes {
+  set listing [tee -q -s result.string dump t:$module]
+  set names {}
+  foreach {- name} [regexp -all -inline -line {^\s*parameter\s+\\(\S+)} $listing] {
+    lappend names $name
+  }
+  foreach name [lsort -unique $names] {
+    setparam -unset $name t:$module
+  }
+}
+
 # Report and write
 tee -o $build_dir/reports/1_synth_stat.rpt stat {*}$liberty_args
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v

@@ -5,15 +5,18 @@ read_db $build_dir/3_3_detail_place.odb
 set corner $::env(CORNER)
 read_timing_views $corner
 
-# Read the constraints without drivers and case analysis
+# Read the constraints without drivers
 # write_timing_model would count an input's driving cell into every arc, and
-# the top sets its own drivers. Without case analysis the scan arcs stay in the
-# view, so the top's shift mode can time them.
+# the top sets its own drivers.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
-rename set_case_analysis {}
-proc set_case_analysis {args} {}
 read_constraints func
+
+# Free the scan enable, so the scan arcs stay in the view for the top's shift
+# mode. The reset bypass stays off: in test mode it feeds every reset flop
+# straight from rst_n, which would set an 800 ps setup time on rst_n in the
+# functional view.
+free_scan_enable
 set_wire_parasitics
 estimate_parasitics -placement
 

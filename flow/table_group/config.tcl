@@ -11,9 +11,12 @@ set synth_macro_liberty [list $ram_liberty]
 # Outline
 # Heights are whole multiples of 2.16 um, the common pitch of the M4 tracks
 # (0.048) and the rows (0.27), so that the group's pins land on the top's
-# tracks in every copy.
-set die_width 102.384
+# tracks in every copy. Widths are multiples of 0.432 um (sites and M5).
+set die_width 96.768
 set die_height 170.64
+proc die_size {} {
+  return [list $::die_width $::die_height]
+}
 
 # SRAM columns
 # The outer column's pins face a channel of at least 15 um, because shorter

@@ -1,0 +1,45 @@
+# Match resolve settings
+
+set design_name match_resolve
+
+# Macros and black boxes
+# The groups are read as the abstract and timing views of the placed group.
+set group_views [file dirname $build_dir]/table_group/views
+set monitor_views ip/vt_monitor
+# Slang still resolves the group's own RTL, so the SRAM's view is read too.
+set black_boxes {table_group vt_monitor}
+set synth_macro_liberty [list $ram_liberty]
+set macro_lefs [list $group_views/table_group.lef $monitor_views/vt_monitor.lef]
+set macro_liberty [dict create]
+foreach {corner suffix} {SS ss TT tt FF ff} {
+  dict set macro_liberty $corner [list \
+    $group_views/table_group_$suffix.lib $monitor_views/vt_monitor_$suffix.lib]
+}
+
+# Outline
+# Two groups and the channel set the height, and two groups and the spine
+# the width. Both stay on the 0.432 um grid of sites and M5 tracks, and the
+# group's own size is read from its abstract.
+set spine_width 49.68
+set channel_height 10.8
+proc die_size {} {
+  set group [[ord::get_db] findMaster table_group]
+  set ::group_width [ord::dbu_to_microns [$group getWidth]]
+  set ::group_height [ord::dbu_to_microns [$group getHeight]]
+  set ::die_width [expr {2 * $::group_width + $::spine_width}]
+  set ::die_height [expr {2 * $::group_height + $::channel_height}]
+  return [list $::die_width $::die_height]
+}
+
+# Sensor keep-out
+set sensor_halo 5.0
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Placement
+set place_density 0.60
+
+# Scan chains per clock port
+set scan_chains {clk {8 9} pclk {10} sens_clk {11}}
