@@ -54,36 +54,38 @@ foreach inst [$block getInsts] {
 
 # Order flip-flops in bands across the block
 # Each band is walked in the opposite direction to the one before, so a chain
-# snakes through its region without long returns.
-proc snake_order {insts band_height} {
-  set keyed {}
+# snakes through its region without long returns. The bands run towards the
+# scan output, so the last flip-flop sits near its port.
+proc snake_order {insts band_height end_y} {
+  set bands [dict create]
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    lappend keyed [list [expr {int($y / $band_height)}] $x $y [$inst getName] $inst]
+    dict lappend bands [expr {int($y / $band_height)}] [list $x [$inst getName] $inst]
+  }
+  set keyed {}
+  foreach band [dict keys $bands] {
+    set centre [expr {($band + 0.5) * $band_height}]
+    lappend keyed [list [expr {abs($centre - $end_y)}] $band]
   }
   set ordered {}
-  set bands [dict create]
-  foreach item $keyed {
-    dict lappend bands [lindex $item 0] $item
-  }
   set forward 1
-  foreach band [lsort -integer [dict keys $bands]] {
-    set items [lsort -dictionary -index 3 [dict get $bands $band]]
-    set items [lsort -integer -index 1 [expr {$forward ? "-increasing" : "-decreasing"}] $items]
-    foreach item $items {
-      lappend ordered [lindex $item 4]
+  foreach item [lsort -real -decreasing -index 0 [lsort -integer -index 1 $keyed]] {
+    set items [lsort -dictionary -index 1 [dict get $bands [lindex $item 1]]]
+    set items [lsort -integer -index 0 [expr {$forward ? "-increasing" : "-decreasing"}] $items]
+    foreach entry $items {
+      lappend ordered [lindex $entry 2]
     }
     set forward [expr {!$forward}]
   }
   return $ordered
 }
 
-# Split a domain into chains of equal length, south to north
-proc split_chains {insts count} {
+# Split a domain into chains of equal length along the level's axis
+proc split_chains {insts count axis} {
   set keyed {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    lappend keyed [list $y $x [$inst getName] $inst]
+    lappend keyed [list [expr {$axis eq "x" ? $x : $y}] [expr {$axis eq "x" ? $y : $x}] [$inst getName] $inst]
   }
   set keyed [lsort -dictionary -index 2 $keyed]
   set keyed [lsort -integer -index 1 $keyed]
@@ -166,16 +168,18 @@ dict for {port chains} $scan_chains {
   if {![dict exists $domains $port]} {
     utl::error FLW 32 "no scan flip-flop is clocked from $port"
   }
-  set parts [split_chains [dict get $domains $port] [llength $chains]]
+  set parts [split_chains [dict get $domains $port] [llength $chains] $scan_split_axis]
   foreach chain $chains part $parts {
     set input_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     if {$input_net eq "NULL"} {
       set input_net [odb::dbNet_create $block scan_in_$chain]
       [$block findBTerm "scan_in\[$chain\]"] connect $input_net
     }
+    set output_box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+    set end_y [expr {([$output_box yMin] + [$output_box yMax]) / 2}]
     set previous $input_net
     set position 0
-    foreach inst [snake_order $part $band_height] {
+    foreach inst [snake_order $part $band_height $end_y] {
       [$inst findITerm SI] connect $previous
       set output [$inst findITerm QN]
       set previous [$output getNet]

@@ -189,6 +189,7 @@ proc design_figures {} {
   set cell_area 0.0
   set tap_area 0.0
   set macro_area 0.0
+  set slvt 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
@@ -200,6 +201,9 @@ proc design_figures {} {
     } else {
       incr cells
       set cell_area [expr {$cell_area + $area}]
+      if {[string match *_SL [$master getName]]} {
+        incr slvt
+      }
     }
   }
   set core [$block getCoreArea]
@@ -207,5 +211,6 @@ proc design_figures {} {
   set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
   return [dict create cells $cells taps $taps cell_area_um2 [format %.1f $cell_area] \
     tap_area_um2 [format %.1f $tap_area] macro_area_um2 [format %.1f $macro_area] \
-    core_area_um2 [format %.1f $core_area] utilization_pct [format %.1f $utilization]]
+    core_area_um2 [format %.1f $core_area] utilization_pct [format %.1f $utilization] \
+    slvt_pct [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]]
 }

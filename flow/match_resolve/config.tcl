@@ -43,3 +43,7 @@ set place_density 0.60
 
 # Scan chains per clock port
 set scan_chains {clk {8 9} pclk {10} sens_clk {11}}
+
+# The scan outputs sit on the south edge, so the chains of a clock split
+# west and east and each runs north to south.
+set scan_split_axis x

@@ -33,3 +33,7 @@ set place_density 0.60
 
 # Scan chains per clock port
 set scan_chains {clk {0 1}}
+
+# The scan ports sit at the middle of the east edge, so the chains split
+# north and south and each ends near them.
+set scan_split_axis y
