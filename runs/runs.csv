@@ -2,3 +2,10 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct
 table_group_01,table_group,global placement,-170.2,-9354.5,,,,3282,50.9,166a87e
 table_group_02,table_group,detailed placement,-3.2,-8.8,10.7,0,,3277,51.4,166a87e
 table_group_02b,table_group,detailed placement,-41.7,-1509.6,11.1,0,,3350,51.8,166a87e
+table_group_02c,table_group,detailed placement,-4.6,-8.4,10.9,0,,2890,49.2,94eca31
+table_group_03,table_group,detailed placement,-4.0,-7.2,10.7,0,,2749,51.2,f9cf0d4
+table_group_03b,table_group,detailed placement,5.6,0.0,11.0,0,,2800,51.5,f9cf0d4
+match_resolve_01,match_resolve,global placement,-313.2,-1095.3,,,,2169,79.9,f9cf0d4
+match_resolve_02,match_resolve,detailed placement,16.2,0.0,11.9,0,,2035,80.0,f9cf0d4
+table_group_04,table_group,detailed placement,12.7,0.0,11.0,0,,2800,51.5,cbbcb9b
+match_resolve_03,match_resolve,detailed placement,13.5,0.0,11.8,0,,2031,80.0,cbbcb9b
