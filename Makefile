@@ -17,7 +17,7 @@ BUILD ?= build
 export FLOW_HOME THREADS VT_LIST CLOCK_PERIOD
 
 # RTL of each level
-# designs/*.json lists the same files.
+# designs/*.json lists the same RTL.
 shared_rtl := \
   rtl/match_resolve_pkg.sv \
   rtl/clock_gate.sv \
@@ -85,7 +85,8 @@ $$($(1)_build)/1_synth.v: $$($(1)_build)/1_synth.stamp
 	@grep -A3 "Chip area for" $$(@D)/reports/1_synth_stat.rpt | head -4
 
 # Floorplan with macros, pins and taps
-$$($(1)_build)/2_1_floorplan.stamp: $$($(1)_build)/1_synth.v $$($(1)_views) FORCE
+$$($(1)_build)/2_1_floorplan.stamp: $$($(1)_build)/1_synth.v $$($(1)_views) \
+  $$(call sdc,$(1),func) FORCE
 	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
 	  flow/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl \
 	  $$(call sdc,$(1),func) $$($(1)_views)
@@ -126,7 +127,8 @@ $$($(1)_build)/3_3_detail_place.odb: $$($(1)_build)/3_3_detail_place.stamp
 	$$(call openroad,$(1),3_3_detail_place,detail_place)
 
 # Placed timing at the slow corner
-$$($(1)_build)/3_4_placed_timing.stamp: $$($(1)_build)/3_3_detail_place.odb FORCE
+$$($(1)_build)/3_4_placed_timing.stamp: $$($(1)_build)/3_3_detail_place.odb \
+  $$(call sdc,$(1),shift) FORCE
 	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
 	  flow/placed_timing.tcl $$(call sdc,$(1),func) $$(call sdc,$(1),shift)
 $$($(1)_build)/reports/3_4_placed_figures_func.txt: $$($(1)_build)/3_4_placed_timing.stamp

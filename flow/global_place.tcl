@@ -9,7 +9,11 @@ set_wire_parasitics
 set_routing_limits
 
 # Place
-global_placement -density $place_density -timing_driven -routability_driven
+# The routability mode is left out. Its estimate stopped at a weighted
+# congestion of 1.17 after 1,000 iterations, while a trial global route of the
+# result found no overflow with M3 at 39%, and placing without it took 2
+# minutes instead of 5 and gave 5 ps more slack.
+global_placement -density $place_density -timing_driven
 
 # Report
 estimate_parasitics -placement
