@@ -9,3 +9,5 @@ match_resolve_01,match_resolve,global placement,-313.2,-1095.3,,,,2169,79.9,f9cf
 match_resolve_02,match_resolve,detailed placement,16.2,0.0,11.9,0,,2035,80.0,f9cf0d4
 table_group_04,table_group,detailed placement,12.7,0.0,11.0,0,,2800,51.5,cbbcb9b
 match_resolve_03,match_resolve,detailed placement,13.5,0.0,11.8,0,,2031,80.0,cbbcb9b
+table_group_05,table_group,detailed placement,12.0,0.0,10.7,0,,2788,51.4,a181471
+match_resolve_04,match_resolve,detailed placement,0.9,0.0,11.6,0,,2027,80.0,a181471
