@@ -1,0 +1,72 @@
+# Own checks: four-state reset and scan shift
+
+BUILD ?= build
+PYTHON ?= python3
+checks_build := $(BUILD)/checks
+
+# Placed or later netlist of a level, the latest stage first
+level_netlist = $(firstword $(wildcard $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/3_3_detail_place.v))
+level_report = $(BUILD)/$(1)/reports/scan_chains.rpt
+table_group_netlist ?= $(call level_netlist,table_group)
+match_resolve_netlist ?= $(call level_netlist,match_resolve)
+
+# Clock port of each chain
+table_group_scan_clocks := --clock 0-1=clk
+match_resolve_scan_clocks := --clock 0-9=clk --clock 10=pclk --clock 11=sens_clk
+
+SCAN_LEVELS ?= table_group match_resolve
+
+# Stop when a level has no netlist to simulate
+define need_netlist
+	@if [ -z "$($(1)_netlist)" ] || [ ! -f "$($(1)_netlist)" ]; then \
+	  echo "scan_shift: no placed netlist of $(1) in $(BUILD)/$(1)"; \
+	  echo "scan_shift: FAIL (the check could not run)"; exit 2; fi
+endef
+
+four-state:
+	tests/four_state/run.sh --out $(checks_build)/four_state
+
+table_group-scan-shift:
+	$(call need_netlist,table_group)
+	$(PYTHON) tests/scan_shift/scan_shift.py $(table_group_netlist) table_group \
+	  --report $(call level_report,table_group) $(table_group_scan_clocks) \
+	  --out $(checks_build)/scan_shift/table_group
+
+match_resolve-scan-shift:
+	$(call need_netlist,table_group)
+	$(call need_netlist,match_resolve)
+	$(PYTHON) tests/scan_shift/scan_shift.py $(match_resolve_netlist) match_resolve \
+	  --block $(table_group_netlist),$(call level_report,table_group) \
+	  --report $(call level_report,match_resolve) $(match_resolve_scan_clocks) --timeout 1800 \
+	  --out $(checks_build)/scan_shift/match_resolve
+
+scan-shift: $(addsuffix -scan-shift,$(SCAN_LEVELS))
+
+# Run a check on its bad input and require exit 1 with the planted fault named
+# in its output. Exit 2 means the check could not run, which proves nothing.
+define expect_failure
+	@mkdir -p $(checks_build)
+	@echo "check-faults-own: $(1)"
+	@(rm -f $(checks_build)/$(1).status; $(2) && echo 0 > $(checks_build)/$(1).status || echo $$? > $(checks_build)/$(1).status) 2>&1 | tee $(checks_build)/$(1).txt; \
+	status=$$(cat $(checks_build)/$(1).status); \
+	if [ "$$status" != 1 ]; then \
+	  echo "check-faults-own: $(1) ended with exit $$status, not with a failed check"; exit 1; fi; \
+	if ! grep -q -E '$(3)' $(checks_build)/$(1).txt; then \
+	  echo "check-faults-own: $(1) failed, but its output does not show '$(3)'"; exit 1; fi; \
+	echo "check-faults-own: $(1) failed on its bad input, as it must"
+endef
+
+four_state_fault := tests/four_state/run.sh --patch tests/cases/four_state_no_reset_or.patch \
+  --out $(checks_build)/four_state_fault
+scan_shift_fault := $(PYTHON) tests/scan_shift/scan_shift.py $(checks_build)/scan_shift_fault/broken.v table_group \
+  --report $(call level_report,table_group) $(table_group_scan_clocks) --out $(checks_build)/scan_shift_fault
+
+check-faults-own: four-state table_group-scan-shift
+	$(call expect_failure,four_state_fault,$(four_state_fault),TABLE_CTRL\[0\] .* read [01]*x)
+	@mkdir -p $(checks_build)/scan_shift_fault
+	$(PYTHON) tests/cases/scan_shift_broken_chain.py $(table_group_netlist) \
+	  $(call level_report,table_group) 1 $(checks_build)/scan_shift_fault/broken.v
+	$(call expect_failure,scan_shift_fault,$(scan_shift_fault),chain 1: FAIL. [0-9]+ of [0-9]+ bits wrong)
+	@echo "check-faults-own: PASS"
+
+.PHONY: four-state scan-shift table_group-scan-shift match_resolve-scan-shift check-faults-own
