@@ -40,3 +40,7 @@ The top's worst path changed with the new placement. It is now the
 leave 0.9 ps. With the routability mode the same path had 24.7 ps and the top
 met by 13.5 ps, so that margin rests on placement noise and on the wire
 estimate, and it is the path to watch after the clock tree.
+
+The placement pictures in ``doc/images`` were drawn from these two runs.
+From an empty build folder, ``make ci`` took 3 min 18 s and wrote a global
+placement byte-identical to the one above.

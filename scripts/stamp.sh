@@ -1,16 +1,13 @@
 #!/bin/bash
-# Input stamp of a flow stage
-#
-# Usage: stamp.sh STAMP SETTINGS FILE...
-# Writes STAMP with a hash of the settings and of each file's content, and
-# leaves it untouched when the hash is unchanged, so make reruns a stage only
-# when the content of its inputs changes.
+# Flow stage input stamp
+
 set -euo pipefail
 
 stamp=$1
 settings=$2
 shift 2
 
+# Hash the settings and the content of every input
 new=$(
   {
     printf 'settings %s\n' "$settings"
@@ -24,6 +21,8 @@ new=$(
   } | sha256sum | cut -d' ' -f1
 )
 
+# Rewrite the stamp only when the hash changes
+# Make compares dates, so an untouched stamp keeps the stage from rerunning.
 mkdir -p "$(dirname "$stamp")"
 if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$new" ]; then
   echo "stamp: inputs of $(basename "$stamp" .stamp) changed"
