@@ -80,6 +80,24 @@ Level               Contents                                             Planned
                     crossbar, result registers
 =================== ==================================================== ===============
 
+Sizing choice
+~~~~~~~~~~~~~
+
+The first synthesis of each level gave 23,586 cells for the group (run
+table_group_01) and 15,093 for the top's own logic (run match_resolve_01), so
+109,437 cells in all at four tables per group, against the planned 111,000.
+Five tables per group would have given about 130,000 cells by those counts,
+and 20 tables for 16 TCAM blocks, more than the stage can use, because the
+requirements give up to 16 logical tables. ``TABLES_PER_GROUP`` therefore
+stays at 4.
+
+The later rework of stages 4 and 9 for timing brought the group down to
+18,172 synthesized cells (run table_group_03), so the placed total is now
+about 91,000 (runs table_group_05 and match_resolve_04). By these counts
+five tables per group would come nearer 111,000, but only by adding tables
+that the 16 blocks cannot feed, so no logic is added to reach the planned
+size.
+
 Memories
 ~~~~~~~~
 
