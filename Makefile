@@ -170,10 +170,13 @@ doc/images/%_placement.png: $(BUILD)/%/3_3_detail_place.odb doc/images/placement
 	$(PYTHON) doc/images/placement.py $(BUILD)/$*/placement_shapes.txt $@ 400
 
 # Top targets
-ci: table_group-global-place
+ci-place: table_group-global-place
 views: $(group_view_files)
 place: table_group-place views match_resolve-place
 images: doc/images/table_group_placement.png doc/images/match_resolve_placement.png
 
 FORCE:
-.PHONY: ci views place images FORCE
+.PHONY: ci-place views place images FORCE
+
+include ci.mk
+include tests/checks.mk

@@ -1,0 +1,33 @@
+# Continuous integration
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+ci_out := $(BUILD)/signoff
+floorplan_check = $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# Run the testbench, its mutants and the design description on the RTL
+ci-function:
+	$(SIGNOFF) run signoff/match_resolve.toml --only lock,design,bench,mutants \
+	  -j $(SIGNOFF_CORES) --out $(ci_out)/ci_function
+
+# Hold each level's constraints and taps to the limits before routing
+ci-early: table_group-global-place match_resolve-synth
+	$(SIGNOFF) run signoff/table_group.toml --early $(BUILD)/table_group/3_1_global_place.odb \
+	  -j $(SIGNOFF_CORES) --out $(ci_out)/ci_early_table_group
+	$(SIGNOFF) run signoff/match_resolve.toml --early $(BUILD)/match_resolve/1_synth.v \
+	  -j $(SIGNOFF_CORES) --out $(ci_out)/ci_early_match_resolve
+
+# Hold the placed group to the floorplan and scan targets, and show that the
+# check fails on its planted faults
+ci-floorplan: table_group-global-place
+	DATABASE=$(BUILD)/table_group/3_1_global_place.odb $(floorplan_check)
+	@echo "ci-floorplan: the planted faults must fail the check"
+	@status=0; DATABASE=tests/cases/floorplan_faults.def SETTINGS=tests/cases/floorplan_faults.tcl \
+	  $(floorplan_check) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "ci-floorplan: planted faults gave exit $$status, not 1"; exit 1; fi; \
+	echo "ci-floorplan: the planted faults failed the check, as they must"
+
+ci: ci-function ci-place ci-early ci-floorplan
+	@echo "ci: 4 passed, 0 failed"
+
+.PHONY: ci ci-function ci-early ci-floorplan
