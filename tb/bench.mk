@@ -1,0 +1,47 @@
+# Testbench runs with Verilator
+
+BENCH_DIR ?= build/tb
+BENCH_JOBS ?= 4
+BENCH_TOP := match_resolve_tb
+BENCH_TESTS := workload fields ranges access core_reset apb_reset sensor_reset sensor errors
+
+# Sources: package first, then the rest of the RTL, the macro models and the bench
+BENCH_RTL := rtl/match_resolve_pkg.sv $(filter-out rtl/match_resolve_pkg.sv,$(wildcard rtl/*.sv))
+BENCH_MONITOR := $(firstword $(wildcard models/vt_monitor.sv) $(BENCH_DIR)/vt_monitor.sv)
+BENCH_MODELS := models/fakeram_256x128.sv $(BENCH_MONITOR)
+BENCH_FILES := tb/match_resolve_ref.sv tb/match_resolve_tb.sv
+
+# The clock gate is a kit cell; its model is read where the platform keeps it
+BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	-Wno-TIMESCALEMOD -Wno-SPECIFYIGN -j $(BENCH_JOBS) --top-module $(BENCH_TOP)
+
+BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
+
+# Arguments of each run
+BENCH_ARGS_workload := +test=workload +seed=1
+BENCH_ARGS_fields := +test=fields +seed=2
+BENCH_ARGS_ranges := +test=ranges +seed=3
+BENCH_ARGS_access := +test=access +seed=4
+BENCH_ARGS_core_reset := +test=core_reset +seed=5
+BENCH_ARGS_apb_reset := +test=apb_reset +seed=6
+BENCH_ARGS_sensor_reset := +test=sensor_reset +seed=7
+BENCH_ARGS_sensor := +test=sensor +seed=8 +sens_ps=10037
+BENCH_ARGS_errors := +test=errors +seed=9
+
+.PHONY: bench bench-build $(addprefix bench-,$(BENCH_TESTS))
+
+bench-build: $(BENCH_BINARY)
+
+$(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/bench.mk
+	mkdir -p $(BENCH_DIR)
+	verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) \
+		> $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+$(addprefix bench-,$(BENCH_TESTS)): bench-%: $(BENCH_BINARY)
+	@echo "bench: $* ($(BENCH_ARGS_$*))"
+	@/usr/bin/time -f "bench: $* took %e s" $(BENCH_BINARY) $(BENCH_ARGS_$*) +period_ns=0.889 \
+		> $(BENCH_DIR)/$*.log 2>&1; tail -3 $(BENCH_DIR)/$*.log
+
+bench: $(addprefix bench-,$(BENCH_TESTS))

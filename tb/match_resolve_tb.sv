@@ -1,0 +1,1842 @@
+// Match resolve testbench
+
+module match_resolve_tb;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  import match_resolve_pkg::*;
+  import match_resolve_ref::*;
+
+  localparam int B = NUM_BUSES;
+  localparam int WATCHDOG_NS = 400_000;
+
+  // Ports
+  logic clk;
+  logic rst_n;
+  logic [NUM_BLOCKS-1:0] hit_flag;
+  logic [NUM_BLOCKS*INDEX_BITS-1:0] hit_index;
+  logic [B-1:0] result_valid;
+  logic [B*ACTION_BITS-1:0] result_action;
+  logic [B*INSTR_BITS-1:0] result_instr;
+  logic [B*METER_BITS-1:0] result_meter;
+  logic [B*STATEFUL_BITS-1:0] result_stateful;
+  logic [B*NEXT_BITS-1:0] result_next;
+  logic pclk;
+  logic presetn;
+  logic [15:0] apb_paddr;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic sens_clk;
+  logic sens_rst_n;
+  logic scan_en;
+  logic test_mode;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  match_resolve dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hit_flag(hit_flag),
+    .hit_index(hit_index),
+    .result_valid(result_valid),
+    .result_action(result_action),
+    .result_instr(result_instr),
+    .result_meter(result_meter),
+    .result_stateful(result_stateful),
+    .result_next(result_next),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .sens_clk(sens_clk),
+    .sens_rst_n(sens_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  resolve_model model;
+  sensor_model sensor;
+
+  // Run options
+  string test_name;
+  int seed;
+  real period_ns;
+  longint clk_period;
+  longint pclk_period;
+  longint sens_period;
+  longint pclk_phase;
+  longint sens_phase;
+  int bench_errors;
+
+  // Clocks
+  initial begin
+    clk = 0;
+    forever begin
+      #(clk_period / 2);
+      clk = 1;
+      #(clk_period - clk_period / 2);
+      clk = 0;
+    end
+  end
+
+  initial begin
+    pclk = 0;
+    #(pclk_phase);
+    forever begin
+      pclk = 1;
+      #(pclk_period / 2);
+      pclk = 0;
+      #(pclk_period - pclk_period / 2);
+    end
+  end
+
+  initial begin
+    sens_clk = 0;
+    #(sens_phase);
+    forever begin
+      sens_clk = 1;
+      #(sens_period / 2);
+      sens_clk = 0;
+      #(sens_period - sens_period / 2);
+    end
+  end
+
+  // Edge counters
+  longint clk_edge;
+  longint pclk_edge;
+
+  always @(posedge pclk)
+    pclk_edge <= pclk_edge + 1;
+
+  // Reset history
+  longint core_fall;
+  longint core_rise;
+  bit core_low;
+  longint apb_fall;
+  longint apb_rise;
+  bit apb_low;
+  longint sens_fall;
+  longint sens_rise;
+  bit sens_low;
+
+  function automatic void fail(string message);
+    bench_errors++;
+    $error("%s", message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0t ps] %s", $time, message);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Hit traffic
+  // ---------------------------------------------------------------------
+
+  typedef enum int {
+    TRAFFIC_OFF,
+    TRAFFIC_RANDOM,
+    TRAFFIC_EXCLUSIVE
+  } traffic_t;
+
+  traffic_t traffic;
+  int block_rate [NUM_BLOCKS];
+  int index_pool [NUM_BLOCKS][$];
+  logic [NUM_BLOCKS-1:0] drive_flag;
+  logic [NUM_BLOCKS*INDEX_BITS-1:0] drive_index;
+  bit judge;
+
+  // Exclusive traffic: tables in pairs that share a bus
+  int pair_table [B][2];
+  int table_first [NUM_TABLES];
+  int table_last [NUM_TABLES];
+  int table_ranks [NUM_TABLES];
+  int slot_block [NUM_SLOTS];
+
+  function automatic int pick_index(int block);
+    if (index_pool[block].size() == 0)
+      return $urandom_range(511, 0);
+    return index_pool[block][$urandom_range(index_pool[block].size() - 1, 0)];
+  endfunction
+
+  function automatic void random_hits();
+    for (int b = 0; b < NUM_BLOCKS; b++) begin
+      drive_flag[b] = ($urandom_range(99, 0) < block_rate[b]);
+      drive_index[INDEX_BITS*b +: INDEX_BITS] = 9'(pick_index(b));
+    end
+  endfunction
+
+  // Pick flags so that at most one table of each pair hits and every hit is in range
+  function automatic void exclusive_hits();
+    bit active [NUM_TABLES];
+    bit listed [NUM_TABLES];
+    bit blocked [NUM_SLOTS];
+    bit slot_flag [NUM_SLOTS];
+    int choice;
+    int options [$];
+    int t;
+    for (int i = 0; i < NUM_TABLES; i++) begin
+      active[i] = 0;
+      listed[i] = 0;
+    end
+    for (int p = 0; p < B; p++) begin
+      choice = $urandom_range(19, 0);
+      for (int j = 0; j < 2; j++)
+        listed[pair_table[p][j]] = 1;
+      if (choice < 9)
+        active[pair_table[p][0]] = 1;
+      else if (choice < 18)
+        active[pair_table[p][1]] = 1;
+    end
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      blocked[s] = 0;
+      slot_flag[s] = 0;
+      for (int i = 0; i < NUM_TABLES; i++) begin
+        if (!listed[i] || s < table_first[i] || s > table_last[i])
+          continue;
+        if (!active[i] || s - table_first[i] >= table_ranks[i])
+          blocked[s] = 1;
+      end
+    end
+    for (int p = 0; p < B; p++) begin
+      for (int j = 0; j < 2; j++) begin
+        t = pair_table[p][j];
+        if (!active[t])
+          continue;
+        options.delete();
+        for (int s = table_first[t]; s <= table_last[t]; s++)
+          if (!blocked[s])
+            options.push_back(s);
+        if (options.size() == 0)
+          continue;
+        choice = options[$urandom_range(options.size() - 1, 0)];
+        slot_flag[choice] = 1;
+        foreach (options[i])
+          if (options[i] > choice && $urandom_range(3, 0) == 0)
+            slot_flag[options[i]] = 1;
+      end
+    end
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      drive_flag[slot_block[s]] = slot_flag[s];
+      drive_index[INDEX_BITS*slot_block[s] +: INDEX_BITS] = 9'(pick_index(slot_block[s]));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    clk_edge = clk_edge + 1;
+    model.compare(clk_edge, result_valid, result_action, result_instr, result_meter, result_stateful, result_next,
+                  judge);
+    model.clock_edge(clk_edge, drive_flag, drive_index);
+    case (traffic)
+      TRAFFIC_RANDOM:
+        random_hits();
+      TRAFFIC_EXCLUSIVE:
+        exclusive_hits();
+      default: begin
+        drive_flag = '0;
+        drive_index = '0;
+      end
+    endcase
+    hit_flag <= drive_flag;
+    hit_index <= drive_index;
+  end
+
+  // ---------------------------------------------------------------------
+  // APB master
+  // ---------------------------------------------------------------------
+
+  int transfers;
+  int core_cycles_max;
+  bit last_aborted;
+
+  // Register addresses
+  function automatic logic [15:0] table_address(int t, int offset);
+    return 16'(((1 + t / TABLES_PER_GROUP) << 12) + (t % TABLES_PER_GROUP) * 'h80 + offset);
+  endfunction
+
+  function automatic logic [15:0] macro_address(int m, int offset);
+    return 16'(((1 + m / MACROS_PER_GROUP) << 12) + 'h400 + (m % MACROS_PER_GROUP) * 'h20 + offset);
+  endfunction
+
+  localparam logic [15:0] BLOCK_ID = 16'h0000;
+  localparam logic [15:0] BUS_COLLISION = 16'h0004;
+  localparam logic [15:0] SLOT_MAP0 = 16'h0010;
+  localparam logic [15:0] SENS_CTRL = 16'h8000;
+  localparam logic [15:0] SENS_DATA = 16'h8004;
+
+  function automatic logic [15:0] table_bus_address(int t);
+    return 16'('h40 + 4 * t);
+  endfunction
+
+  function automatic logic [15:0] ctrl_address(int t);
+    return table_address(t, 'h0);
+  endfunction
+
+  function automatic logic [15:0] slots_address(int t);
+    return table_address(t, 'h4);
+  endfunction
+
+  function automatic logic [15:0] status_address(int t);
+    return table_address(t, 'h8);
+  endfunction
+
+  function automatic logic [15:0] pos_address(int t, int f);
+    return table_address(t, 'h10 + 4 * f);
+  endfunction
+
+  function automatic logic [15:0] base_address(int t, int f);
+    return table_address(t, 'h30 + 4 * f);
+  endfunction
+
+  function automatic logic [15:0] owner_address(int m);
+    return macro_address(m, 'h0);
+  endfunction
+
+  function automatic logic [15:0] row_address(int m);
+    return macro_address(m, 'h4);
+  endfunction
+
+  function automatic logic [15:0] cmd_address(int m);
+    return macro_address(m, 'h8);
+  endfunction
+
+  function automatic logic [15:0] data_address(int m, int i);
+    return macro_address(m, 'h10 + 4 * i);
+  endfunction
+
+  // Response rules around the resets, for a setup phase starting at setup_time
+  function automatic void core_reset_rules(longint setup_time, longint end_time, output bit overlap,
+                                           output bit performed_before, output bit must_error);
+    longint rise;
+    rise = core_low ? end_time : core_rise;
+    overlap = core_fall >= 0 && core_fall <= end_time && rise + 4 * pclk_period > setup_time;
+    performed_before = overlap && core_fall >= setup_time;
+    must_error = core_low && core_fall + 3 * pclk_period <= setup_time;
+  endfunction
+
+  function automatic void sens_reset_rules(longint setup_time, longint end_time, output bit overlap,
+                                           output bit must_error);
+    longint rise;
+    rise = sens_low ? end_time : sens_rise;
+    overlap = sens_fall >= 0 && sens_fall <= end_time && rise + 4 * pclk_period > setup_time;
+    must_error = sens_low && sens_fall + 3 * pclk_period <= setup_time;
+  endfunction
+
+  // One APB3 transfer, checked against the models
+  task automatic apb_transfer(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error);
+    longint setup_time;
+    longint start_edge;
+    longint end_time;
+    int cycles;
+    bit core;
+    bit sensor_region;
+    bit overlap;
+    bit performed_before;
+    bit must_error;
+    bit sens_overlap;
+    bit sens_must_error;
+    response_t expected;
+    register_t target;
+    int limit;
+    rdata = 0;
+    error = 0;
+    last_aborted = 0;
+    target = decode(address);
+    core = is_core_region(address);
+    sensor_region = is_sensor_region(address);
+
+    // Setup phase
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= write ? wdata : 32'($urandom());
+    @(posedge pclk);
+    setup_time = $time - pclk_period;
+    start_edge = clk_edge;
+    expected = model.expect_response(write, address, start_edge);
+    if (core && write && expected != RESPONSE_ERROR)
+      model.begin_write(address, wdata, start_edge);
+    apb_penable <= 1;
+    cycles = 1;
+
+    // Access phase
+    limit = 24;
+    forever begin
+      @(posedge pclk);
+      cycles++;
+      if (!presetn) begin
+        last_aborted = 1;
+        break;
+      end
+      if (apb_pready)
+        break;
+      if (core_low || sens_low)
+        limit = cycles + 24;
+      if (cycles > limit) begin
+        fail($sformatf("transfer to %04h: no PREADY after %0d cycles", address, cycles));
+        break;
+      end
+    end
+    end_time = $time;
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    apb_psel <= 0;
+    apb_penable <= 0;
+    transfers++;
+
+    // Transfer cut by an APB reset
+    if (last_aborted) begin
+      if (core && write && expected != RESPONSE_ERROR)
+        model.end_write(0, 1, clk_edge);
+      return;
+    end
+
+    // Response rules
+    core_reset_rules(setup_time, end_time, overlap, performed_before, must_error);
+    sens_reset_rules(setup_time, end_time, sens_overlap, sens_must_error);
+    if (cycles == 2)
+      fail($sformatf("transfer to %04h: PREADY high in the first access cycle", address));
+    if (core) begin
+      if (overlap && expected == RESPONSE_OKAY)
+        expected = RESPONSE_EITHER;
+      if (must_error)
+        expected = RESPONSE_ERROR;
+      if (must_error && cycles > 3)
+        fail($sformatf("transfer to %04h during core reset took %0d cycles, not at once", address, cycles));
+      if (!overlap && cycles > 8)
+        fail($sformatf("core transfer to %04h took %0d pclk cycles", address, cycles));
+      if (!overlap && cycles > core_cycles_max)
+        core_cycles_max = cycles;
+    end else if (sensor_region) begin
+      expected = RESPONSE_OKAY;
+      if (target.kind == REG_UNMAPPED || (write && target.kind == REG_SENS_DATA))
+        expected = RESPONSE_ERROR;
+      else if (sens_must_error)
+        expected = RESPONSE_ERROR;
+      else if (sens_overlap)
+        expected = RESPONSE_EITHER;
+      if (!(write && target.kind == REG_SENS_CTRL) && cycles != 3 && setup_time > apb_rise + pclk_period)
+        fail($sformatf("sensor transfer to %04h took %0d cycles, expected 3", address, cycles));
+    end else begin
+      expected = RESPONSE_ERROR;
+      if (cycles > 8)
+        fail($sformatf("unmapped transfer to %04h took %0d cycles", address, cycles));
+    end
+    if (expected == RESPONSE_OKAY && error)
+      fail($sformatf("%s %04h: unexpected PSLVERR", write ? "write" : "read", address));
+    if (expected == RESPONSE_ERROR && !error)
+      fail($sformatf("%s %04h: PSLVERR expected", write ? "write" : "read", address));
+    if (!write && error && rdata != 0)
+      fail($sformatf("read %04h with PSLVERR returns %08h, not zero", address, rdata));
+
+    // Model updates and read checks
+    if (core && write && expected != RESPONSE_ERROR)
+      model.end_write(error, performed_before, clk_edge);
+    if (core && !write && !error)
+      model.check_read(address, rdata, start_edge, clk_edge);
+    if (sensor_region && !error) begin
+      if (write && target.kind == REG_SENS_CTRL) begin
+        sensor.control_write(wdata, end_time);
+      end else if (!write && target.kind == REG_SENS_CTRL) begin
+        if (rdata != {25'h0, sensor.control})
+          fail($sformatf("SENS_CTRL reads %08h, expected %08h", rdata, {25'h0, sensor.control}));
+      end else if (!write && target.kind == REG_SENS_DATA) begin
+        sensor.reading(rdata, end_time);
+      end
+    end
+    last_cycles = cycles;
+  endtask
+
+  int last_cycles;
+
+  // Transfers are queued to one process, so the transfer code is built once
+  typedef struct {
+    bit write;
+    logic [15:0] address;
+    logic [31:0] wdata;
+  } request_t;
+
+  request_t requests [$];
+  int requests_posted;
+  int requests_done;
+  logic [31:0] response_data;
+  bit response_error;
+
+  initial begin
+    request_t request;
+    requests_posted = 0;
+    requests_done = 0;
+    forever begin
+      wait (requests.size() > 0);
+      request = requests.pop_front();
+      apb_transfer(request.write, request.address, request.wdata, response_data, response_error);
+      requests_done++;
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error);
+    int ticket;
+    ticket = requests_posted;
+    requests_posted++;
+    requests.push_back('{write, address, wdata});
+    wait (requests_done > ticket);
+    rdata = response_data;
+    error = response_error;
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    apb_access(1, address, data, rdata, error);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    apb_access(0, address, 0, data, error);
+  endtask
+
+  // Read a register and discard the value (the models check it)
+  task automatic check_register(input logic [15:0] address);
+    logic [31:0] data;
+    read_register(address, data);
+  endtask
+
+  // Write with a response that the caller expects
+  task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input bit error_expected);
+    logic [31:0] rdata;
+    bit error;
+    apb_access(1, address, data, rdata, error);
+    if (error != error_expected)
+      fail($sformatf("write %04h: PSLVERR %0d, expected %0d", address, error, error_expected));
+  endtask
+
+  // Wait until a macro has no pending access
+  task automatic wait_access(input int m, input int polls);
+    logic [31:0] data;
+    for (int i = 0; i < polls; i++) begin
+      read_register(cmd_address(m), data);
+      if (!data[31])
+        return;
+    end
+    fail($sformatf("macro %0d: access still busy after %0d polls", m, polls));
+  endtask
+
+  // Write one indirection word; ACC_DATA parts that already hold the value are kept
+  task automatic write_word(input int m, input int r, input logic [127:0] word);
+    if (model.acc_row[m] != 8'(r))
+      write_register(row_address(m), r);
+    for (int i = 0; i < 4; i++)
+      if (!model.acc_data_known[m][i] || model.acc_data[m][32*i +: 32] != word[32*i +: 32])
+        write_register(data_address(m, i), word[32*i +: 32]);
+    write_register(cmd_address(m), 1);
+  endtask
+
+  // Read one indirection word back and check it against the model
+  task automatic read_word(input int m, input int r, output logic [127:0] word);
+    logic [31:0] data;
+    write_register(row_address(m), r);
+    write_register(cmd_address(m), 0);
+    wait_access(m, 40);
+    for (int i = 0; i < 4; i++) begin
+      read_register(data_address(m, i), data);
+      word[32*i +: 32] = data;
+    end
+    if (!model.word_allowed(m, r, word))
+      fail($sformatf("macro %0d row %0d reads %032h, expected %032h", m, r, word, model.memory[m][r]));
+    model.adopt_word(m, r, word);
+  endtask
+
+  function automatic logic [127:0] random_word();
+    return {$urandom(), $urandom(), $urandom(), $urandom()};
+  endfunction
+
+  // Next word for a macro: ACC_DATA with one part replaced, to save transfers
+  function automatic logic [127:0] next_word(int m);
+    logic [127:0] word;
+    for (int i = 0; i < 4; i++)
+      if (!model.acc_data_known[m][i])
+        return random_word();
+    word = model.acc_data[m];
+    word[32 * $urandom_range(3, 0) +: 32] = $urandom();
+    return word;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------
+
+  task automatic core_reset(input longint low_time);
+    rst_n = 0;
+    core_low = 1;
+    core_fall = $time;
+    note($sformatf("core reset for %0d ps after edge %0d", low_time, clk_edge));
+    model.core_reset_assert(clk_edge);
+    #(low_time);
+    rst_n = 1;
+    core_low = 0;
+    core_rise = $time;
+    model.core_reset_release();
+  endtask
+
+  task automatic sens_reset(input longint low_time);
+    sens_rst_n = 0;
+    sens_low = 1;
+    sens_fall = $time;
+    sensor.reset($time);
+    #(low_time);
+    sens_rst_n = 1;
+    sens_low = 0;
+    sens_rise = $time;
+  endtask
+
+  task automatic apb_reset(input longint low_time);
+    presetn = 0;
+    apb_low = 1;
+    apb_fall = $time;
+    sensor.reset($time);
+    #(low_time);
+    presetn = 1;
+    apb_low = 0;
+    apb_rise = $time;
+  endtask
+
+  // PREADY, PRDATA and PSLVERR outside completion, and PREADY in APB reset
+  longint apb_low_edges;
+  always @(posedge pclk) begin
+    if (!presetn)
+      apb_low_edges <= apb_low_edges + 1;
+    else
+      apb_low_edges <= 0;
+    if (judge && !apb_pready && (apb_prdata != 0 || apb_pslverr))
+      fail($sformatf("PRDATA %08h PSLVERR %0d while PREADY is low", apb_prdata, apb_pslverr));
+    if (judge && !presetn && apb_low_edges >= 2 && apb_pready)
+      fail("PREADY high while the APB slave is in reset");
+  end
+
+  // ---------------------------------------------------------------------
+  // Configuration helpers
+  // ---------------------------------------------------------------------
+
+  int enabled_tables;
+  int bench_ctrl [NUM_TABLES];
+
+  task automatic set_slot_map(input int map [NUM_SLOTS]);
+    logic [31:0] word;
+    for (int half = 0; half < 2; half++) begin
+      word = 0;
+      for (int s = 0; s < 8; s++)
+        word[4*s +: 4] = 4'(map[8*half + s]);
+      write_register(SLOT_MAP0 + 16'(4 * half), word);
+    end
+    for (int s = 0; s < NUM_SLOTS; s++)
+      slot_block[s] = map[s];
+  endtask
+
+  task automatic disable_all();
+    for (int t = 0; t < NUM_TABLES; t++)
+      if (model.config_old.table_enable[t]) begin
+        bench_ctrl[t] = bench_ctrl[t] & ~1;
+        write_register(ctrl_address(t), bench_ctrl[t]);
+      end
+  endtask
+
+  task automatic enable_table(input int t, input bit enable);
+    bench_ctrl[t] = (bench_ctrl[t] & ~1) | int'(enable);
+    write_register(ctrl_address(t), bench_ctrl[t]);
+  endtask
+
+  // Field set-up, with the extreme values mixed in
+  task automatic set_fields(input int t, input bit extreme);
+    int offset;
+    int length;
+    longint base;
+    int width;
+    for (int f = 0; f < NUM_FIELDS; f++) begin
+      width = field_width(f);
+      offset = $urandom_range(63, 0);
+      length = $urandom_range(width, 1);
+      base = $urandom_range(32'hFFFF_FFFF, 0) & ((64'h1 << width) - 1);
+      if (extreme) begin
+        case ($urandom_range(3, 0))
+          0: offset = 0;
+          1: offset = 63;
+          default: ;
+        endcase
+        case ($urandom_range(3, 0))
+          0: length = 0;
+          1: length = width;
+          2: length = 31;
+          default: ;
+        endcase
+        if ($urandom_range(1, 0) == 1)
+          base = (64'h1 << width) - 1 - $urandom_range(3, 0);
+      end else begin
+        offset = $urandom_range(8 << (bench_ctrl[t] >> 4 & 3), 0) % 64;
+      end
+      write_register(pos_address(t, f), {length[4:0], 2'b00, offset[5:0]});
+      write_register(base_address(t, f), 32'(base));
+    end
+  endtask
+
+  // Rows that the index pools can reach, written with random data
+  bit row_tables [NUM_TABLES];
+
+  task automatic write_reachable_rows(input int limit_per_macro);
+    int k;
+    int rank;
+    int address;
+    int word;
+    int macro;
+    int written [NUM_MACROS];
+    for (int m = 0; m < NUM_MACROS; m++)
+      written[m] = 0;
+    for (int t = 0; t < NUM_TABLES; t++) begin
+      if (!row_tables[t] || model.config_old.first[t] > model.config_old.last[t])
+        continue;
+      k = 4 - int'(model.config_old.size[t]);
+      for (int s = model.config_old.first[t]; s <= model.config_old.last[t]; s++) begin
+        rank = s - model.config_old.first[t];
+        foreach (index_pool[model.config_old.slot_map[s]][i]) begin
+          address = (rank << 9) | index_pool[model.config_old.slot_map[s]][i];
+          word = address >> k;
+          macro = int'(model.config_old.macro_base[t]) + (word >> 8);
+          if (macro >= MACROS_PER_GROUP)
+            continue;
+          macro = (t / TABLES_PER_GROUP) * MACROS_PER_GROUP + macro;
+          if (model.memory_known[macro][word % 256] || written[macro] >= limit_per_macro)
+            continue;
+          write_word(macro, word % 256, next_word(macro));
+          written[macro]++;
+        end
+      end
+    end
+  endtask
+
+  task automatic set_pools(input int size);
+    for (int b = 0; b < NUM_BLOCKS; b++) begin
+      index_pool[b].delete();
+      for (int i = 0; i < size; i++)
+        index_pool[b].push_back($urandom_range(511, 0));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Start-up
+  // ---------------------------------------------------------------------
+
+  task automatic start_up();
+    clk_edge = 0;
+    pclk_edge = 0;
+    rst_n = 0;
+    presetn = 0;
+    sens_rst_n = 0;
+    core_low = 1;
+    apb_low = 1;
+    sens_low = 1;
+    core_fall = 0;
+    apb_fall = 0;
+    sens_fall = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+    hit_flag = 0;
+    hit_index = 0;
+    drive_flag = 0;
+    drive_index = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    traffic = TRAFFIC_OFF;
+    judge = 0;
+    for (int t = 0; t < NUM_TABLES; t++) begin
+      bench_ctrl[t] = 0;
+      row_tables[t] = 1;
+    end
+    for (int b = 0; b < NUM_BLOCKS; b++)
+      block_rate[b] = 0;
+    model.core_reset_assert(0);
+    #(60_000 + $urandom_range(9999, 0));
+    rst_n = 1;
+    core_low = 0;
+    core_rise = $time;
+    model.core_reset_release();
+    #($urandom_range(9999, 0));
+    sens_rst_n = 1;
+    sens_low = 0;
+    sens_rise = $time;
+    #($urandom_range(9999, 0));
+    presetn = 1;
+    apb_low = 0;
+    apb_rise = $time;
+    judge = 1;
+    repeat (6) @(posedge pclk);
+    note("reset done");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run: workload
+  // ---------------------------------------------------------------------
+
+  task automatic configure_workload();
+    int order [NUM_TABLES];
+    int buses [B];
+    int map [NUM_SLOTS];
+    int macros [MACROS_PER_GROUP];
+    int span;
+    int t0;
+    int t1;
+    int k;
+    logic [31:0] data;
+
+    // Slot crossbar: a random permutation
+    for (int s = 0; s < NUM_SLOTS; s++)
+      map[s] = s;
+    map.shuffle();
+    set_slot_map(map);
+
+    // Macro ownership: one macro per table
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      for (int m = 0; m < MACROS_PER_GROUP; m++)
+        macros[m] = m;
+      macros.shuffle();
+      for (int l = 0; l < TABLES_PER_GROUP; l++) begin
+        t0 = g * TABLES_PER_GROUP + l;
+        bench_ctrl[t0] = (macros[l] << 8) | ($urandom_range(3, 0) << 4);
+        write_register(ctrl_address(t0), bench_ctrl[t0]);
+        write_register(owner_address(g * MACROS_PER_GROUP + macros[l]), 32'h100 | l);
+      end
+    end
+
+    // Pairs of tables on each bus: each table has its own slot, and some reach
+    // one or two ranks into the neighbouring pair
+    for (int t = 0; t < NUM_TABLES; t++)
+      order[t] = t;
+    order.shuffle();
+    for (int b = 0; b < B; b++)
+      buses[b] = b;
+    buses.shuffle();
+    for (int p = 0; p < B; p++) begin
+      pair_table[p][0] = order[2 * p];
+      pair_table[p][1] = order[2 * p + 1];
+      for (int j = 0; j < 2; j++) begin
+        t0 = pair_table[p][j];
+        k = 4 - (bench_ctrl[t0] >> 4 & 3);
+        table_ranks[t0] = 1 << (k - 1);
+        span = 0;
+        if ($urandom_range(2, 0) == 0)
+          span = $urandom_range(table_ranks[t0] > 2 ? 2 : table_ranks[t0] - 1, 0);
+        if (j == 0) begin
+          table_last[t0] = 2 * p;
+          table_first[t0] = (2 * p - span < 0) ? 0 : 2 * p - span;
+        end else begin
+          table_first[t0] = 2 * p + 1;
+          table_last[t0] = (2 * p + 1 + span > NUM_SLOTS - 1) ? NUM_SLOTS - 1 : 2 * p + 1 + span;
+        end
+        write_register(slots_address(t0), (table_last[t0] << 8) | table_first[t0]);
+        write_register(table_bus_address(t0), 32'h100 | buses[p]);
+        set_fields(t0, 0);
+      end
+    end
+
+    // Indirection contents reachable from the index pools
+    set_pools(2);
+    write_reachable_rows(256);
+    note($sformatf("workload: %0d transfers so far, indirection rows written", transfers));
+
+    // Enable every table
+    for (int t = 0; t < NUM_TABLES; t++)
+      enable_table(t, 1);
+    enabled_tables = NUM_TABLES;
+    read_register(BLOCK_ID, data);
+  endtask
+
+  longint window_start_time;
+  longint window_end_time;
+
+  task automatic run_workload();
+    int window;
+    longint records;
+    longint total;
+    real per_cycle;
+    int latency;
+    logic [31:0] data;
+    window = 4000;
+    configure_workload();
+    traffic = TRAFFIC_EXCLUSIVE;
+    repeat (20) @(posedge clk);
+    model.window_start = clk_edge + 1;
+    window_start_time = $time;
+    note($sformatf("workload: window of %0d cycles from edge %0d", window, model.window_start));
+    repeat (window) @(posedge clk);
+    model.window_end = clk_edge + 1;
+    window_end_time = $time;
+    repeat (14) @(posedge clk);
+    traffic = TRAFFIC_OFF;
+    repeat (14) @(posedge clk);
+    total = 0;
+    for (int t = 0; t < NUM_TABLES; t++)
+      total += model.delivered[t];
+    per_cycle = real'(total) / real'(window) / real'(enabled_tables);
+    note($sformatf("workload: %0d lookups delivered by %0d tables in %0d cycles, %0d valid records checked",
+                   total, enabled_tables, window, model.valid_records));
+    $display("FIGURE window_start_ns %0d", window_start_time / 1000);
+    $display("FIGURE window_end_ns %0d", window_end_time / 1000);
+    $display("FIGURE lookups_per_cycle %0.3f", per_cycle);
+    if (per_cycle < 1.0)
+      fail($sformatf("lookups per cycle %0.3f below 1.0", per_cycle));
+    latency = -1;
+    for (int d = 8; d <= 12; d++)
+      if (model.latency_samples > 0 && model.latency_match[d] == model.latency_samples)
+        latency = d;
+    note($sformatf("workload: latency probe over %0d lookups: %0d at 9, %0d at 10, %0d at 11", model.latency_samples,
+                   model.latency_match[9], model.latency_match[10], model.latency_match[11]));
+    $display("FIGURE latency_cycles %0d", latency);
+    if (latency != 10)
+      fail($sformatf("latency %0d, expected exactly 10 on every lookup", latency));
+    if (model.unchecked_fields > 0)
+      fail($sformatf("workload: %0d records read rows that were never written", model.unchecked_fields));
+
+    // Configuration faults must not have occurred
+    read_register(BUS_COLLISION, data);
+    if (data != 0)
+      fail($sformatf("workload: BUS_COLLISION %08h", data));
+    for (int t = 0; t < NUM_TABLES; t++) begin
+      read_register(status_address(t), data);
+      if (data != 0)
+        fail($sformatf("workload: table %0d RANGE_ERROR", t));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run: entry sizes, field extremes, misses
+  // ---------------------------------------------------------------------
+
+  task automatic random_epoch(input int epoch, input bit extreme);
+    int map [NUM_SLOTS];
+    int buses [B];
+    int order [NUM_TABLES];
+    int first;
+    int last;
+    int t;
+    int g;
+    int m;
+    traffic = TRAFFIC_OFF;
+    disable_all();
+    repeat (20) @(posedge clk);
+
+    // Slot map, sometimes with one block on several slots
+    for (int s = 0; s < NUM_SLOTS; s++)
+      map[s] = s;
+    map.shuffle();
+    if (epoch % 2 == 1)
+      for (int i = 0; i < 3; i++)
+        map[$urandom_range(15, 0)] = $urandom_range(15, 0);
+    set_slot_map(map);
+
+    // Eight enabled tables, one per bus, and a disabled table sharing each bus
+    for (int i = 0; i < NUM_TABLES; i++)
+      order[i] = i;
+    order.shuffle();
+    for (int b = 0; b < B; b++)
+      buses[b] = b;
+    buses.shuffle();
+    for (int i = 0; i < NUM_TABLES; i++) begin
+      t = order[i];
+      g = t / TABLES_PER_GROUP;
+      bench_ctrl[t] = ((i % 4) << 4) | ($urandom_range(3, 0) << 8);
+      if (extreme)
+        bench_ctrl[t] = (((i + epoch) % 4) << 4) | ($urandom_range(3, 0) << 8);
+      write_register(ctrl_address(t), bench_ctrl[t]);
+      first = $urandom_range(15, 0);
+      last = first + $urandom_range(5, 0);
+      if (last > 15)
+        last = 15;
+      write_register(slots_address(t), (last << 8) | first);
+      write_register(table_bus_address(t), 32'h100 | buses[i % B]);
+      row_tables[t] = (i < B);
+      if (i < B)
+        set_fields(t, extreme);
+    end
+    for (int gm = 0; gm < NUM_MACROS; gm++) begin
+      g = gm / MACROS_PER_GROUP;
+      m = gm % MACROS_PER_GROUP;
+      t = g * TABLES_PER_GROUP + ((bench_ctrl[g * TABLES_PER_GROUP] >> 8 & 3) == m ? 0 : $urandom_range(3, 0));
+      write_register(owner_address(gm), 32'h100 | (t % TABLES_PER_GROUP));
+    end
+    write_reachable_rows(6);
+    for (int i = 0; i < B; i++)
+      enable_table(order[i], 1);
+    for (int b = 0; b < NUM_BLOCKS; b++)
+      block_rate[b] = $urandom_range(60, 10);
+    traffic = TRAFFIC_RANDOM;
+    note($sformatf("epoch %0d: eight tables enabled, eight configured but disabled", epoch));
+  endtask
+
+  task automatic run_fields();
+    logic [31:0] data;
+    set_pools(2);
+    for (int epoch = 0; epoch < 2; epoch++) begin
+      random_epoch(epoch, 1);
+      repeat (600) @(posedge clk);
+      traffic = TRAFFIC_OFF;
+      repeat (16) @(posedge clk);
+      for (int t = 0; t < NUM_TABLES; t++)
+        check_register(status_address(t));
+      check_register(BUS_COLLISION);
+      for (int t = 0; t < NUM_TABLES; t++)
+        write_register(status_address(t), 1);
+    end
+    note($sformatf("fields: %0d valid records checked, %0d with unwritten data", model.valid_records,
+                   model.unchecked_fields));
+    if (model.valid_records < 500)
+      fail("fields: too few valid records");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run: ranges, collisions and bus selects
+  // ---------------------------------------------------------------------
+
+  task automatic run_ranges();
+    logic [31:0] data;
+    int map [NUM_SLOTS];
+    set_pools(3);
+    for (int s = 0; s < NUM_SLOTS; s++)
+      map[s] = s;
+    set_slot_map(map);
+
+    // Group 0: out-of-range cases
+    // Table 0: 8-bit entries, MACRO_BASE 3, so ranks 8 and up name macro 4
+    bench_ctrl[0] = (3 << 8) | (0 << 4);
+    write_register(ctrl_address(0), bench_ctrl[0]);
+    write_register(slots_address(0), (15 << 8) | 0);
+    write_register(owner_address(3), 32'h100 | 0);
+    // Table 1: owner of its macro disabled
+    bench_ctrl[1] = (1 << 8) | (3 << 4);
+    write_register(ctrl_address(1), bench_ctrl[1]);
+    write_register(slots_address(1), (5 << 8) | 2);
+    write_register(owner_address(1), 32'h000 | 1);
+    // Table 2: owner names table 3
+    bench_ctrl[2] = (2 << 8) | (1 << 4);
+    write_register(ctrl_address(2), bench_ctrl[2]);
+    write_register(slots_address(2), (9 << 8) | 4);
+    write_register(owner_address(2), 32'h100 | 3);
+    // Table 3: owns macro 2, FIRST greater than LAST
+    bench_ctrl[3] = (2 << 8) | (2 << 4);
+    write_register(ctrl_address(3), bench_ctrl[3]);
+    write_register(slots_address(3), (3 << 8) | 7);
+    for (int t = 0; t < 4; t++) begin
+      write_register(table_bus_address(t), 32'h100 | t);
+      set_fields(t, 0);
+    end
+
+    // Group 1: tables 4 and 5 share bus 4 and slots, table 6 selects bus 9, table 7 has no bus
+    for (int t = 4; t < 8; t++) begin
+      bench_ctrl[t] = ((t - 4) << 8) | (2 << 4);
+      write_register(ctrl_address(t), bench_ctrl[t]);
+      write_register(owner_address(t), 32'h100 | (t - 4));
+      set_fields(t, 0);
+    end
+    write_register(slots_address(4), (9 << 8) | 6);
+    write_register(slots_address(5), (7 << 8) | 4);
+    write_register(slots_address(6), (15 << 8) | 0);
+    write_register(slots_address(7), (3 << 8) | 0);
+    write_register(table_bus_address(4), 32'h104);
+    write_register(table_bus_address(5), 32'h104);
+    write_register(table_bus_address(6), 32'h109);
+    write_register(table_bus_address(7), 32'h005);
+
+    // Group 2: overlapping ranges on their own buses
+    for (int t = 8; t < 12; t++) begin
+      bench_ctrl[t] = ((t - 8) << 8) | (3 << 4);
+      write_register(ctrl_address(t), bench_ctrl[t]);
+      write_register(owner_address(t), 32'h100 | (t - 8));
+      write_register(slots_address(t), ((t - 8 + 6) << 8) | (t - 8));
+      set_fields(t, 0);
+    end
+    write_register(table_bus_address(8), 32'h106);
+    write_register(table_bus_address(9), 32'h107);
+    write_register(table_bus_address(10), 32'h10F);
+    write_register(table_bus_address(11), 32'h108);
+
+    write_reachable_rows(6);
+    for (int t = 0; t < 12; t++)
+      enable_table(t, 1);
+    for (int b = 0; b < NUM_BLOCKS; b++)
+      block_rate[b] = 30;
+    traffic = TRAFFIC_RANDOM;
+    note("ranges: out-of-range, collision and bus-select tables running");
+    repeat (800) @(posedge clk);
+
+    // Flags while traffic runs
+    read_register(status_address(0), data);
+    if (data[0] != 1)
+      fail("ranges: table 0 RANGE_ERROR not set by macro 4");
+    read_register(status_address(1), data);
+    if (data[0] != 1)
+      fail("ranges: table 1 RANGE_ERROR not set by a disabled owner");
+    read_register(status_address(2), data);
+    if (data[0] != 1)
+      fail("ranges: table 2 RANGE_ERROR not set by an owner naming another table");
+    read_register(status_address(3), data);
+    if (data[0] != 0)
+      fail("ranges: table 3 with FIRST above LAST set RANGE_ERROR");
+    read_register(BUS_COLLISION, data);
+    if (data[4] != 1)
+      fail("ranges: BUS_COLLISION bit 4 not set");
+
+    // Writing zero leaves the flags set
+    write_register(status_address(0), 0);
+    check_register(status_address(0));
+    write_register(BUS_COLLISION, 0);
+    check_register(BUS_COLLISION);
+
+    // Clear with traffic stopped
+    traffic = TRAFFIC_OFF;
+    repeat (16) @(posedge clk);
+    for (int t = 0; t < 4; t++) begin
+      write_register(status_address(t), 1);
+      read_register(status_address(t), data);
+      if (data != 0)
+        fail($sformatf("ranges: table %0d RANGE_ERROR not cleared", t));
+    end
+    write_register(BUS_COLLISION, 32'hFF);
+    read_register(BUS_COLLISION, data);
+    if (data != 0)
+      fail("ranges: BUS_COLLISION not cleared");
+
+    // Clear while errors keep coming
+    traffic = TRAFFIC_RANDOM;
+    repeat (200) @(posedge clk);
+    write_register(status_address(0), 1);
+    check_register(status_address(0));
+    write_register(BUS_COLLISION, 32'h10);
+    check_register(BUS_COLLISION);
+
+    // Slot map change with the tables disabled
+    traffic = TRAFFIC_OFF;
+    disable_all();
+    for (int s = 0; s < NUM_SLOTS; s++)
+      map[s] = 15 - s;
+    map[3] = 9;
+    map[4] = 9;
+    set_slot_map(map);
+    write_reachable_rows(4);
+    for (int t = 0; t < 12; t++)
+      enable_table(t, 1);
+    traffic = TRAFFIC_RANDOM;
+    repeat (800) @(posedge clk);
+    traffic = TRAFFIC_OFF;
+    repeat (16) @(posedge clk);
+    for (int t = 0; t < 12; t++)
+      check_register(status_address(t));
+    check_register(BUS_COLLISION);
+
+    note($sformatf("ranges: %0d valid records checked", model.valid_records));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run: indirection access under load
+  // ---------------------------------------------------------------------
+
+  // Group 0 tables 0 to 3 own macros 0 to 3 with 64-bit entries over one slot each
+  task automatic configure_access();
+    int map [NUM_SLOTS];
+    for (int s = 0; s < NUM_SLOTS; s++)
+      map[s] = s;
+    set_slot_map(map);
+    for (int t = 0; t < 4; t++) begin
+      bench_ctrl[t] = (t << 8) | (3 << 4);
+      write_register(ctrl_address(t), bench_ctrl[t]);
+      write_register(slots_address(t), (t << 8) | t);
+      write_register(owner_address(t), 32'h100 | t);
+      write_register(table_bus_address(t), 32'h100 | t);
+      set_fields(t, 0);
+    end
+    for (int b = 0; b < NUM_BLOCKS; b++) begin
+      index_pool[b].delete();
+      block_rate[b] = 0;
+    end
+    for (int t = 0; t < 4; t++)
+      for (int i = 0; i < 4; i++)
+        index_pool[t].push_back(2 * (8 * t + i) + $urandom_range(1, 0));
+    write_reachable_rows(16);
+    for (int t = 0; t < 4; t++)
+      enable_table(t, 1);
+  endtask
+
+  task automatic run_access();
+    logic [127:0] word;
+    logic [127:0] pending_word;
+    logic [31:0] data;
+    int busy_row;
+    configure_access();
+
+    // Table 0 reads macro 0 in every cycle, table 1 in about half of them
+    block_rate[0] = 100;
+    block_rate[1] = 50;
+    block_rate[2] = 5;
+    traffic = TRAFFIC_RANDOM;
+    repeat (40) @(posedge clk);
+
+    // A write to the busy macro stays pending
+    busy_row = index_pool[0][1] >> 1;
+    pending_word = random_word();
+    write_word(0, busy_row, pending_word);
+    read_register(cmd_address(0), data);
+    if (data[31] != 1)
+      fail("access: write to a macro read in every cycle did not stay pending");
+    note("access: macro 0 write pending under sustained hits");
+
+    // Other macros complete in the meantime
+    for (int m = 1; m < 4; m++) begin
+      write_word(m, index_pool[m][0] >> 1, random_word());
+      wait_access(m, 20);
+      read_word(m, index_pool[m][0] >> 1, word);
+      write_word(m, 200 + m, random_word());
+      wait_access(m, 20);
+      read_word(m, 200 + m, word);
+    end
+    write_word(4, 17, random_word());
+    wait_access(4, 20);
+    note("access: macros 1 to 4 wrote and read while macro 0 stayed busy");
+
+    // Writes to the busy macro's access registers are refused
+    write_expect(data_address(0, 0), 32'hDEAD_BEEF, 1);
+    write_expect(data_address(0, 3), 32'h0BAD_F00D, 1);
+    write_expect(row_address(0), 32'h55, 1);
+    write_expect(cmd_address(0), 0, 1);
+    for (int i = 0; i < 4; i++)
+      check_register(data_address(0, i));
+    check_register(row_address(0));
+    read_register(cmd_address(0), data);
+    if (data != 32'h8000_0001)
+      fail($sformatf("access: ACC_CMD of the busy macro reads %08h", data));
+
+    // Lookups of the busy row still see the old word; disabling the owner lets the write through
+    repeat (100) @(posedge clk);
+    enable_table(0, 0);
+    wait_access(0, 10);
+    read_word(0, busy_row, word);
+    if (word != pending_word)
+      fail("access: pending word changed while the macro was busy");
+    enable_table(0, 1);
+    repeat (60) @(posedge clk);
+    note("access: pending write completed after the owner was disabled");
+
+    // Clearing MACRO_OWNER.EN also makes idle cycles
+    write_word(0, index_pool[0][2] >> 1, random_word());
+    read_register(cmd_address(0), data);
+    if (data[31] != 1)
+      fail("access: second write did not stay pending");
+    write_register(owner_address(0), 32'h000);
+    wait_access(0, 10);
+    write_register(owner_address(0), 32'h100);
+
+    // A pending read under load
+    write_register(row_address(0), index_pool[0][0] >> 1);
+    write_register(cmd_address(0), 0);
+    read_register(cmd_address(0), data);
+    if (data[31] != 1)
+      fail("access: read of a busy macro did not stay pending");
+    enable_table(0, 0);
+    wait_access(0, 10);
+    for (int i = 0; i < 4; i++)
+      check_register(data_address(0, i));
+    enable_table(0, 1);
+
+    // Writes under partial load are seen by later lookups only
+    block_rate[1] = 60;
+    for (int i = 0; i < 6; i++) begin
+      write_word(1, index_pool[1][i % 4] >> 1, random_word());
+      repeat ($urandom_range(80, 20)) @(posedge clk);
+      wait_access(1, 20);
+      repeat (30) @(posedge clk);
+    end
+    traffic = TRAFFIC_OFF;
+    repeat (16) @(posedge clk);
+    note($sformatf("access: %0d valid records checked", model.valid_records));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run: core reset
+  // ---------------------------------------------------------------------
+
+  // Table 8 in group 2 on bus 0, reading macro 8 in most cycles
+  task automatic configure_reset_table();
+    bench_ctrl[8] = (0 << 8) | (3 << 4);
+    write_register(ctrl_address(8), bench_ctrl[8]);
+    write_register(slots_address(8), (9 << 8) | 8);
+    write_register(owner_address(8), 32'h100);
+    write_register(table_bus_address(8), 32'h100);
+    write_register(pos_address(8, 0), {5'd21, 2'b00, 6'd3});
+    write_register(base_address(8, 4), 32'h1A5);
+    enable_table(8, 1);
+  endtask
+
+  task automatic start_reset_traffic();
+    int map [NUM_SLOTS];
+    for (int s = 0; s < NUM_SLOTS; s++)
+      map[s] = s;
+    slot_block = map;
+    for (int b = 0; b < NUM_BLOCKS; b++) begin
+      index_pool[b].delete();
+      block_rate[b] = 40;
+    end
+    for (int i = 0; i < 4; i++) begin
+      index_pool[8].push_back(2 * i + 64);
+      index_pool[9].push_back(2 * i + 65);
+    end
+    traffic = TRAFFIC_RANDOM;
+  endtask
+
+  // Wait for a given phase after a pclk edge
+  task automatic align_pclk(input longint offset);
+    @(posedge pclk);
+    #(offset);
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [127:0] word;
+    longint offset;
+    bit error;
+    int table_number;
+    start_reset_traffic();
+    for (int r = 0; r < 4; r++)
+      write_word(8, 32 + r, random_word());
+    configure_reset_table();
+    repeat (300) @(posedge clk);
+
+    // R5: a long core reset with a table enabled, then no record until it is set up again
+    align_pclk($urandom_range(9999, 0));
+    note("core reset: 40 cycles with table 8 enabled");
+    core_reset(40 * clk_period + $urandom_range(800, 0));
+    write_register(ctrl_address(8), bench_ctrl[8]);
+    check_register(ctrl_address(8));
+    repeat (6) @(posedge pclk);
+    check_register(ctrl_address(8));
+    check_register(table_bus_address(8));
+    check_register(slots_address(8));
+    check_register(owner_address(8));
+    check_register(SLOT_MAP0);
+    check_register(cmd_address(8));
+    repeat (400) @(posedge clk);
+    note("core reset: no record after the reset, setting the table up again");
+    configure_reset_table();
+    repeat (300) @(posedge clk);
+    for (int r = 0; r < 4; r++)
+      read_word(8, 32 + r, word);
+
+    // R6: minimum-width pulses at several phases of a register write
+    for (int i = 0; i < 9; i++) begin
+      table_number = 12 + (i % 4);
+      value = 32'($urandom_range(16'hFFFF, 1)) & 32'h0F0F;
+      offset = (i - 2) * 9_000 + $urandom_range(4000, 0);
+      @(posedge pclk);
+      fork
+        apb_access(1, slots_address(table_number), value, data, error);
+        begin
+          if (offset > 0)
+            #(offset);
+          core_reset(4 * clk_period + 100);
+        end
+      join
+      note($sformatf("core reset: pulse %0d ns into a write of TABLE_SLOTS[%0d], %s", offset / 1000,
+                     table_number, error ? "PSLVERR" : "OKAY"));
+      // First access right after the reset, then the written register
+      align_pclk(100);
+      check_register(slots_address(table_number));
+      repeat (5) @(posedge pclk);
+      check_register(slots_address(table_number));
+      configure_reset_table();
+      repeat (60) @(posedge clk);
+    end
+
+    // R6: pulses during an indirection command
+    for (int i = 0; i < 6; i++) begin
+      write_register(row_address(8), 40 + i);
+      for (int part = 0; part < 4; part++)
+        write_register(data_address(8, part), $urandom());
+      offset = (i - 1) * 10_000 + $urandom_range(5000, 0);
+      @(posedge pclk);
+      fork
+        apb_access(1, cmd_address(8), 1, data, error);
+        begin
+          if (offset > 0)
+            #(offset);
+          core_reset(4 * clk_period + 100);
+        end
+      join
+      note($sformatf("core reset: pulse %0d ns into an indirection write, %s", offset / 1000,
+                     error ? "PSLVERR" : "OKAY"));
+      align_pclk(50);
+      check_register(cmd_address(8));
+      repeat (5) @(posedge pclk);
+      wait_access(8, 20);
+      check_register(row_address(8));
+      read_word(8, 40 + i, word);
+      read_word(8, 0, word);
+      configure_reset_table();
+      repeat (40) @(posedge clk);
+    end
+
+    // A reset of 7 cycles that pclk may miss, with a write raised just after it
+    for (int i = 0; i < 6; i++) begin
+      table_number = 12 + (i % 4);
+      value = 32'($urandom_range(16'hFFFF, 1)) & 32'h0F0F;
+      align_pclk(10_000 - 7 * clk_period - 300 - $urandom_range(2500, 0));
+      core_reset(7 * clk_period);
+      apb_access(1, slots_address(table_number), value, data, error);
+      note($sformatf("core reset: write raised after a 7-cycle reset, %s", error ? "PSLVERR" : "OKAY"));
+      check_register(slots_address(table_number));
+      check_register(ctrl_address(8));
+      configure_reset_table();
+      repeat (30) @(posedge clk);
+    end
+
+    // Transfers while the pclk side surely sees a long core reset
+    fork
+      core_reset(200_000);
+      begin
+        #(40_000);
+        repeat (3) begin
+          apb_access(1, ctrl_address(8), 32'h31, data, error);
+          apb_access(0, ctrl_address(8), 0, data, error);
+        end
+      end
+    join
+    repeat (6) @(posedge pclk);
+    check_register(ctrl_address(8));
+    traffic = TRAFFIC_OFF;
+    repeat (16) @(posedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run: APB reset
+  // ---------------------------------------------------------------------
+
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    bit error;
+    longint k_time;
+    int cycles;
+    start_reset_traffic();
+    for (int r = 0; r < 4; r++)
+      write_word(8, 32 + r, random_word());
+    configure_reset_table();
+    write_register(SENS_CTRL, 32'h51);
+    repeat (80) @(posedge pclk);
+    check_register(SENS_DATA);
+
+    for (int i = 0; i < 4; i++) begin
+      // APB reset in the middle of a core write
+      @(posedge pclk);
+      fork
+        write_register(slots_address(12 + i), 32'h0A03 + i);
+        begin
+          #(15_000 + i * 10_000 + $urandom_range(4000, 0));
+          apb_reset(5 * pclk_period + $urandom_range(3000, 0));
+        end
+      join
+      if (!last_aborted)
+        note("apb reset: the write completed before the reset");
+
+      // A transfer whose setup edge is k, the first edge that sees presetn high
+      k_time = $time;
+      fork
+        apb_access(0, i % 2 ? SENS_CTRL : slots_address(12 + i), 0, data, error);
+        begin
+          @(posedge pclk);
+          k_time = $time;
+        end
+      join
+      cycles = last_cycles;
+      if (cycles < 4)
+        fail($sformatf("apb reset: first transfer completed after %0d cycles, before edge k+3", cycles));
+      if (i % 2 == 1 && cycles > 4)
+        fail($sformatf("apb reset: first sensor transfer took %0d cycles", cycles));
+      note($sformatf("apb reset %0d: first transfer completed %0d cycles after its setup edge", i, cycles - 1));
+
+      // No repeated or spurious request
+      check_register(slots_address(12 + i));
+      write_register(slots_address(12 + i), 32'h0E01);
+      check_register(slots_address(12 + i));
+      repeat (20) @(posedge pclk);
+      check_register(slots_address(12 + i));
+      check_register(ctrl_address(8));
+
+      // Sensor turned off and cleared
+      check_register(SENS_CTRL);
+      repeat (100) @(posedge pclk);
+      read_register(SENS_DATA, data);
+      if (data[31])
+        fail("apb reset: the sensor still delivers samples after SENS_CTRL was cleared");
+      write_register(SENS_CTRL, 32'h31 + (i << 4));
+      repeat (60) @(posedge pclk);
+      check_register(SENS_DATA);
+    end
+
+    // APB reset during an indirection command
+    write_register(row_address(8), 50);
+    for (int part = 0; part < 4; part++)
+      write_register(data_address(8, part), $urandom());
+    @(posedge pclk);
+    fork
+      write_register(cmd_address(8), 1);
+      begin
+        #(25_000);
+        apb_reset(4 * pclk_period);
+      end
+    join
+    @(posedge pclk);
+    check_register(cmd_address(8));
+    wait_access(8, 20);
+    read_word(8, 50, word_scratch);
+    read_word(8, 0, word_scratch);
+    traffic = TRAFFIC_OFF;
+    repeat (16) @(posedge clk);
+  endtask
+
+  logic [127:0] word_scratch;
+
+  // ---------------------------------------------------------------------
+  // Run: sensor reset
+  // ---------------------------------------------------------------------
+
+  task automatic run_sensor_reset();
+    logic [31:0] data;
+    bit error;
+    start_reset_traffic();
+    configure_reset_table();
+    for (int i = 0; i < 5; i++) begin
+      write_register(SENS_CTRL, 32'h51 - (i << 4));
+      repeat (50 + $urandom_range(20, 0)) @(posedge pclk);
+      check_register(SENS_DATA);
+      repeat (25 + $urandom_range(10, 0)) @(posedge pclk);
+
+      // Reset mid-conversion, with reads while it lasts
+      #($urandom_range(9999, 0));
+      fork
+        sens_reset(6 * sens_period + $urandom_range(3000, 0));
+        begin
+          repeat (4) begin
+            apb_access(0, SENS_DATA, 0, data, error);
+            apb_access(0, SENS_CTRL, 0, data, error);
+          end
+        end
+      join
+
+      // First access right after it, then the cleared state
+      @(posedge pclk);
+      apb_access(0, SENS_DATA, 0, data, error);
+      repeat (4) @(posedge pclk);
+      check_register(SENS_CTRL);
+      read_register(SENS_DATA, data);
+      if (data[31])
+        fail("sensor reset: SENS_DATA valid after the reset");
+      repeat (100) @(posedge pclk);
+      read_register(SENS_DATA, data);
+      if (data[31])
+        fail("sensor reset: the monitor turned itself back on");
+      check_register(SENS_CTRL);
+      note($sformatf("sensor reset %0d: monitor stayed off", i));
+    end
+    write_register(SENS_CTRL, 32'h71);
+    repeat (60) @(posedge pclk);
+    read_register(SENS_DATA, data);
+    if (!data[31])
+      fail("sensor reset: no sample after enabling again");
+    traffic = TRAFFIC_OFF;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run: sensor channel changes
+  // ---------------------------------------------------------------------
+
+  task automatic run_sensor();
+    logic [31:0] data;
+    int pairs [8][2] = '{'{1, 6}, '{6, 1}, '{2, 5}, '{5, 2}, '{3, 4}, '{4, 3}, '{0, 7}, '{7, 0}};
+    int first_cycles;
+    int second_cycles;
+    int polls;
+    int missing;
+    missing = 0;
+    write_register(SENS_CTRL, 32'h11);
+    repeat (40) @(posedge pclk);
+
+    // Back-to-back control writes at a sweep of phases
+    for (int i = 0; i < 40; i++) begin
+      write_register(SENS_CTRL, 32'h1 | (pairs[i % 8][0] << 4));
+      first_cycles = last_cycles;
+      write_register(SENS_CTRL, 32'h1 | (pairs[i % 8][1] << 4));
+      second_cycles = last_cycles;
+      if (first_cycles != 3)
+        fail($sformatf("sensor: control write after a quiet period took %0d cycles", first_cycles));
+      if (second_cycles < 4)
+        fail($sformatf("sensor: second control write did not wait (%0d cycles)", second_cycles));
+      polls = 0;
+      do begin
+        repeat (3) @(posedge pclk);
+        read_register(SENS_DATA, data);
+        polls++;
+      end while (!(data[31] && data[18:16] == 3'(pairs[i % 8][1])) && polls < 20);
+      if (polls >= 20)
+        missing++;
+      repeat ($urandom_range(7, 0)) @(posedge pclk);
+    end
+    if (missing > 0)
+      fail($sformatf("sensor: %0d channel changes gave no sample of the new channel", missing));
+    note($sformatf("sensor: %0d channel changes swept, readings per channel %p", 40, sensor.channel_seen));
+
+    // VALID is cleared by a control write placed between two samples
+    for (int i = 0; i < 3; i++)
+      timed_clear(i);
+  endtask
+
+  // Place a control write in the middle of the gap between two samples
+  task automatic timed_clear(input int attempt);
+    logic [31:0] data;
+    longint arrival [$];
+    int counts [$];
+    longint period;
+    longint early;
+    longint late;
+    longint gap_middle;
+    longint low;
+    longint high;
+    int steps;
+    write_register(SENS_CTRL, 32'h21);
+    repeat (40) @(posedge pclk);
+
+    // Learn the sample phase by polling back to back
+    early = 0;
+    while (arrival.size() < 5) begin
+      early = $time;
+      read_register(SENS_DATA, data);
+      if (data[31]) begin
+        arrival.push_back($time);
+        counts.push_back(data[8:0]);
+      end
+      if ($time > early + 4_000_000)
+        break;
+    end
+    steps = counts[counts.size() - 1] - counts[0];
+    period = (arrival[arrival.size() - 1] - arrival[0]) / (steps > 0 ? steps : 1);
+    period = (period < 165 * sens_period / 10) ? 16 * sens_period : 17 * sens_period;
+    low = -64'sd1_000_000_000;
+    high = 64'sd1_000_000_000;
+    foreach (arrival[i]) begin
+      if (arrival[i] - (counts[i] - counts[0]) * period - 4 * pclk_period > low)
+        low = arrival[i] - (counts[i] - counts[0]) * period - 4 * pclk_period;
+      if (arrival[i] - (counts[i] - counts[0]) * period < high)
+        high = arrival[i] - (counts[i] - counts[0]) * period;
+    end
+    gap_middle = high + period / 2;
+    while (gap_middle < $time + 2 * period)
+      gap_middle += period;
+    #(gap_middle - 45_000 - $time);
+    @(posedge pclk);
+    write_register(SENS_CTRL, 32'h61);
+    read_register(SENS_DATA, data);
+    note($sformatf("sensor: timed write %0d, sample period %0d ps, phase window %0d ps", attempt, period, high - low));
+    if (high - low > period / 3)
+      note("sensor: phase window too wide for the timed check, skipped");
+    else if (data[31])
+      fail($sformatf("sensor: SENS_DATA %08h valid right after a control write between two samples", data));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Run: error responses
+  // ---------------------------------------------------------------------
+
+  task automatic run_errors();
+    logic [31:0] data;
+    logic [15:0] unmapped [$];
+    bit error;
+    start_reset_traffic();
+    configure_reset_table();
+    for (int t = 0; t < NUM_TABLES; t++)
+      set_fields(t, 1);
+
+    // Unmapped addresses, each written and read
+    unmapped = '{16'h0008, 16'h000C, 16'h0018, 16'h003C, 16'h0080, 16'h0FFC,
+                 16'h100C, 16'h1024, 16'h102C, 16'h1044, 16'h107C, 16'h108C,
+                 16'h1200, 16'h1280, 16'h1384, 16'h13FC, 16'h140C, 16'h141C + 16'h20,
+                 16'h1480, 16'h14A0, 16'h1FFC, 16'h2200, 16'h3300, 16'h4480,
+                 16'h5000, 16'h6004, 16'h7000, 16'h8008, 16'h8FFC, 16'h9000,
+                 16'hA000, 16'hF004};
+    foreach (unmapped[i]) begin
+      apb_access(1, unmapped[i], 32'hFFFF_FFFF, data, error);
+      apb_access(0, unmapped[i], 0, data, error);
+    end
+    note($sformatf("errors: %0d unmapped addresses refused", unmapped.size()));
+
+    // Read-only registers
+    write_expect(BLOCK_ID, 32'h1234_5678, 1);
+    check_register(BLOCK_ID);
+    write_register(SENS_CTRL, 32'h41);
+    write_expect(SENS_DATA, 32'h8000_0FFF, 1);
+    check_register(SENS_CTRL);
+
+    // No write above had an effect
+    for (int t = 0; t < NUM_TABLES; t++) begin
+      check_register(ctrl_address(t));
+      check_register(slots_address(t));
+      check_register(pos_address(t, 0));
+      check_register(table_bus_address(t));
+    end
+    for (int m = 0; m < NUM_MACROS; m++) begin
+      check_register(owner_address(m));
+      check_register(row_address(m));
+    end
+    check_register(SLOT_MAP0);
+    check_register(SLOT_MAP0 + 4);
+
+    // Unlisted bits and the ignored address bits
+    write_register(table_bus_address(3) + 1, 32'hFFFF_FFFF);
+    check_register(table_bus_address(3) + 2);
+    write_register(slots_address(5) + 3, 32'hFFFF_FFFF);
+    check_register(slots_address(5));
+    write_register(pos_address(6, 4), 32'hFFFF_FFFF);
+    check_register(pos_address(6, 4));
+    for (int f = 0; f < NUM_FIELDS; f++) begin
+      write_register(base_address(7, f), 32'hFFFF_FFFF);
+      check_register(base_address(7, f));
+    end
+    write_register(ctrl_address(15), 32'hFFFF_FFFE);
+    check_register(ctrl_address(15));
+    write_register(owner_address(13), 32'hFFFF_FEFF);
+    check_register(owner_address(13));
+    write_register(row_address(13), 32'hFFFF_FFFF);
+    check_register(row_address(13));
+    write_register(SENS_CTRL, 32'hFFFF_FFFF);
+    check_register(SENS_CTRL);
+    write_register(SENS_CTRL, 32'h0);
+
+    // Busy macro: writes to its access registers are refused
+    block_rate[8] = 100;
+    repeat (20) @(posedge clk);
+    write_word(8, 33, random_word());
+    write_expect(row_address(8), 7, 1);
+    write_expect(data_address(8, 2), 7, 1);
+    write_expect(cmd_address(8), 0, 1);
+    enable_table(8, 0);
+    wait_access(8, 10);
+    enable_table(8, 1);
+
+    // Core transfers while the pclk side sees a core reset
+    fork
+      core_reset(120_000);
+      begin
+        #(35_000);
+        apb_access(1, slots_address(2), 32'h0302, data, error);
+        apb_access(0, BLOCK_ID, 0, data, error);
+        apb_access(0, SENS_CTRL, 0, data, error);
+      end
+    join
+    repeat (5) @(posedge pclk);
+    check_register(slots_address(2));
+
+    // Sensor transfers while the pclk side sees a sensor reset
+    fork
+      sens_reset(90_000);
+      begin
+        #(35_000);
+        apb_access(1, SENS_CTRL, 32'h31, data, error);
+        apb_access(0, SENS_DATA, 0, data, error);
+        apb_access(0, SLOT_MAP0, 0, data, error);
+      end
+    join
+    repeat (5) @(posedge pclk);
+    check_register(SENS_CTRL);
+    traffic = TRAFFIC_OFF;
+    repeat (16) @(posedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------
+
+  initial begin
+    longint sens_ps;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.889;
+    if (!$value$plusargs("sens_ps=%d", sens_ps))
+      sens_ps = 10_000;
+    void'($urandom(seed));
+    clk_period = longint'(period_ns * 1000.0);
+    pclk_period = 10_000;
+    sens_period = sens_ps;
+    pclk_phase = $urandom_range(9999, 0);
+    sens_phase = $urandom_range(9999, 0);
+    model = new();
+    sensor = new();
+    bench_errors = 0;
+    transfers = 0;
+    core_cycles_max = 0;
+    core_rise = -1;
+    apb_rise = -1;
+    sens_rise = -1;
+    $display("BENCH test %s seed %0d clk %0d ps pclk phase %0d ps sens_clk %0d ps phase %0d ps", test_name, seed,
+             clk_period, pclk_phase, sens_period, sens_phase);
+    start_up();
+    case (test_name)
+      "workload": run_workload();
+      "fields": run_fields();
+      "ranges": run_ranges();
+      "access": run_access();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "sensor_reset": run_sensor_reset();
+      "sensor": run_sensor();
+      "errors": run_errors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int total;
+    total = bench_errors + model.errors + sensor.errors;
+    note($sformatf("%0d transfers, longest core transfer %0d pclk cycles, %0d result cycles checked",
+                   transfers, core_cycles_max, model.checked_cycles));
+    $display("FIGURE cycles %0d", clk_edge);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", total);
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin
+    #(longint'(WATCHDOG_NS) * 1000);
+    $error("watchdog: run did not finish");
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
