@@ -261,6 +261,7 @@ module match_resolve_tb;
   int transfers;
   int core_cycles_max;
   bit last_aborted;
+  int last_cycles;
 
   // Register addresses
   function automatic logic [15:0] table_address(int t, int offset);
@@ -461,8 +462,6 @@ module match_resolve_tb;
     end
     last_cycles = cycles;
   endtask
-
-  int last_cycles;
 
   // Transfers are queued to one process, so the transfer code is built once
   typedef struct {
@@ -1353,7 +1352,11 @@ module match_resolve_tb;
       offset = (i - 2) * 9_000 + $urandom_range(4000, 0);
       @(posedge pclk);
       fork
-        apb_access(1, slots_address(table_number), value, data, error);
+        begin
+          if (offset < 0)
+            #(-offset);
+          apb_access(1, slots_address(table_number), value, data, error);
+        end
         begin
           if (offset > 0)
             #(offset);
@@ -1379,7 +1382,11 @@ module match_resolve_tb;
       offset = (i - 1) * 10_000 + $urandom_range(5000, 0);
       @(posedge pclk);
       fork
-        apb_access(1, cmd_address(8), 1, data, error);
+        begin
+          if (offset < 0)
+            #(-offset);
+          apb_access(1, cmd_address(8), 1, data, error);
+        end
         begin
           if (offset > 0)
             #(offset);
@@ -1435,9 +1442,9 @@ module match_resolve_tb;
   // ---------------------------------------------------------------------
 
   task automatic run_apb_reset();
+    logic [127:0] word;
     logic [31:0] data;
     bit error;
-    longint k_time;
     int cycles;
     start_reset_traffic();
     for (int r = 0; r < 4; r++)
@@ -1461,14 +1468,7 @@ module match_resolve_tb;
         note("apb reset: the write completed before the reset");
 
       // A transfer whose setup edge is k, the first edge that sees presetn high
-      k_time = $time;
-      fork
-        apb_access(0, i % 2 ? SENS_CTRL : slots_address(12 + i), 0, data, error);
-        begin
-          @(posedge pclk);
-          k_time = $time;
-        end
-      join
+      apb_access(0, i % 2 ? SENS_CTRL : slots_address(12 + i), 0, data, error);
       cycles = last_cycles;
       if (cycles < 4)
         fail($sformatf("apb reset: first transfer completed after %0d cycles, before edge k+3", cycles));
@@ -1486,6 +1486,9 @@ module match_resolve_tb;
 
       // Sensor turned off and cleared
       check_register(SENS_CTRL);
+      read_register(SENS_DATA, data);
+      if (data != 0)
+        fail($sformatf("apb reset: SENS_DATA reads %08h after the reset", data));
       repeat (100) @(posedge pclk);
       read_register(SENS_DATA, data);
       if (data[31])
@@ -1510,13 +1513,11 @@ module match_resolve_tb;
     @(posedge pclk);
     check_register(cmd_address(8));
     wait_access(8, 20);
-    read_word(8, 50, word_scratch);
-    read_word(8, 0, word_scratch);
+    read_word(8, 50, word);
+    read_word(8, 0, word);
     traffic = TRAFFIC_OFF;
     repeat (16) @(posedge clk);
   endtask
-
-  logic [127:0] word_scratch;
 
   // ---------------------------------------------------------------------
   // Run: sensor reset
@@ -1551,8 +1552,8 @@ module match_resolve_tb;
       repeat (4) @(posedge pclk);
       check_register(SENS_CTRL);
       read_register(SENS_DATA, data);
-      if (data[31])
-        fail("sensor reset: SENS_DATA valid after the reset");
+      if (data != 0)
+        fail($sformatf("sensor reset: SENS_DATA reads %08h after the reset", data));
       repeat (100) @(posedge pclk);
       read_register(SENS_DATA, data);
       if (data[31])
@@ -1680,7 +1681,7 @@ module match_resolve_tb;
     // Unmapped addresses, each written and read
     unmapped = '{16'h0008, 16'h000C, 16'h0018, 16'h003C, 16'h0080, 16'h0FFC,
                  16'h100C, 16'h1024, 16'h102C, 16'h1044, 16'h107C, 16'h108C,
-                 16'h1200, 16'h1280, 16'h1384, 16'h13FC, 16'h140C, 16'h141C + 16'h20,
+                 16'h1200, 16'h1280, 16'h1384, 16'h13FC, 16'h140C, 16'h142C, 16'h146C,
                  16'h1480, 16'h14A0, 16'h1FFC, 16'h2200, 16'h3300, 16'h4480,
                  16'h5000, 16'h6004, 16'h7000, 16'h8008, 16'h8FFC, 16'h9000,
                  16'hA000, 16'hF004};
