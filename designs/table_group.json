@@ -52,8 +52,17 @@
     "seconds": 40,
     "instance": "dut.u_group0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=fields +seed=2",
+      "+test=ranges +seed=3",
+      "+test=access +seed=4",
+      "+test=core_reset +seed=5",
+      "+test=apb_reset +seed=6",
+      "+test=sensor_reset +seed=7",
+      "+test=sensor +seed=8 +sens_ps=10037",
+      "+test=errors +seed=9"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/match_resolve_ref.sv",

@@ -34,6 +34,7 @@ module mr_sensor_control
   logic                                            copy_clk;
   logic                                            monitor_enable_q;
   logic [SENSOR_CHANNEL_BITS-1:0]                  monitor_channel_q;
+  logic [SENSOR_CHANNEL_BITS-1:0]                  converted_channel_q;
   logic                                            capture;
   logic                                            sample_request_q;
   logic                                            sample_clk;
@@ -97,6 +98,14 @@ module mr_sensor_control
     end
   end
 
+  // Track the channel of the code on the monitor's outputs.
+  // The monitor pulses code_valid after the edge at which it sampled its
+  // channel, so a code captured one edge later belongs to the channel that
+  // was applied one cycle earlier, not to the copy as it is now.
+  always_ff @(posedge sens_clk) begin
+    converted_channel_q <= monitor_channel_q;
+  end
+
   // Capture a sample when the handshake is idle, else drop it
   assign capture = monitor_code_valid & !sample_request_q & !sample_acknowledge_seen & apb_running;
 
@@ -118,7 +127,7 @@ module mr_sensor_control
   );
 
   always_ff @(posedge sample_clk) begin
-    sample_word_q <= {monitor_channel_q, monitor_code};
+    sample_word_q <= {converted_channel_q, monitor_code};
   end
 
   assign control_acknowledge = control_acknowledge_q;
