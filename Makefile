@@ -55,6 +55,14 @@ session_scripts = flow/kit.tcl flow/setup.tcl flow/$(1)/config.tcl
 sdc = $(if $(wildcard constraints/$(1).$(2).sdc),constraints/$(1).$(2).sdc,$(BUILD)/$(1)/clock_only.sdc)
 strict = $(if $(wildcard constraints/$(1).func.sdc),1,0)
 
+# Layouts that a level's GDS takes its cells from
+# The SRAM and the sensor have no layout and stay black boxes.
+kit_tech := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+kit_gds := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+table_group_gds :=
+match_resolve_gds := $(BUILD)/table_group/6_final.gds
+black_boxes := fakeram_256x128|vt_monitor
+
 # Run an OpenROAD stage: level, log name, script, extra environment
 define openroad
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
@@ -62,6 +70,12 @@ define openroad
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) STRICT=$(call strict,$(1)) \
 	  FUNC_SDC=$(call sdc,$(1),func) SHIFT_SDC=$(call sdc,$(1),shift) $(4) \
 	  $(OPENROAD) -exit -no_init -no_splash flow/$(3).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log
+endef
+
+# Time a finished level at one corner and mode: level, corner, mode
+define final_report
+	$(call openroad,$(1),6_report_$(3)_$(2),final_report,CORNER=$(2) MODE=$(3))
+
 endef
 
 # Rules of one level
@@ -136,6 +150,53 @@ $$($(1)_build)/reports/3_4_placed_figures_func.txt: $$($(1)_build)/3_4_placed_ti
 	$$(call openroad,$(1),3_4_placed_timing_shift,placed_timing,MODE=shift)
 	@cat $$@
 
+# Clock tree with setup and hold repair
+$$($(1)_build)/4_1_cts.stamp: $$($(1)_build)/3_3_detail_place.odb FORCE
+	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
+	  flow/cts.tcl flow/$(1)/clock_trunk.tcl $$(call sdc,$(1),func)
+$$($(1)_build)/4_1_cts.odb: $$($(1)_build)/4_1_cts.stamp
+	$$(call openroad,$(1),4_1_cts,cts)
+
+# Global route with repair
+$$($(1)_build)/5_1_grt.stamp: $$($(1)_build)/4_1_cts.odb FORCE
+	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
+	  flow/global_route.tcl $$(call sdc,$(1),func)
+$$($(1)_build)/5_1_grt.odb: $$($(1)_build)/5_1_grt.stamp
+	$$(call openroad,$(1),5_1_grt,global_route)
+
+# Detailed route
+$$($(1)_build)/5_2_drt.stamp: $$($(1)_build)/5_1_grt.odb FORCE
+	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) flow/detail_route.tcl
+$$($(1)_build)/5_2_drt.odb: $$($(1)_build)/5_2_drt.stamp
+	$$(call openroad,$(1),5_2_drt,detail_route)
+
+# Filler and decap cells
+$$($(1)_build)/5_3_fill.stamp: $$($(1)_build)/5_2_drt.odb FORCE
+	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) flow/fill.tcl
+$$($(1)_build)/5_3_fill.odb: $$($(1)_build)/5_3_fill.stamp
+	$$(call openroad,$(1),5_3_fill,fill)
+
+# Final database, netlist and layout
+$$($(1)_build)/6_final.stamp: $$($(1)_build)/5_3_fill.odb $$($(1)_gds) FORCE
+	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
+	  flow/final.tcl flow/stream.py $$($(1)_gds)
+$$($(1)_build)/6_final.odb $$($(1)_build)/6_final.gds &: $$($(1)_build)/6_final.stamp
+	$$(call openroad,$(1),6_final,final)
+	@echo "flow: $(1) streaming the layout"
+	$$(PYTHON) flow/stream.py --def $$($(1)_build)/6_final.def --top $(1) --tech $$(kit_tech) \
+	  --lefs "$$$$(cat $$($(1)_build)/6_final.lefs)" --gds "$$($(1)_gds) $$(kit_gds)" \
+	  --black-boxes "$$(black_boxes)" --out $$($(1)_build)/6_final.gds 2>&1 \
+	  | tee $$($(1)_build)/logs/6_final_stream.log
+
+# Final timing with extracted parasitics, each corner and mode alone
+$$($(1)_build)/6_report.stamp: $$($(1)_build)/6_final.odb $$(call sdc,$(1),shift) FORCE
+	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
+	  flow/final_report.tcl $$(call sdc,$(1),func) $$(call sdc,$(1),shift)
+$$($(1)_build)/reports/6_figures.txt: $$($(1)_build)/6_report.stamp
+	$$(foreach corner,SS TT FF,$$(foreach mode,func shift,$$(call final_report,$(1),$$(corner),$$(mode))))
+	@cat $$($(1)_build)/reports/6_figures_*.txt > $$@
+	@cat $$@
+
 # Stage targets
 $(1)-synth: $$($(1)_build)/1_synth.v
 $(1)-floorplan: $$($(1)_build)/2_1_floorplan.odb
@@ -144,9 +205,16 @@ $(1)-scan: $$($(1)_build)/2_3_scan_replace.odb
 $(1)-global-place: $$($(1)_build)/3_1_global_place.odb
 $(1)-stitch: $$($(1)_build)/3_2_scan_stitch.odb
 $(1)-place: $$($(1)_build)/3_3_detail_place.odb $$($(1)_build)/reports/3_4_placed_figures_func.txt
+$(1)-cts: $$($(1)_build)/4_1_cts.odb
+$(1)-grt: $$($(1)_build)/5_1_grt.odb
+$(1)-drt: $$($(1)_build)/5_2_drt.odb
+$(1)-fill: $$($(1)_build)/5_3_fill.odb
+$(1)-final: $$($(1)_build)/6_final.gds
+$(1)-report: $$($(1)_build)/reports/6_figures.txt
 $(1)-clean:
 	rm -rf $$($(1)_build)
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global-place $(1)-stitch $(1)-place $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global-place $(1)-stitch $(1)-place \
+  $(1)-cts $(1)-grt $(1)-drt $(1)-fill $(1)-final $(1)-report $(1)-clean
 endef
 
 $(foreach level,table_group match_resolve,$(eval $(call level_rules,$(level))))
@@ -154,14 +222,19 @@ $(foreach level,table_group match_resolve,$(eval $(call level_rules,$(level))))
 # Group views for the top
 # Each corner is written in its own session, because with several corners
 # loaded every view takes the slow clock-to-output.
-$(BUILD)/table_group/views.stamp: $(BUILD)/table_group/3_3_detail_place.odb FORCE
-	@scripts/stamp.sh $@ "$(settings)" $< $(call session_scripts,table_group) \
-	  flow/views.tcl $(call sdc,table_group,func)
-$(group_view_files) &: $(BUILD)/table_group/views.stamp
+group_hand_off := $(group_view_files) \
+  $(foreach corner,ss tt ff,$(group_views)/table_group_$(corner).spef) \
+  $(group_views)/table_group.v $(group_views)/table_group.gds
+$(BUILD)/table_group/views.stamp: $(BUILD)/table_group/6_final.odb FORCE
+	@scripts/stamp.sh $@ "$(settings)" $< $(BUILD)/table_group/6_final.gds \
+	  $(call session_scripts,table_group) flow/views.tcl $(call sdc,table_group,func)
+$(group_hand_off) &: $(BUILD)/table_group/views.stamp
 	@mkdir -p $(group_views)
-	$(call openroad,table_group,4_views_ss,views,CORNER=SS)
-	$(call openroad,table_group,4_views_tt,views,CORNER=TT)
-	$(call openroad,table_group,4_views_ff,views,CORNER=FF)
+	$(call openroad,table_group,7_views_ss,views,CORNER=SS)
+	$(call openroad,table_group,7_views_tt,views,CORNER=TT)
+	$(call openroad,table_group,7_views_ff,views,CORNER=FF)
+	cp $(BUILD)/table_group/6_final.v $(group_views)/table_group.v
+	cp $(BUILD)/table_group/6_final.gds $(group_views)/table_group.gds
 
 # Placement pictures
 doc/images/%_placement.png: $(BUILD)/%/3_3_detail_place.odb doc/images/placement.tcl doc/images/placement.py
@@ -169,14 +242,37 @@ doc/images/%_placement.png: $(BUILD)/%/3_3_detail_place.odb doc/images/placement
 	  $(OPENROAD) -exit -no_init -no_splash doc/images/placement.tcl 2>&1 | tail -1
 	$(PYTHON) doc/images/placement.py $(BUILD)/$*/placement_shapes.txt $@ 400
 
+# Routed layout pictures
+doc/images/%_routed.png: $(BUILD)/%/6_final.gds doc/images/routed.py
+	$(PYTHON) doc/images/routed.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 400
+
+# Sign-off of each level, the group first, and the project's own checks
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= $(THREADS)
+signoff_runs := $(BUILD)/signoff
+own_checks := four-state scan-shift check-faults-own $(if $(wildcard flow/flat_timing.mk),flat-timing)
+signoff-table_group: table_group-final views table_group-report
+	$(SIGNOFF) run signoff/table_group.toml --out $(signoff_runs)/table_group_full -j $(SIGNOFF_JOBS)
+signoff-match_resolve: match_resolve-final match_resolve-report
+	$(SIGNOFF) run signoff/match_resolve.toml --out $(signoff_runs)/match_resolve_full -j $(SIGNOFF_JOBS)
+signoff:
+	@status=0; \
+	for target in signoff-table_group signoff-match_resolve $(own_checks); do \
+	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # Top targets
 ci-place: table_group-global-place
-views: $(group_view_files)
+views: $(group_hand_off)
 place: table_group-place views match_resolve-place
-images: doc/images/table_group_placement.png doc/images/match_resolve_placement.png
+route: table_group-final views match_resolve-final
+images: doc/images/table_group_placement.png doc/images/match_resolve_placement.png \
+  doc/images/table_group_routed.png doc/images/match_resolve_routed.png
 
 FORCE:
-.PHONY: ci-place views place images FORCE
+.PHONY: ci-place views place route images signoff signoff-table_group signoff-match_resolve FORCE
 
 include ci.mk
 include tests/checks.mk
+-include flow/flat_timing.mk

@@ -14,6 +14,20 @@ proc read_timing_views {corner} {
   }
 }
 
+# Read the slow and fast views for repair
+# Repair then meets setup at the slow corner and hold at the fast one in one
+# session, while sign-off times each corner alone.
+set repair_corners {SS FF}
+proc read_repair_views {} {
+  define_corners {*}$::repair_corners
+  source $::platform_dir/liberty_suppressions.tcl
+  foreach corner $::repair_corners {
+    foreach file [concat [cell_liberty $corner] [dict get $::macro_liberty $corner]] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
 # Mark the cells the flow must not pick
 proc set_cell_dont_use {} {
   foreach pattern [dont_use_patterns] {

@@ -41,6 +41,15 @@ set max_routing_layer M7
 # Placement
 set place_density 0.60
 
+# Clock tree
+# Macro clock pins are hung on the trunk and not on the leaf clusters.
+set clock_trunk_masters {table_group}
+set clock_trunk_pin clk
+set clock_root_buffer [vt_cell BUFx16f SLVT]
+set clock_buffers [list [vt_cell BUFx4 SLVT] [vt_cell BUFx8 SLVT] [vt_cell BUFx12f SLVT] [vt_cell BUFx16f SLVT]]
+set clock_delay_buffer [vt_cell BUFx2 LVT]
+set hold_margin 15
+
 # Scan chains per clock port
 set scan_chains {clk {8 9} pclk {10} sens_clk {11}}
 

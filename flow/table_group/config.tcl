@@ -31,6 +31,14 @@ set max_routing_layer M6
 # Placement
 set place_density 0.60
 
+# Clock tree
+# Macro clock pins are hung on the trunk and not on the leaf clusters.
+set clock_trunk_masters [list $ram_master]
+set clock_trunk_pin clk
+set clock_root_buffer [vt_cell BUFx16f SLVT]
+set clock_buffers [list [vt_cell BUFx4 SLVT] [vt_cell BUFx8 SLVT] [vt_cell BUFx12f SLVT] [vt_cell BUFx16f SLVT]]
+set hold_margin 15
+
 # Scan chains per clock port
 set scan_chains {clk {0 1}}
 

@@ -1,0 +1,20 @@
+# Final database and netlist
+
+source flow/setup.tcl
+read_db $build_dir/5_3_fill.odb
+global_connect
+check_supplies
+
+# Write the database, the netlist and the DEF for the layout stream
+# The netlist leaves out the cells that have no logic.
+write_checkpoint 6_final
+set physical_only [get_lib_cells -quiet {*/FILLER* */DECAP* */TAPCELL*}]
+write_verilog -remove_cells $physical_only $build_dir/6_final.v
+write_verilog -include_pwr_gnd -remove_cells $physical_only $build_dir/6_final.pg.v
+write_def $build_dir/6_final.def
+
+# List the LEF files for the stream, technology first
+set lefs [open $build_dir/6_final.lefs w]
+puts $lefs [join [concat [list $tech_lef] [cell_lefs] $macro_lefs]]
+close $lefs
+puts "final: wrote $build_dir/6_final.odb, .v and .def"

@@ -1,0 +1,47 @@
+# Final timing report
+
+source flow/setup.tcl
+read_db $build_dir/6_final.odb
+set corner $::env(CORNER)
+set mode $::env(MODE)
+read_timing_views $corner
+set ::clock_tree_built 1
+read_constraints $mode
+
+# Extract the routed parasitics
+set spef $build_dir/6_final_[string tolower $corner].spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+
+set name 6_report_${mode}_[string tolower $corner]
+set report $build_dir/reports/$name.rpt
+puts "report: writing $report"
+utl::teeFileBegin $report
+
+# Summary
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_clock_latency -clocks [all_clocks]
+report_design_area
+
+# Worst paths
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 1
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay min -digits 1
+
+# Constraint checks
+check_setup -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::teeFileEnd
+
+# Figures for the run table
+set figures [open $build_dir/reports/6_figures_${mode}_[string tolower $corner].txt w]
+puts $figures "${mode}_[string tolower $corner]_wns_ps [sta::format_time [sta::worst_slack_cmd max] 1]"
+puts $figures "${mode}_[string tolower $corner]_tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+puts $figures "${mode}_[string tolower $corner]_hold_ps [sta::format_time [sta::worst_slack_cmd min] 1]"
+close $figures

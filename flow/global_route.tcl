@@ -1,0 +1,56 @@
+# Global route
+
+source flow/setup.tcl
+read_db $build_dir/4_1_cts.odb
+read_repair_views
+set ::clock_tree_built 1
+read_constraints func
+set_cell_dont_use
+set_wire_parasitics
+set_routing_limits
+
+# Route
+# Overflow stops the stage, and the database is kept for the congestion map.
+set congestion $build_dir/reports/5_1_congestion.rpt
+if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
+  write_checkpoint 5_1_grt_failed
+  utl::error FLW 40 "global route failed, see $congestion: $message"
+}
+
+# Repair slew and load on the routed wires
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+free_scan_enable
+repair_design
+hold_scan_enable 0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# Repair setup, then hold
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+
+# Check antennas
+# The kit's technology LEF has no antenna rules and no diode cell, so there
+# is nothing to repair. The check stays to catch a kit that gains them.
+check_antennas
+
+# Report
+estimate_parasitics -global_routing
+check_placement -verbose
+report_clock_latency -clocks [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+global_connect
+check_supplies
+check_constrained
+write_checkpoint 5_1_grt

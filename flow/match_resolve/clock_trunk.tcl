@@ -1,0 +1,111 @@
+# Match resolve clock trunk
+
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set trunk_step 60.0
+
+# Name the input pins that a net drives
+proc net_loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+# Keep the roots of the spine's own tree apart from the group pins
+set spine_roots [net_loads $clock_net]
+
+# Put the group clock pins back on the clock port
+set group_pins [dict create]
+foreach {iterm net} $trunk_pins {
+  $iterm connect $clock_net
+  dict lappend group_pins [[$iterm getBBox] yMin] \
+    [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Run the trunk down the middle of the spine to the die centre
+set port_box [$clock_port getBBox]
+set trunk_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set station_y [expr {[ord::dbu_to_microns [$port_box yMin]] - 3.0}]
+set centre_y [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] / 2}]
+set trunk_net $clock_net
+set station 0
+while {1} {
+  insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [$trunk_net getName]] \
+    -load_pins [net_loads $trunk_net] -location [list $trunk_x $station_y] \
+    -buffer_name clock_trunk_$station -net_name clock_trunk_$station
+  set trunk_net [$block findNet clock_trunk_$station]
+  if {$station_y <= $centre_y} {
+    break
+  }
+  set station_y [expr {max($centre_y, $station_y - $trunk_step)}]
+  incr station
+}
+puts "clock: trunk of [expr {$station + 1}] buffers from the port to the die centre"
+
+# Branch up and down to each pair of group pins
+# Both branches have the same length, so every group pin has the same arrival.
+foreach pair_y [lsort -integer [dict keys $group_pins]] {
+  set name clock_groups_[expr {$pair_y < [ord::microns_to_dbu $centre_y] ? "south" : "north"}]
+  insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [$trunk_net getName]] \
+    -load_pins [dict get $group_pins $pair_y] -location [list $trunk_x [ord::dbu_to_microns $pair_y]] \
+    -buffer_name $name -net_name $name
+}
+
+# Read the group's latency from its slow view
+# The view gives the shortest and longest clock path inside the group, and
+# its registers sit near the middle of the two.
+set liberty [lindex [dict get $macro_liberty SS] 0]
+set channel [open $liberty]
+set text [read $channel]
+close $channel
+foreach kind {min max} {
+  set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.\]+)\"\\)"
+  if {![regexp $pattern $text -> ${kind}_path]} {
+    utl::error FLW 50 "no ${kind}_clock_tree_path in $liberty"
+  }
+}
+set group_internal [expr {($min_path + $max_path) / 2.0}]
+
+# Measure the latest clock arrival at a pin at the slow corner
+proc slow_arrival {pin} {
+  set latest 0.0
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ SS } [$path tag]]} {
+      set latest [expr {max($latest, [sta::time_sta_ui [$path arrival]])}]
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Delay the spine's tree to the groups' total arrival
+# The spine registers exchange data with the group registers on every slot,
+# configuration and record bit, so they are balanced to the group registers
+# and not to the group pins. Each delay buffer adds about 20 ps.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set group_arrival 0.0
+foreach pin [concat {*}[dict values $group_pins]] {
+  set group_arrival [expr {max($group_arrival, [slow_arrival $pin])}]
+}
+set target [expr {$group_arrival + $group_internal}]
+set root [[$block findInst [get_full_name [get_cells -of_objects [lindex $spine_roots 0]]]] getLocation]
+set delay_net $trunk_net
+set delays 0
+while {[set spine [mean_clock_arrival clk SS]] < $target - 10.0} {
+  set name clock_spine_delay_$delays
+  insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets [$delay_net getName]] \
+    -load_pins $spine_roots -location [list [ord::dbu_to_microns [lindex $root 0]] [ord::dbu_to_microns [lindex $root 1]]] \
+    -buffer_name $name -net_name $name
+  set delay_net [$block findNet $name]
+  estimate_parasitics -placement
+  incr delays
+}
+puts [format "clock: group pins %.1f ps, group registers %.1f ps, spine registers %.1f ps after %d delay buffers" \
+  $group_arrival $target $spine $delays]
