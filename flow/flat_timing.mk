@@ -30,10 +30,10 @@ flat-timing:
 	echo "flat-timing: PASS"
 
 # Estimated parasitics before routing
-# Each level's latest placed or clock tree database gives the netlist and
-# the placement estimate. The same estimate serves both corners.
+# Each level's latest database before detailed routing gives the netlist
+# and the placement estimate. The same estimate serves both corners.
 flat_estimate := $(flat_build)/estimate
-flat_stage = $(if $(wildcard $(BUILD)/$(1)/4_1_cts.odb),4_1_cts,3_3_detail_place)
+flat_stage = $(basename $(notdir $(firstword $(wildcard $(foreach stage,5_1_grt 4_1_cts 3_3_detail_place,$(BUILD)/$(1)/$(stage).odb)))))
 
 $(flat_estimate)/%.spef $(flat_estimate)/%.v &: FORCE
 	@mkdir -p $(@D)

@@ -29,7 +29,7 @@ set sram_master fakeram_256x128
 set sram_derate 0.10
 set group_instances {u_group0 u_group1 u_group2 u_group3}
 set physical_cells {TAPCELL* FILLER* DECAP*}
-set path_limit 5000
+set path_limit 20000
 if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} {
   if {![file readable $::env(SETTINGS)]} {
     abandon "cannot read the settings $::env(SETTINGS)"
@@ -89,6 +89,37 @@ if {[llength $missing]} {
   }
   abandon "[llength $missing] input files are missing"
 }
+
+# Mend the clock gates in copies of the Liberty
+# With SE held at 1, as in shift mode, OpenSTA keeps only the conditional
+# falling arc from CLK to GCLK and drops the default arc, so no rising clock
+# edge passes a gate. The copies drop that condition.
+set work_dir $out_dir/inputs
+file mkdir $work_dir
+set mended 0
+set read_files {}
+foreach file $liberty_files {
+  if {[file extension $file] ne ".lib"} {
+    lappend read_files $file
+    continue
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {!$count} {
+    lappend read_files $file
+    continue
+  }
+  set copy $work_dir/[file tail $file]
+  set channel [open $copy w]
+  puts -nonewline $channel $text
+  close $channel
+  lappend read_files $copy
+  incr mended $count
+}
+set liberty_files $read_files
+puts "flat_timing: mended $mended clock gate arcs in copies of the Liberty"
 
 # Rename port registers in copies of the netlists and parasitics
 # A flop that bears its output port's name (result_action[0]) makes OpenSTA
@@ -200,8 +231,6 @@ proc write_renamed_spef {source target renamed} {
   return $count
 }
 
-set work_dir $out_dir/inputs
-file mkdir $work_dir
 set top_netlist $work_dir/match_resolve.v
 set group_netlist $work_dir/table_group.v
 set top_spef $work_dir/match_resolve.spef
