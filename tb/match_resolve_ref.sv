@@ -195,36 +195,6 @@ package match_resolve_ref;
     return address[15:12] == 4'h8;
   endfunction
 
-  // One lookup in flight
-  class lookup_entry;
-    longint sample_edge;
-    bit used;
-    bit idle;
-    bit killed;
-    longint kill_edge;
-    bit flux;
-    logic [NUM_BLOCKS-1:0] hit_flag;
-    logic [NUM_BLOCKS-1:0][8:0] hit_index;
-    logic [NUM_SLOTS-1:0] slot_flag [SPREAD];
-    logic [8:0] slot_index [SPREAD][NUM_SLOTS];
-    bit enabled [SPREAD][NUM_TABLES];
-    bit hit [SPREAD][NUM_TABLES];
-    logic [12:0] address [SPREAD][NUM_TABLES];
-    bit in_range [SPREAD][NUM_TABLES];
-    int macro [SPREAD][NUM_TABLES];
-    logic [7:0] row [SPREAD][NUM_TABLES];
-    int word_count [SPREAD][NUM_TABLES];
-    logic [127:0] word [SPREAD][NUM_TABLES][2];
-    bit word_known [SPREAD][NUM_TABLES][2];
-    int word_choice [SPREAD][NUM_TABLES][2];
-    int flux_macro [SPREAD][NUM_TABLES];
-    logic [63:0] entry [SPREAD][NUM_TABLES][2];
-    record_t record [SPREAD][NUM_TABLES][2];
-    candidate_t bus_candidate [NUM_BUSES][$];
-    int valid_tables [SPREAD][NUM_BUSES];
-    bit mapped [SPREAD][NUM_TABLES];
-    int bus_of [SPREAD][NUM_TABLES];
-  endclass
 
   // Reference model of the core domain
   class resolve_model;
@@ -294,8 +264,35 @@ package match_resolve_ref;
     longint write_start;
 
     // Pipeline
-    lookup_entry ring [16];
-    lookup_entry item;
+    // Lookups in flight, indexed by sample edge modulo 16
+    longint lookup_sample_edge [16];
+    bit lookup_used [16];
+    bit lookup_idle [16];
+    bit lookup_killed [16];
+    longint lookup_kill_edge [16];
+    bit lookup_flux [16];
+    logic [NUM_BLOCKS-1:0] lookup_hit_flag [16];
+    logic [NUM_BLOCKS-1:0][8:0] lookup_hit_index [16];
+    logic [NUM_SLOTS-1:0] lookup_slot_flag [16][SPREAD];
+    logic [8:0] lookup_slot_index [16][SPREAD][NUM_SLOTS];
+    bit lookup_enabled [16][SPREAD][NUM_TABLES];
+    bit lookup_hit [16][SPREAD][NUM_TABLES];
+    logic [12:0] lookup_address [16][SPREAD][NUM_TABLES];
+    bit lookup_in_range [16][SPREAD][NUM_TABLES];
+    int lookup_macro [16][SPREAD][NUM_TABLES];
+    logic [7:0] lookup_row [16][SPREAD][NUM_TABLES];
+    int lookup_word_count [16][SPREAD][NUM_TABLES];
+    logic [127:0] lookup_word [16][SPREAD][NUM_TABLES][2];
+    bit lookup_word_known [16][SPREAD][NUM_TABLES][2];
+    int lookup_word_choice [16][SPREAD][NUM_TABLES][2];
+    int lookup_flux_macro [16][SPREAD][NUM_TABLES];
+    logic [63:0] lookup_entry [16][SPREAD][NUM_TABLES][2];
+    record_t lookup_record [16][SPREAD][NUM_TABLES][2];
+    candidate_t lookup_bus_candidate [16][NUM_BUSES][$];
+    int lookup_valid_tables [16][SPREAD][NUM_BUSES];
+    bit lookup_mapped [16][SPREAD][NUM_TABLES];
+    int lookup_bus_of [16][SPREAD][NUM_TABLES];
+    int cur;
     longint now_edge;
 
     // Statistics
@@ -333,10 +330,8 @@ package match_resolve_ref;
         end
       end
       clear_flags();
-      for (int i = 0; i < 16; i++) begin
-        ring[i] = new();
-        ring[i].used = 0;
-      end
+      for (int i = 0; i < 16; i++)
+        lookup_used[i] = 0;
       reset_low = 0;
       reset_edge = -100;
       open_valid = 0;
@@ -784,9 +779,9 @@ package match_resolve_ref;
       reset_low = 1;
       reset_edge = at_edge;
       for (int i = 0; i < 16; i++)
-        if (ring[i].used && !ring[i].killed) begin
-          ring[i].killed = 1;
-          ring[i].kill_edge = at_edge;
+        if (lookup_used[i] && !lookup_killed[i]) begin
+          lookup_killed[i] = 1;
+          lookup_kill_edge[i] = at_edge;
         end
       // Registers reach their reset values only once the synchronized reset acts,
       // so lookups caught by the reset finish with the values from before it
@@ -817,8 +812,8 @@ package match_resolve_ref;
     // Stage with register reads at edge n+1: slot crossbar
     function void stage_slots(int variant, config_t value);
       for (int s = 0; s < NUM_SLOTS; s++) begin
-        item.slot_flag[variant][s] = item.hit_flag[value.slot_map[s]];
-        item.slot_index[variant][s] = item.hit_index[value.slot_map[s]];
+        lookup_slot_flag[cur][variant][s] = lookup_hit_flag[cur][value.slot_map[s]];
+        lookup_slot_index[cur][variant][s] = lookup_hit_index[cur][value.slot_map[s]];
       end
     endfunction
 
@@ -827,14 +822,14 @@ package match_resolve_ref;
       int winner;
       int rank;
       for (int t = 0; t < NUM_TABLES; t++) begin
-        item.enabled[variant][t] = value.table_enable[t];
+        lookup_enabled[cur][variant][t] = value.table_enable[t];
         winner = -1;
         for (int s = NUM_SLOTS - 1; s >= 0; s--)
-          if (s >= value.first[t] && s <= value.last[t] && item.slot_flag[variant][s])
+          if (s >= value.first[t] && s <= value.last[t] && lookup_slot_flag[cur][variant][s])
             winner = s;
-        item.hit[variant][t] = (winner >= 0);
+        lookup_hit[cur][variant][t] = (winner >= 0);
         rank = (winner >= 0) ? winner - int'(value.first[t]) : 0;
-        item.address[variant][t] = {4'(rank), (winner >= 0) ? item.slot_index[variant][winner] : 9'h0};
+        lookup_address[cur][variant][t] = {4'(rank), (winner >= 0) ? lookup_slot_index[cur][variant][winner] : 9'h0};
       end
     endfunction
 
@@ -847,15 +842,15 @@ package match_resolve_ref;
       int local_table;
       for (int t = 0; t < NUM_TABLES; t++) begin
         k = 4 - int'(value.size[t]);
-        word_address = 12'(item.address[variant][t] >> k);
+        word_address = 12'(lookup_address[cur][variant][t] >> k);
         macro = int'(value.macro_base[t]) + int'(word_address[11:8]);
         local_table = t % TABLES_PER_GROUP;
         global_macro = group_of_table(t) * MACROS_PER_GROUP + macro;
-        item.in_range[variant][t] = macro < MACROS_PER_GROUP
+        lookup_in_range[cur][variant][t] = macro < MACROS_PER_GROUP
                                     && value.owner_enable[global_macro]
                                     && int'(value.owner_table[global_macro]) == local_table;
-        item.macro[variant][t] = item.in_range[variant][t] ? global_macro : -1;
-        item.row[variant][t] = word_address[7:0];
+        lookup_macro[cur][variant][t] = lookup_in_range[cur][variant][t] ? global_macro : -1;
+        lookup_row[cur][variant][t] = word_address[7:0];
       end
     endfunction
 
@@ -863,29 +858,29 @@ package match_resolve_ref;
     function void stage_memory(int variant, int t);
       int m;
       int r;
-      m = item.macro[variant][t];
-      r = int'(item.row[variant][t]);
-      item.flux_macro[variant][t] = -1;
-      item.word_count[variant][t] = 1;
-      item.word_choice[variant][t][0] = -1;
-      item.word[variant][t][0] = memory[m][r];
-      item.word_known[variant][t][0] = memory_known[m][r];
+      m = lookup_macro[cur][variant][t];
+      r = int'(lookup_row[cur][variant][t]);
+      lookup_flux_macro[cur][variant][t] = -1;
+      lookup_word_count[cur][variant][t] = 1;
+      lookup_word_choice[cur][variant][t][0] = -1;
+      lookup_word[cur][variant][t][0] = memory[m][r];
+      lookup_word_known[cur][variant][t][0] = memory_known[m][r];
       if (flux_active[m] && flux_row[m] == 8'(r)) begin
-        item.word[variant][t][0] = flux_old[m];
-        item.word_known[variant][t][0] = flux_old_known[m];
-        if (first_idle[m] >= 0 && item.sample_edge + 4 > first_idle[m]) begin
-          item.word_count[variant][t] = 2;
-          item.word_choice[variant][t][0] = 0;
-          item.word_choice[variant][t][1] = 1;
-          item.word[variant][t][1] = flux_new[m];
-          item.word_known[variant][t][1] = 1;
-          item.flux_macro[variant][t] = m;
+        lookup_word[cur][variant][t][0] = flux_old[m];
+        lookup_word_known[cur][variant][t][0] = flux_old_known[m];
+        if (first_idle[m] >= 0 && lookup_sample_edge[cur] + 4 > first_idle[m]) begin
+          lookup_word_count[cur][variant][t] = 2;
+          lookup_word_choice[cur][variant][t][0] = 0;
+          lookup_word_choice[cur][variant][t][1] = 1;
+          lookup_word[cur][variant][t][1] = flux_new[m];
+          lookup_word_known[cur][variant][t][1] = 1;
+          lookup_flux_macro[cur][variant][t] = m;
         end
       end else if (memory_two[m][r]) begin
-        item.word_count[variant][t] = 2;
-        item.word[variant][t][1] = memory_alternative[m][r];
-        item.word_known[variant][t][1] = 1;
-        item.word_choice[variant][t][1] = -1;
+        lookup_word_count[cur][variant][t] = 2;
+        lookup_word[cur][variant][t][1] = memory_alternative[m][r];
+        lookup_word_known[cur][variant][t][1] = 1;
+        lookup_word_choice[cur][variant][t][1] = -1;
       end
     endfunction
 
@@ -898,10 +893,10 @@ package match_resolve_ref;
       for (int t = 0; t < NUM_TABLES; t++) begin
         k = 4 - int'(value.size[t]);
         width = 8 << int'(value.size[t]);
-        sub_word = int'(item.address[variant][t]) & ((1 << k) - 1);
-        for (int c = 0; c < item.word_count[variant][t]; c++) begin
-          shifted = item.word[variant][t][c] >> (sub_word * width);
-          item.entry[variant][t][c] = 64'(shifted) & ((width == 64) ? 64'hFFFF_FFFF_FFFF_FFFF : ((64'h1 << width) - 1));
+        sub_word = int'(lookup_address[cur][variant][t]) & ((1 << k) - 1);
+        for (int c = 0; c < lookup_word_count[cur][variant][t]; c++) begin
+          shifted = lookup_word[cur][variant][t][c] >> (sub_word * width);
+          lookup_entry[cur][variant][t][c] = 64'(shifted) & ((width == 64) ? 64'hFFFF_FFFF_FFFF_FFFF : ((64'h1 << width) - 1));
         end
       end
     endfunction
@@ -913,14 +908,14 @@ package match_resolve_ref;
       record_t record;
       bit valid;
       for (int t = 0; t < NUM_TABLES; t++) begin
-        valid = item.enabled[variant][t] && item.hit[variant][t] && item.in_range[variant][t];
-        for (int c = 0; c < item.word_count[variant][t]; c++) begin
+        valid = lookup_enabled[cur][variant][t] && lookup_hit[cur][variant][t] && lookup_in_range[cur][variant][t];
+        for (int c = 0; c < lookup_word_count[cur][variant][t]; c++) begin
           record = '0;
           if (valid) begin
             record.valid = 1;
             for (int f = 0; f < NUM_FIELDS; f++) begin
               mask = (64'h1 << value.length[t][f]) - 1;
-              field_value = ((item.entry[variant][t][c] >> value.offset[t][f]) & mask) + 64'(value.base[t][f]);
+              field_value = ((lookup_entry[cur][variant][t][c] >> value.offset[t][f]) & mask) + 64'(value.base[t][f]);
               field_value = field_value & ((64'h1 << field_width(f)) - 1);
               case (f)
                 0: record.action = 21'(field_value);
@@ -931,7 +926,7 @@ package match_resolve_ref;
               endcase
             end
           end
-          item.record[variant][t][c] = record;
+          lookup_record[cur][variant][t][c] = record;
         end
       end
     endfunction
@@ -943,14 +938,14 @@ package match_resolve_ref;
       candidate_t candidate;
       for (int b = 0; b < NUM_BUSES; b++) begin
         winner[b] = -1;
-        item.valid_tables[variant][b] = 0;
+        lookup_valid_tables[cur][variant][b] = 0;
       end
       for (int t = 0; t < NUM_TABLES; t++) begin
-        valid = !item.idle && item.record[variant][t][0].valid;
-        item.mapped[variant][t] = value.bus_enable[t] && value.bus[t] < NUM_BUSES;
-        item.bus_of[variant][t] = item.mapped[variant][t] ? int'(value.bus[t]) : -1;
-        if (item.mapped[variant][t] && valid) begin
-          item.valid_tables[variant][value.bus[t]]++;
+        valid = !lookup_idle[cur] && lookup_record[cur][variant][t][0].valid;
+        lookup_mapped[cur][variant][t] = value.bus_enable[t] && value.bus[t] < NUM_BUSES;
+        lookup_bus_of[cur][variant][t] = lookup_mapped[cur][variant][t] ? int'(value.bus[t]) : -1;
+        if (lookup_mapped[cur][variant][t] && valid) begin
+          lookup_valid_tables[cur][variant][value.bus[t]]++;
           if (winner[value.bus[t]] < 0)
             winner[value.bus[t]] = t;
         end
@@ -964,12 +959,12 @@ package match_resolve_ref;
           candidate.choice = -1;
           add_candidate(b, candidate);
         end else begin
-          for (int c = 0; c < item.word_count[variant][winner[b]]; c++) begin
-            candidate.record = item.record[variant][winner[b]][c];
-            candidate.data_known = item.word_known[variant][winner[b]][c];
+          for (int c = 0; c < lookup_word_count[cur][variant][winner[b]]; c++) begin
+            candidate.record = lookup_record[cur][variant][winner[b]][c];
+            candidate.data_known = lookup_word_known[cur][variant][winner[b]][c];
             candidate.winner = winner[b];
-            candidate.flux_macro = item.flux_macro[variant][winner[b]];
-            candidate.choice = item.word_choice[variant][winner[b]][c];
+            candidate.flux_macro = lookup_flux_macro[cur][variant][winner[b]];
+            candidate.choice = lookup_word_choice[cur][variant][winner[b]][c];
             add_candidate(b, candidate);
           end
         end
@@ -977,13 +972,13 @@ package match_resolve_ref;
     endfunction
 
     function void add_candidate(int b, candidate_t candidate);
-      foreach (item.bus_candidate[b][i])
-        if (item.bus_candidate[b][i].record == candidate.record
-            && item.bus_candidate[b][i].data_known == candidate.data_known
-            && item.bus_candidate[b][i].choice == candidate.choice
-            && item.bus_candidate[b][i].winner == candidate.winner)
+      foreach (lookup_bus_candidate[cur][b][i])
+        if (lookup_bus_candidate[cur][b][i].record == candidate.record
+            && lookup_bus_candidate[cur][b][i].data_known == candidate.data_known
+            && lookup_bus_candidate[cur][b][i].choice == candidate.choice
+            && lookup_bus_candidate[cur][b][i].winner == candidate.winner)
           return;
-      item.bus_candidate[b].push_back(candidate);
+      lookup_bus_candidate[cur][b].push_back(candidate);
     endfunction
 
     // Per-edge flag and idle bookkeeping after stage 5
@@ -997,13 +992,13 @@ package match_resolve_ref;
         read_sure[i] = 0;
         read_maybe[i] = 0;
       end
-      spread = item.flux ? 2 : 1;
+      spread = lookup_flux[cur] ? 2 : 1;
       for (int t = 0; t < NUM_TABLES; t++) begin
-        if (item.idle || item.killed)
+        if (lookup_idle[cur] || lookup_killed[cur])
           break;
         errors_seen = 0;
         for (int v = 0; v < spread; v++) begin
-          if (item.enabled[v][t] && item.hit[v][t] && !item.in_range[v][t])
+          if (lookup_enabled[cur][v][t] && lookup_hit[cur][v][t] && !lookup_in_range[cur][v][t])
             errors_seen++;
         end
         if (errors_seen > 0)
@@ -1011,11 +1006,11 @@ package match_resolve_ref;
       end
       for (int i = 0; i < NUM_MACROS; i++) begin
         count = 0;
-        if (item.idle)
+        if (lookup_idle[cur])
           continue;
         for (int v = 0; v < spread; v++)
           for (int t = 0; t < NUM_TABLES; t++)
-            if (item.enabled[v][t] && item.hit[v][t] && item.in_range[v][t] && item.macro[v][t] == i) begin
+            if (lookup_enabled[cur][v][t] && lookup_hit[cur][v][t] && lookup_in_range[cur][v][t] && lookup_macro[cur][v][t] == i) begin
               count++;
               break;
             end
@@ -1037,11 +1032,11 @@ package match_resolve_ref;
     function void merge_events(longint at_edge);
       int count;
       int spread;
-      spread = item.flux ? 2 : 1;
+      spread = lookup_flux[cur] ? 2 : 1;
       for (int b = 0; b < NUM_BUSES; b++) begin
         count = 0;
         for (int v = 0; v < spread; v++)
-          if (item.valid_tables[v][b] >= 2)
+          if (lookup_valid_tables[cur][v][b] >= 2)
             count++;
         if (count > 0)
           flag_event(collision[b], count == spread, at_edge);
@@ -1050,48 +1045,48 @@ package match_resolve_ref;
 
     // Second variant starts as a copy of the first when a register starts to change
     function void copy_variant();
-      item.slot_flag[1] = item.slot_flag[0];
-      item.slot_index[1] = item.slot_index[0];
-      item.enabled[1] = item.enabled[0];
-      item.hit[1] = item.hit[0];
-      item.address[1] = item.address[0];
-      item.in_range[1] = item.in_range[0];
-      item.macro[1] = item.macro[0];
-      item.row[1] = item.row[0];
-      item.word_count[1] = item.word_count[0];
-      item.word[1] = item.word[0];
-      item.word_known[1] = item.word_known[0];
-      item.word_choice[1] = item.word_choice[0];
-      item.flux_macro[1] = item.flux_macro[0];
-      item.entry[1] = item.entry[0];
-      item.record[1] = item.record[0];
-      item.flux = 1;
+      lookup_slot_flag[cur][1] = lookup_slot_flag[cur][0];
+      lookup_slot_index[cur][1] = lookup_slot_index[cur][0];
+      lookup_enabled[cur][1] = lookup_enabled[cur][0];
+      lookup_hit[cur][1] = lookup_hit[cur][0];
+      lookup_address[cur][1] = lookup_address[cur][0];
+      lookup_in_range[cur][1] = lookup_in_range[cur][0];
+      lookup_macro[cur][1] = lookup_macro[cur][0];
+      lookup_row[cur][1] = lookup_row[cur][0];
+      lookup_word_count[cur][1] = lookup_word_count[cur][0];
+      lookup_word[cur][1] = lookup_word[cur][0];
+      lookup_word_known[cur][1] = lookup_word_known[cur][0];
+      lookup_word_choice[cur][1] = lookup_word_choice[cur][0];
+      lookup_flux_macro[cur][1] = lookup_flux_macro[cur][0];
+      lookup_entry[cur][1] = lookup_entry[cur][0];
+      lookup_record[cur][1] = lookup_record[cur][0];
+      lookup_flux[cur] = 1;
     endfunction
 
     function void stage_memory_all(int v);
       for (int t = 0; t < NUM_TABLES; t++) begin
-        if (item.enabled[v][t] && item.hit[v][t] && item.in_range[v][t]) begin
+        if (lookup_enabled[cur][v][t] && lookup_hit[cur][v][t] && lookup_in_range[cur][v][t]) begin
           stage_memory(v, t);
         end else begin
-          item.word_count[v][t] = 1;
-          item.word_known[v][t][0] = 1;
-          item.word[v][t][0] = 0;
-          item.word_choice[v][t][0] = -1;
-          item.flux_macro[v][t] = -1;
+          lookup_word_count[cur][v][t] = 1;
+          lookup_word_known[cur][v][t][0] = 1;
+          lookup_word[cur][v][t][0] = 0;
+          lookup_word_choice[cur][v][t][0] = -1;
+          lookup_flux_macro[cur][v][t] = -1;
         end
       end
     endfunction
 
     // One stage of the current lookup
     function void advance(int stage, longint at_edge, config_t first, config_t second);
-      if (first != second && !item.flux)
+      if (first != second && !lookup_flux[cur])
         copy_variant();
-      if (item.idle) begin
+      if (lookup_idle[cur]) begin
         if (stage == 4)
           stage_events(at_edge);
         if (stage == 9) begin
           stage_merge(0, first);
-          if (item.flux)
+          if (lookup_flux[cur])
             stage_merge(1, second);
         end
         return;
@@ -1099,18 +1094,18 @@ package match_resolve_ref;
       case (stage)
         1: begin
           stage_slots(0, first);
-          if (item.flux)
+          if (lookup_flux[cur])
             stage_slots(1, second);
         end
         3: begin
           stage_resolve(0, first);
-          if (item.flux)
+          if (lookup_flux[cur])
             stage_resolve(1, second);
         end
         4: begin
           stage_address(0, first);
           stage_memory_all(0);
-          if (item.flux) begin
+          if (lookup_flux[cur]) begin
             stage_address(1, second);
             stage_memory_all(1);
           end
@@ -1118,19 +1113,19 @@ package match_resolve_ref;
         end
         7: begin
           stage_entry(0, first);
-          if (item.flux)
+          if (lookup_flux[cur])
             stage_entry(1, second);
         end
         8: begin
           stage_extract(0, first);
-          if (item.flux)
+          if (lookup_flux[cur])
             stage_extract(1, second);
         end
         9: begin
           stage_merge(0, first);
-          if (item.flux)
+          if (lookup_flux[cur])
             stage_merge(1, second);
-          if (!item.killed)
+          if (!lookup_killed[cur])
             merge_events(at_edge);
         end
         default: ;
@@ -1142,10 +1137,10 @@ package match_resolve_ref;
       int stage;
       now_edge = at_edge;
       for (stage = 1; stage <= 9; stage++) begin
-        item = ring[(at_edge - stage) % 16];
-        if (!item.used || item.sample_edge != at_edge - stage)
+        cur = int'((at_edge - stage) % 16);
+        if (!lookup_used[cur] || lookup_sample_edge[cur] != at_edge - stage)
           continue;
-        if (item.killed)
+        if (lookup_killed[cur])
           advance(stage, at_edge, config_reset_old, config_reset_new);
         else
           advance(stage, at_edge, config_old, config_new);
@@ -1153,17 +1148,17 @@ package match_resolve_ref;
       for (int m = 0; m < NUM_MACROS; m++)
         if (pending[m] && !pending_uncertain[m] && sure_idle[m] >= 0 && sure_idle[m] + 8 <= at_edge)
           complete_access(m);
-      item = ring[at_edge % 16];
-      item.used = 1;
-      item.sample_edge = at_edge;
-      item.killed = reset_low;
-      item.kill_edge = reset_edge;
-      item.flux = config_flux;
-      item.idle = (flags == 0);
-      item.hit_flag = flags;
-      item.hit_index = indices;
+      cur = int'(at_edge % 16);
+      lookup_used[cur] = 1;
+      lookup_sample_edge[cur] = at_edge;
+      lookup_killed[cur] = reset_low;
+      lookup_kill_edge[cur] = reset_edge;
+      lookup_flux[cur] = config_flux;
+      lookup_idle[cur] = (flags == 0);
+      lookup_hit_flag[cur] = flags;
+      lookup_hit_index[cur] = indices;
       for (int b = 0; b < NUM_BUSES; b++)
-        item.bus_candidate[b].delete();
+        lookup_bus_candidate[cur][b].delete();
     endfunction
 
     // Compare the result ports sampled at an edge with lookup edge-10
@@ -1188,55 +1183,55 @@ package match_resolve_ref;
         seen.next = next[NEXT_BITS*b +: NEXT_BITS];
         observed[at_edge % 64][b] = seen;
       end
-      item = ring[(at_edge - 10) % 16];
-      if (!item.used || item.sample_edge != at_edge - 10 || !judge)
+      cur = int'((at_edge - 10) % 16);
+      if (!lookup_used[cur] || lookup_sample_edge[cur] != at_edge - 10 || !judge)
         return;
       checked_cycles++;
-      in_window = window_start >= 0 && item.sample_edge >= window_start && (window_end < 0 || item.sample_edge < window_end);
-      transition = item.killed && at_edge <= item.kill_edge + 4;
+      in_window = window_start >= 0 && lookup_sample_edge[cur] >= window_start && (window_end < 0 || lookup_sample_edge[cur] < window_end);
+      transition = lookup_killed[cur] && at_edge <= lookup_kill_edge[cur] + 4;
       for (int b = 0; b < NUM_BUSES; b++) begin
         seen = observed[at_edge % 64][b];
         ok = 0;
         match_count = 0;
         choice = -2;
         flux_macro = -1;
-        if (item.killed && !transition) begin
+        if (lookup_killed[cur] && !transition) begin
           ok = (seen == '0);
         end else begin
           if (transition && seen == '0)
             ok = 1;
-          foreach (item.bus_candidate[b][i]) begin
-            if (record_matches(seen, item.bus_candidate[b][i])) begin
+          foreach (lookup_bus_candidate[cur][b][i]) begin
+            if (record_matches(seen, lookup_bus_candidate[cur][b][i])) begin
               ok = 1;
               match_count++;
-              if (choice == -2 || choice == item.bus_candidate[b][i].choice)
-                choice = item.bus_candidate[b][i].choice;
+              if (choice == -2 || choice == lookup_bus_candidate[cur][b][i].choice)
+                choice = lookup_bus_candidate[cur][b][i].choice;
               else
                 choice = -1;
-              flux_macro = item.bus_candidate[b][i].flux_macro;
+              flux_macro = lookup_bus_candidate[cur][b][i].flux_macro;
             end
           end
-          if (!ok && (item.flux || transition))
+          if (!ok && (lookup_flux[cur] || transition))
             ok = fields_match(seen, b, transition);
-          if (!item.bus_candidate[b][0].data_known && seen.valid)
+          if (!lookup_bus_candidate[cur][b][0].data_known && seen.valid)
             unchecked_fields++;
         end
-        if (ok && !item.killed && flux_macro >= 0 && choice >= 0)
-          order_check(flux_macro, choice, item.sample_edge + 4);
+        if (ok && !lookup_killed[cur] && flux_macro >= 0 && choice >= 0)
+          order_check(flux_macro, choice, lookup_sample_edge[cur] + 4);
         if (ok && seen.valid)
           valid_records++;
         if (ok && in_window)
           count_delivered(b, seen);
         if (!ok) begin
-          message = $sformatf("edge %0d bus %0d (lookup sampled at edge %0d): seen %s", at_edge, b, item.sample_edge,
+          message = $sformatf("edge %0d bus %0d (lookup sampled at edge %0d): seen %s", at_edge, b, lookup_sample_edge[cur],
                               record_text(seen));
-          if (item.killed && !transition)
+          if (lookup_killed[cur] && !transition)
             message = {message, "; expected zero after core reset"};
           else
-            foreach (item.bus_candidate[b][i])
-              message = {message, $sformatf("; expected %s%s from table %0d", record_text(item.bus_candidate[b][i].record),
-                                            item.bus_candidate[b][i].data_known ? "" : " (data unknown)",
-                                            item.bus_candidate[b][i].winner)};
+            foreach (lookup_bus_candidate[cur][b][i])
+              message = {message, $sformatf("; expected %s%s from table %0d", record_text(lookup_bus_candidate[cur][b][i].record),
+                                            lookup_bus_candidate[cur][b][i].data_known ? "" : " (data unknown)",
+                                            lookup_bus_candidate[cur][b][i].winner)};
           fail(message);
         end
       end
@@ -1256,16 +1251,16 @@ package match_resolve_ref;
       bit field_ok;
       if (!transition || seen.valid) begin
         field_ok = 0;
-        foreach (item.bus_candidate[b][i])
-          if (item.bus_candidate[b][i].record.valid == seen.valid)
+        foreach (lookup_bus_candidate[cur][b][i])
+          if (lookup_bus_candidate[cur][b][i].record.valid == seen.valid)
             field_ok = 1;
         if (!field_ok)
           return 0;
       end
       for (int f = 0; f < NUM_FIELDS; f++) begin
         field_ok = transition && field_of(seen, f) == 0;
-        foreach (item.bus_candidate[b][i])
-          if (!item.bus_candidate[b][i].data_known || field_of(seen, f) == field_of(item.bus_candidate[b][i].record, f))
+        foreach (lookup_bus_candidate[cur][b][i])
+          if (!lookup_bus_candidate[cur][b][i].data_known || field_of(seen, f) == field_of(lookup_bus_candidate[cur][b][i].record, f))
             field_ok = 1;
         if (!field_ok)
           return 0;
@@ -1293,10 +1288,10 @@ package match_resolve_ref;
     // Count the lookups whose outcome reached their bus on time
     function void count_delivered(int b, record_t seen);
       for (int t = 0; t < NUM_TABLES; t++) begin
-        if (item.bus_of[0][t] != b || (item.flux && item.bus_of[1][t] != b))
+        if (lookup_bus_of[cur][0][t] != b || (lookup_flux[cur] && lookup_bus_of[cur][1][t] != b))
           continue;
         resolved[t]++;
-        if (item.idle || !item.record[0][t][0].valid || (seen.valid && item.bus_candidate[b][0].winner == t))
+        if (lookup_idle[cur] || !lookup_record[cur][0][t][0].valid || (seen.valid && lookup_bus_candidate[cur][b][0].winner == t))
           delivered[t]++;
       end
     endfunction
@@ -1305,16 +1300,16 @@ package match_resolve_ref;
     function void latency_probe(longint at_edge);
       bit informative;
       bit same;
-      item = ring[(at_edge - 12) % 16];
-      if (!item.used || item.sample_edge != at_edge - 12 || item.killed || item.flux)
+      cur = int'((at_edge - 12) % 16);
+      if (!lookup_used[cur] || lookup_sample_edge[cur] != at_edge - 12 || lookup_killed[cur] || lookup_flux[cur])
         return;
-      if (window_start < 0 || item.sample_edge < window_start || (window_end >= 0 && item.sample_edge >= window_end))
+      if (window_start < 0 || lookup_sample_edge[cur] < window_start || (window_end >= 0 && lookup_sample_edge[cur] >= window_end))
         return;
       informative = 0;
       for (int b = 0; b < NUM_BUSES; b++)
-        if (item.bus_candidate[b].size() != 1 || !item.bus_candidate[b][0].data_known)
+        if (lookup_bus_candidate[cur][b].size() != 1 || !lookup_bus_candidate[cur][b][0].data_known)
           return;
-        else if (item.bus_candidate[b][0].record.valid)
+        else if (lookup_bus_candidate[cur][b][0].record.valid)
           informative = 1;
       if (!informative)
         return;
@@ -1322,7 +1317,7 @@ package match_resolve_ref;
       for (int d = 8; d <= 12; d++) begin
         same = 1;
         for (int b = 0; b < NUM_BUSES; b++)
-          if (observed[(item.sample_edge + d) % 64][b] != item.bus_candidate[b][0].record)
+          if (observed[(lookup_sample_edge[cur] + d) % 64][b] != lookup_bus_candidate[cur][b][0].record)
             same = 0;
         if (same)
           latency_match[d]++;

@@ -115,12 +115,8 @@ module match_resolve_tb;
     end
   end
 
-  // Edge counters
+  // Edge counter
   longint clk_edge;
-  longint pclk_edge;
-
-  always @(posedge pclk)
-    pclk_edge <= pclk_edge + 1;
 
   // Reset history
   longint core_fall;
@@ -475,16 +471,20 @@ module match_resolve_tb;
   int requests_done;
   logic [31:0] response_data;
   bit response_error;
+  event request_posted;
+  event request_finished;
 
   initial begin
     request_t request;
     requests_posted = 0;
     requests_done = 0;
     forever begin
-      wait (requests.size() > 0);
+      while (requests.size() == 0)
+        @(request_posted);
       request = requests.pop_front();
       apb_transfer(request.write, request.address, request.wdata, response_data, response_error);
       requests_done++;
+      -> request_finished;
     end
   end
 
@@ -494,7 +494,9 @@ module match_resolve_tb;
     ticket = requests_posted;
     requests_posted++;
     requests.push_back('{write, address, wdata});
-    wait (requests_done > ticket);
+    -> request_posted;
+    while (requests_done <= ticket)
+      @(request_finished);
     rdata = response_data;
     error = response_error;
   endtask
@@ -741,7 +743,6 @@ module match_resolve_tb;
 
   task automatic start_up();
     clk_edge = 0;
-    pclk_edge = 0;
     rst_n = 0;
     presetn = 0;
     sens_rst_n = 0;
@@ -761,7 +762,7 @@ module match_resolve_tb;
     drive_flag = 0;
     drive_index = 0;
     scan_en = 0;
-    test_mode = 0;
+    test_mode = $test$plusargs("test=test_mode");
     scan_in = 0;
     traffic = TRAFFIC_OFF;
     judge = 0;
@@ -928,84 +929,122 @@ module match_resolve_tb;
   // Run: entry sizes, field extremes, misses
   // ---------------------------------------------------------------------
 
-  task automatic random_epoch(input int epoch, input bit extreme);
+  // All tables in pairs on the buses, sizes rotating from epoch to epoch
+  task automatic field_epoch(input int epoch);
     int map [NUM_SLOTS];
     int buses [B];
     int order [NUM_TABLES];
-    int first;
-    int last;
+    int macros [MACROS_PER_GROUP];
+    int span;
+    int start;
+    int split;
     int t;
-    int g;
-    int m;
+    int disabled;
     traffic = TRAFFIC_OFF;
     disable_all();
     repeat (20) @(posedge clk);
 
-    // Slot map, sometimes with one block on several slots
+    // Slot crossbar: a permutation
     for (int s = 0; s < NUM_SLOTS; s++)
       map[s] = s;
     map.shuffle();
-    if (epoch % 2 == 1)
-      for (int i = 0; i < 3; i++)
-        map[$urandom_range(15, 0)] = $urandom_range(15, 0);
     set_slot_map(map);
 
-    // Eight enabled tables, one per bus, and a disabled table sharing each bus
+    // Macro ownership, one macro per table
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      for (int m = 0; m < MACROS_PER_GROUP; m++)
+        macros[m] = m;
+      macros.shuffle();
+      for (int l = 0; l < TABLES_PER_GROUP; l++) begin
+        t = g * TABLES_PER_GROUP + l;
+        bench_ctrl[t] = (macros[l] << 8) | (((t + epoch) % 4) << 4);
+        write_register(ctrl_address(t), bench_ctrl[t]);
+        write_register(owner_address(g * MACROS_PER_GROUP + macros[l]), 32'h100 | l);
+      end
+    end
+
+    // Pairs with disjoint ranges inside the pair; ranges of different pairs overlap
     for (int i = 0; i < NUM_TABLES; i++)
       order[i] = i;
     order.shuffle();
     for (int b = 0; b < B; b++)
       buses[b] = b;
     buses.shuffle();
-    for (int i = 0; i < NUM_TABLES; i++) begin
-      t = order[i];
-      g = t / TABLES_PER_GROUP;
-      bench_ctrl[t] = ((i % 4) << 4) | ($urandom_range(3, 0) << 8);
-      if (extreme)
-        bench_ctrl[t] = (((i + epoch) % 4) << 4) | ($urandom_range(3, 0) << 8);
-      write_register(ctrl_address(t), bench_ctrl[t]);
-      first = $urandom_range(15, 0);
-      last = first + $urandom_range(5, 0);
-      if (last > 15)
-        last = 15;
-      write_register(slots_address(t), (last << 8) | first);
-      write_register(table_bus_address(t), 32'h100 | buses[i % B]);
-      row_tables[t] = (i < B);
-      if (i < B)
-        set_fields(t, extreme);
+    for (int p = 0; p < B; p++) begin
+      span = $urandom_range(10, 2);
+      start = $urandom_range(NUM_SLOTS - span, 0);
+      split = $urandom_range(span - 1, 1);
+      pair_table[p][0] = order[2 * p];
+      pair_table[p][1] = order[2 * p + 1];
+      table_first[order[2 * p]] = start;
+      table_last[order[2 * p]] = start + split - 1;
+      table_first[order[2 * p + 1]] = start + split;
+      table_last[order[2 * p + 1]] = start + span - 1;
+      for (int j = 0; j < 2; j++) begin
+        t = pair_table[p][j];
+        table_ranks[t] = NUM_SLOTS;
+        write_register(slots_address(t), (table_last[t] << 8) | table_first[t]);
+        write_register(table_bus_address(t), 32'h100 | buses[p]);
+        set_fields(t, 1);
+      end
     end
-    for (int gm = 0; gm < NUM_MACROS; gm++) begin
-      g = gm / MACROS_PER_GROUP;
-      m = gm % MACROS_PER_GROUP;
-      t = g * TABLES_PER_GROUP + ((bench_ctrl[g * TABLES_PER_GROUP] >> 8 & 3) == m ? 0 : $urandom_range(3, 0));
-      write_register(owner_address(gm), 32'h100 | (t % TABLES_PER_GROUP));
-    end
+
+    // One table stays disabled while its partner on the bus runs
+    disabled = order[$urandom_range(NUM_TABLES - 1, 0)];
+    for (int i = 0; i < NUM_TABLES; i++)
+      row_tables[i] = (i != disabled);
     write_reachable_rows(6);
-    for (int i = 0; i < B; i++)
-      enable_table(order[i], 1);
-    for (int b = 0; b < NUM_BLOCKS; b++)
-      block_rate[b] = $urandom_range(60, 10);
-    traffic = TRAFFIC_RANDOM;
-    note($sformatf("epoch %0d: eight tables enabled, eight configured but disabled", epoch));
+    for (int i = 0; i < NUM_TABLES; i++)
+      if (i != disabled)
+        enable_table(i, 1);
+    traffic = TRAFFIC_EXCLUSIVE;
+    note($sformatf("epoch %0d: fifteen tables in pairs, table %0d disabled", epoch, disabled));
+  endtask
+
+  // Same pairs and fields with every table on another entry size
+  task automatic size_epoch(input int epoch);
+    traffic = TRAFFIC_OFF;
+    for (int t = 0; t < NUM_TABLES; t++) begin
+      bench_ctrl[t] = (bench_ctrl[t] & ~32'h31) | (((t + epoch) % 4) << 4);
+      write_register(ctrl_address(t), bench_ctrl[t]);
+    end
+    write_reachable_rows(4);
+    for (int t = 0; t < NUM_TABLES; t++)
+      if (row_tables[t])
+        enable_table(t, 1);
+    traffic = TRAFFIC_EXCLUSIVE;
+    note($sformatf("epoch %0d: entry sizes rotated", epoch));
   endtask
 
   task automatic run_fields();
-    logic [31:0] data;
     set_pools(2);
-    for (int epoch = 0; epoch < 2; epoch++) begin
-      random_epoch(epoch, 1);
-      repeat (600) @(posedge clk);
-      traffic = TRAFFIC_OFF;
-      repeat (16) @(posedge clk);
-      for (int t = 0; t < NUM_TABLES; t++)
-        check_register(status_address(t));
-      check_register(BUS_COLLISION);
-      for (int t = 0; t < NUM_TABLES; t++)
-        write_register(status_address(t), 1);
+    field_epoch(0);
+    repeat (500) @(posedge clk);
+
+    // Read half of the table registers back while the tables run
+    for (int t = $urandom_range(1, 0); t < NUM_TABLES; t += 2) begin
+      check_register(ctrl_address(t));
+      check_register(slots_address(t));
+      check_register(table_bus_address(t));
+      for (int f = 0; f < NUM_FIELDS; f++) begin
+        check_register(pos_address(t, f));
+        check_register(base_address(t, f));
+      end
     end
+    size_epoch(2);
+    repeat (500) @(posedge clk);
+    traffic = TRAFFIC_OFF;
+    repeat (16) @(posedge clk);
+    for (int t = 0; t < NUM_TABLES; t++)
+      check_register(status_address(t));
+    check_register(BUS_COLLISION);
+    for (int m = 0; m < NUM_MACROS; m++)
+      check_register(owner_address(m));
+    check_register(SLOT_MAP0);
+    check_register(SLOT_MAP0 + 4);
     note($sformatf("fields: %0d valid records checked, %0d with unwritten data", model.valid_records,
                    model.unchecked_fields));
-    if (model.valid_records < 500)
+    if (model.valid_records < 4000)
       fail("fields: too few valid records");
   endtask
 
@@ -1181,6 +1220,48 @@ module match_resolve_tb;
       enable_table(t, 1);
   endtask
 
+  // Each table owns the macro of its own number and reads it in every cycle in turn
+  task automatic access_every_macro();
+    logic [127:0] word;
+    logic [31:0] data;
+    int map [NUM_SLOTS];
+    int row;
+    traffic = TRAFFIC_OFF;
+    disable_all();
+    for (int s = 0; s < NUM_SLOTS; s++)
+      map[s] = s;
+    set_slot_map(map);
+    for (int t = 0; t < NUM_TABLES; t++) begin
+      bench_ctrl[t] = ((t % MACROS_PER_GROUP) << 8) | (3 << 4);
+      write_register(ctrl_address(t), bench_ctrl[t]);
+      write_register(slots_address(t), (t << 8) | t);
+      write_register(owner_address(t), 32'h100 | (t % TABLES_PER_GROUP));
+      write_register(table_bus_address(t), 32'h100 | (t % B));
+      index_pool[t].delete();
+      index_pool[t].push_back(2 * $urandom_range(255, 0) + 1);
+      block_rate[t] = 0;
+    end
+    traffic = TRAFFIC_RANDOM;
+    for (int m = 0; m < NUM_MACROS; m++) begin
+      row = index_pool[m][0] >> 1;
+      if (!model.memory_known[m][row])
+        write_word(m, row, next_word(m));
+      block_rate[m] = 100;
+      enable_table(m, 1);
+      write_word(m, row, next_word(m));
+      read_register(cmd_address(m), data);
+      if (data[31] != 1)
+        fail($sformatf("access: macro %0d write not pending under sustained hits", m));
+      write_expect(data_address(m, $urandom_range(3, 0)), $urandom(), 1);
+      enable_table(m, 0);
+      block_rate[m] = 0;
+      wait_access(m, 10);
+      read_word(m, row, word);
+    end
+    traffic = TRAFFIC_OFF;
+    note("access: every macro kept a pending write under sustained hits and completed it");
+  endtask
+
   task automatic run_access();
     logic [127:0] word;
     logic [127:0] pending_word;
@@ -1206,10 +1287,7 @@ module match_resolve_tb;
 
     // Other macros complete in the meantime
     for (int m = 1; m < 4; m++) begin
-      write_word(m, index_pool[m][0] >> 1, random_word());
-      wait_access(m, 20);
-      read_word(m, index_pool[m][0] >> 1, word);
-      write_word(m, 200 + m, random_word());
+      write_word(m, 200 + m, next_word(m));
       wait_access(m, 20);
       read_word(m, 200 + m, word);
     end
@@ -1263,7 +1341,7 @@ module match_resolve_tb;
 
     // Writes under partial load are seen by later lookups only
     block_rate[1] = 60;
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 4; i++) begin
       write_word(1, index_pool[1][i % 4] >> 1, random_word());
       repeat ($urandom_range(80, 20)) @(posedge clk);
       wait_access(1, 20);
@@ -1271,6 +1349,7 @@ module match_resolve_tb;
     end
     traffic = TRAFFIC_OFF;
     repeat (16) @(posedge clk);
+    access_every_macro();
     note($sformatf("access: %0d valid records checked", model.valid_records));
   endtask
 
@@ -1666,6 +1745,61 @@ module match_resolve_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Run: test mode with scan shift off
+  // ---------------------------------------------------------------------
+
+  // Reset pins act without their synchronizers; the rest runs as in functional mode
+  task automatic run_test_mode();
+    logic [31:0] data;
+    logic [127:0] word;
+    configure_access();
+    block_rate[0] = 60;
+    block_rate[1] = 60;
+    block_rate[2] = 30;
+    block_rate[3] = 30;
+    traffic = TRAFFIC_RANDOM;
+    write_register(SENS_CTRL, 32'h31);
+    repeat (300) @(posedge clk);
+    for (int m = 0; m < 4; m++)
+      read_word(m, index_pool[m][0] >> 1, word);
+    read_register(SENS_DATA, data);
+    if (!data[31])
+      fail("test mode: no sensor sample");
+
+    // Core reset with the tables enabled
+    align_pclk($urandom_range(9999, 0));
+    core_reset(10 * clk_period);
+    repeat (6) @(posedge pclk);
+    for (int t = 0; t < 4; t++)
+      check_register(ctrl_address(t));
+    repeat (100) @(posedge clk);
+    for (int t = 0; t < 4; t++)
+      enable_table(t, 1);
+    write_register(owner_address(0), 32'h100);
+    write_register(owner_address(1), 32'h101);
+    write_register(owner_address(2), 32'h102);
+    write_register(owner_address(3), 32'h103);
+    for (int t = 0; t < 4; t++) begin
+      write_register(table_bus_address(t), 32'h100 | t);
+      bench_ctrl[t] = (t << 8) | (3 << 4) | 1;
+      write_register(ctrl_address(t), bench_ctrl[t]);
+      write_register(slots_address(t), (t << 8) | t);
+    end
+    repeat (300) @(posedge clk);
+
+    // Sensor reset and APB reset
+    sens_reset(5 * sens_period);
+    repeat (5) @(posedge pclk);
+    check_register(SENS_CTRL);
+    apb_reset(5 * pclk_period);
+    repeat (3) @(posedge pclk);
+    check_register(ctrl_address(0));
+    traffic = TRAFFIC_OFF;
+    repeat (16) @(posedge clk);
+    note($sformatf("test mode: %0d valid records checked", model.valid_records));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Run: error responses
   // ---------------------------------------------------------------------
 
@@ -1694,8 +1828,16 @@ module match_resolve_tb;
     // Read-only registers
     write_expect(BLOCK_ID, 32'h1234_5678, 1);
     check_register(BLOCK_ID);
+
+    // Refused sensor writes leave a waiting sample valid
     write_register(SENS_CTRL, 32'h41);
-    write_expect(SENS_DATA, 32'h8000_0FFF, 1);
+    for (int i = 0; i < 3; i++) begin
+      repeat (45) @(posedge pclk);
+      write_expect(i == 1 ? 16'h8008 : SENS_DATA, 32'h8000_0FFF, 1);
+      read_register(SENS_DATA, data);
+      if (!data[31])
+        fail("errors: a refused sensor write cleared SENS_DATA.VALID");
+    end
     check_register(SENS_CTRL);
 
     // No write above had an effect
@@ -1814,6 +1956,7 @@ module match_resolve_tb;
       "sensor_reset": run_sensor_reset();
       "sensor": run_sensor();
       "errors": run_errors();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
