@@ -8,11 +8,11 @@ flat_build := $(BUILD)/flat
 flat_modes := func shift
 flat_corners := ss ff
 
-# Final netlists and parasitics
+# Name the final netlists and parasitics
 flat_netlist = $(BUILD)/$(1)/6_final.v
 flat_spef = $(BUILD)/$(1)/6_final_$(2).spef
 
-# Final runs, each mode and corner in its own session
+# Time the final levels, each mode and corner in its own session
 flat-timing:
 	@mkdir -p $(flat_build)/logs
 	@status=0; \
@@ -29,7 +29,7 @@ flat-timing:
 	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; \
 	echo "flat-timing: PASS"
 
-# Estimated parasitics before routing
+# Time the levels on estimated parasitics before routing
 # Each level's latest database before detailed routing gives the netlist
 # and the placement estimate. The same estimate serves both corners.
 flat_estimate := $(flat_build)/estimate
@@ -67,7 +67,7 @@ flat-timing-estimate: $(flat_estimate)/table_group.spef $(flat_estimate)/match_r
 	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL (estimated)"; exit 1; fi; \
 	echo "flat-timing: PASS (estimated)"
 
-# Targets outside sign-off, from the final databases and reports
+# Check the targets outside sign-off on the final databases and reports
 check-targets:
 	$(OPENROAD) -exit -no_init -no_splash scripts/check_targets.tcl
 
@@ -87,7 +87,7 @@ define expect_flat_failure
 	echo "check-faults-flat: $(1) failed on its bad input, as it must"
 endef
 
-# Latest inputs of a level for the bad cases: final, else estimated
+# Take the final inputs for the bad cases, or else the estimated ones
 flat_final_ready := $(and $(wildcard $(call flat_netlist,table_group)),$(wildcard $(call flat_netlist,match_resolve)),$(wildcard $(call flat_spef,table_group,ss)),$(wildcard $(call flat_spef,match_resolve,ss)))
 flat_fault_netlist = $(if $(flat_final_ready),$(call flat_netlist,$(1)),$(flat_estimate)/$(1).v)
 flat_fault_spef = $(if $(flat_final_ready),$(call flat_spef,$(1),ss),$(flat_estimate)/$(1).spef)

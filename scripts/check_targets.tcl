@@ -19,7 +19,7 @@ proc unjudged {target reason} {
   judge $target "-" $reason 0
 }
 
-# Settings
+# Read the settings
 set root [file dirname [file dirname [file normalize [info script]]]]
 set utilization_target 53.0
 set utilization_tolerance 1.0
@@ -42,6 +42,7 @@ if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} {
   source $::env(SETTINGS)
 }
 
+# Take a path from the environment, or its default
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)

@@ -1,5 +1,6 @@
 # Flat timing across the hierarchy
 
+# Count a failure and go on
 set failures 0
 proc fail {text} {
   global failures
@@ -14,11 +15,12 @@ proc abandon {text} {
   exit 2
 }
 
+# Convert seconds to picoseconds
 proc picoseconds {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
 }
 
-# Settings
+# Read the settings
 set root [file dirname [file dirname [file normalize [info script]]]]
 set clock_name clk
 set insertion_limit_ps 600.0
@@ -38,7 +40,7 @@ if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} {
   source $::env(SETTINGS)
 }
 
-# Inputs
+# Check the inputs
 foreach name {MODE CORNER TOP_NETLIST GROUP_NETLIST TOP_SPEF GROUP_SPEF OUT_DIR FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     abandon "$name is not set"
@@ -579,7 +581,7 @@ if {![llength $into_groups] || ![llength $out_of_groups]} {
   abandon "the group instances show no input or output pins"
 }
 
-# Mean clock arrival of a sink, midway between early and late
+# Take the mean clock arrival of a sink, midway between early and late
 proc nominal {name} {
   set times [dict get $::latency $name]
   return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
