@@ -7,11 +7,10 @@ BENCH_TESTS := workload fields ranges access core_reset apb_reset sensor_reset s
 
 # Sources: package first, then the rest of the RTL, the macro models and the bench
 BENCH_RTL := rtl/match_resolve_pkg.sv $(filter-out rtl/match_resolve_pkg.sv,$(wildcard rtl/*.sv))
-BENCH_MONITOR := $(firstword $(wildcard models/vt_monitor.sv) $(BENCH_DIR)/vt_monitor.sv)
-BENCH_MODELS := models/fakeram_256x128.sv $(BENCH_MONITOR)
+BENCH_MODELS := models/fakeram_256x128.sv models/vt_monitor.sv
 BENCH_FILES := tb/match_resolve_ref.sv tb/match_resolve_tb.sv
 
-# The clock gate is a kit cell; its model is read where the platform keeps it
+# The clock gate is a kit cell, read where the platform keeps it
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
@@ -40,9 +39,10 @@ $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/bench.mk
 	verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) \
 		> $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
+# Run one entry; the log keeps every error, and the verdict is its last line
 $(addprefix bench-,$(BENCH_TESTS)): bench-%: $(BENCH_BINARY)
 	@echo "bench: $* ($(BENCH_ARGS_$*))"
-	@/usr/bin/time -f "bench: $* took %e s" $(BENCH_BINARY) $(BENCH_ARGS_$*) +period_ns=0.889 \
-		> $(BENCH_DIR)/$*.log 2>&1; tail -3 $(BENCH_DIR)/$*.log
+	@$(BENCH_BINARY) $(BENCH_ARGS_$*) +period_ns=0.889 +verilator+error+limit+50 > $(BENCH_DIR)/$*.log 2>&1; \
+		grep -E "^(FIGURE|BENCH)" $(BENCH_DIR)/$*.log; grep -q "^BENCH PASS" $(BENCH_DIR)/$*.log
 
 bench: $(addprefix bench-,$(BENCH_TESTS))

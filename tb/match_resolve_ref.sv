@@ -263,7 +263,6 @@ package match_resolve_ref;
     logic [31:0] write_data;
     longint write_start;
 
-    // Pipeline
     // Lookups in flight, indexed by sample edge modulo 16
     longint lookup_sample_edge [16];
     bit lookup_used [16];
@@ -290,7 +289,6 @@ package match_resolve_ref;
     record_t lookup_record [16][SPREAD][NUM_TABLES][2];
     candidate_t lookup_bus_candidate [16][NUM_BUSES][$];
     int lookup_valid_tables [16][SPREAD][NUM_BUSES];
-    bit lookup_mapped [16][SPREAD][NUM_TABLES];
     int lookup_bus_of [16][SPREAD][NUM_TABLES];
     int cur;
     longint now_edge;
@@ -302,6 +300,7 @@ package match_resolve_ref;
     longint valid_records;
     longint delivered [NUM_TABLES];
     longint resolved [NUM_TABLES];
+    longint table_records [NUM_TABLES];
     longint window_start;
     longint window_end;
     int latency_match [13];
@@ -349,6 +348,7 @@ package match_resolve_ref;
       for (int t = 0; t < NUM_TABLES; t++) begin
         delivered[t] = 0;
         resolved[t] = 0;
+        table_records[t] = 0;
       end
     endfunction
 
@@ -391,10 +391,6 @@ package match_resolve_ref;
     // Table and macro helpers
     function int group_of_table(int table_number);
       return table_number / TABLES_PER_GROUP;
-    endfunction
-
-    function logic [127:0] memory_word(int m, int r);
-      return memory[m][r];
     endfunction
 
     // Read data of a register from a configuration
@@ -809,7 +805,7 @@ package match_resolve_ref;
     endfunction
 
 
-    // Stage with register reads at edge n+1: slot crossbar
+    // Stage 2: slot crossbar
     function void stage_slots(int variant, config_t value);
       for (int s = 0; s < NUM_SLOTS; s++) begin
         lookup_slot_flag[cur][variant][s] = lookup_hit_flag[cur][value.slot_map[s]];
@@ -935,6 +931,7 @@ package match_resolve_ref;
     function void stage_merge(int variant, config_t value);
       int winner [NUM_BUSES];
       bit valid;
+      bit mapped;
       candidate_t candidate;
       for (int b = 0; b < NUM_BUSES; b++) begin
         winner[b] = -1;
@@ -942,9 +939,9 @@ package match_resolve_ref;
       end
       for (int t = 0; t < NUM_TABLES; t++) begin
         valid = !lookup_idle[cur] && lookup_record[cur][variant][t][0].valid;
-        lookup_mapped[cur][variant][t] = value.bus_enable[t] && value.bus[t] < NUM_BUSES;
-        lookup_bus_of[cur][variant][t] = lookup_mapped[cur][variant][t] ? int'(value.bus[t]) : -1;
-        if (lookup_mapped[cur][variant][t] && valid) begin
+        mapped = value.bus_enable[t] && value.bus[t] < NUM_BUSES;
+        lookup_bus_of[cur][variant][t] = mapped ? int'(value.bus[t]) : -1;
+        if (mapped && valid) begin
           lookup_valid_tables[cur][variant][value.bus[t]]++;
           if (winner[value.bus[t]] < 0)
             winner[value.bus[t]] = t;
@@ -1293,6 +1290,8 @@ package match_resolve_ref;
         resolved[t]++;
         if (lookup_idle[cur] || !lookup_record[cur][0][t][0].valid || (seen.valid && lookup_bus_candidate[cur][b][0].winner == t))
           delivered[t]++;
+        if (seen.valid && lookup_bus_candidate[cur][b][0].winner == t)
+          table_records[t]++;
       end
     endfunction
 
@@ -1341,7 +1340,6 @@ package match_resolve_ref;
     int last_count;
     longint count_from;
     int errors;
-    int readings;
     int channel_seen [8];
 
     // Margins in ps: a conversion needs 16 sens_clk cycles, and a sample
@@ -1354,7 +1352,6 @@ package match_resolve_ref;
       clear_time = 0;
       count_valid = 0;
       errors = 0;
-      readings = 0;
       conversion_ps = 150_000;
       flight_ps = 150_000;
       for (int c = 0; c < 8; c++)
@@ -1409,7 +1406,6 @@ package match_resolve_ref;
       bit allowed;
       longint earliest;
       if (data[31]) begin
-        readings++;
         channel = int'(data[18:16]);
         count = int'(data[8:0]);
         channel_seen[channel]++;

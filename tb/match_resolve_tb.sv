@@ -122,9 +122,7 @@ module match_resolve_tb;
   longint core_fall;
   longint core_rise;
   bit core_low;
-  longint apb_fall;
   longint apb_rise;
-  bit apb_low;
   longint sens_fall;
   longint sens_rise;
   bit sens_low;
@@ -155,7 +153,7 @@ module match_resolve_tb;
   logic [NUM_BLOCKS*INDEX_BITS-1:0] drive_index;
   bit judge;
 
-  // Exclusive traffic: tables in pairs that share a bus
+  // Exclusive traffic over pairs of tables that share a bus
   int pair_table [B][2];
   int table_first [NUM_TABLES];
   int table_last [NUM_TABLES];
@@ -356,7 +354,7 @@ module match_resolve_tb;
     core = is_core_region(address);
     sensor_region = is_sensor_region(address);
 
-    // Setup phase
+    // Drive the setup phase
     apb_psel <= 1;
     apb_penable <= 0;
     apb_pwrite <= write;
@@ -371,7 +369,7 @@ module match_resolve_tb;
     apb_penable <= 1;
     cycles = 1;
 
-    // Access phase
+    // Wait for PREADY
     limit = 24;
     forever begin
       @(posedge pclk);
@@ -396,14 +394,14 @@ module match_resolve_tb;
     apb_penable <= 0;
     transfers++;
 
-    // Transfer cut by an APB reset
+    // Drop a transfer cut by an APB reset
     if (last_aborted) begin
       if (core && write && expected != RESPONSE_ERROR)
         model.end_write(0, 1, clk_edge);
       return;
     end
 
-    // Response rules
+    // Check the response and its timing
     core_reset_rules(setup_time, end_time, overlap, performed_before, must_error);
     sens_reset_rules(setup_time, end_time, sens_overlap, sens_must_error);
     if (cycles == 2)
@@ -441,7 +439,7 @@ module match_resolve_tb;
     if (!write && error && rdata != 0)
       fail($sformatf("read %04h with PSLVERR returns %08h, not zero", address, rdata));
 
-    // Model updates and read checks
+    // Update the models and check read data
     if (core && write && expected != RESPONSE_ERROR)
       model.end_write(error, performed_before, clk_edge);
     if (core && !write && !error)
@@ -538,7 +536,7 @@ module match_resolve_tb;
     fail($sformatf("macro %0d: access still busy after %0d polls", m, polls));
   endtask
 
-  // Write one indirection word; ACC_DATA parts that already hold the value are kept
+  // Write one indirection word, keeping ACC_DATA parts that already hold the value
   task automatic write_word(input int m, input int r, input logic [127:0] word);
     if (model.acc_row[m] != 8'(r))
       write_register(row_address(m), r);
@@ -567,7 +565,7 @@ module match_resolve_tb;
     return {$urandom(), $urandom(), $urandom(), $urandom()};
   endfunction
 
-  // Next word for a macro: ACC_DATA with one part replaced, to save transfers
+  // Next word for a macro, ACC_DATA with one part replaced to save transfers
   function automatic logic [127:0] next_word(int m);
     logic [127:0] word;
     for (int i = 0; i < 4; i++)
@@ -608,12 +606,9 @@ module match_resolve_tb;
 
   task automatic apb_reset(input longint low_time);
     presetn = 0;
-    apb_low = 1;
-    apb_fall = $time;
     sensor.reset($time);
     #(low_time);
     presetn = 1;
-    apb_low = 0;
     apb_rise = $time;
   endtask
 
@@ -747,10 +742,8 @@ module match_resolve_tb;
     presetn = 0;
     sens_rst_n = 0;
     core_low = 1;
-    apb_low = 1;
     sens_low = 1;
     core_fall = 0;
-    apb_fall = 0;
     sens_fall = 0;
     apb_psel = 0;
     apb_penable = 0;
@@ -784,7 +777,6 @@ module match_resolve_tb;
     sens_rise = $time;
     #($urandom_range(9999, 0));
     presetn = 1;
-    apb_low = 0;
     apb_rise = $time;
     judge = 1;
     repeat (6) @(posedge pclk);
@@ -806,13 +798,13 @@ module match_resolve_tb;
     int k;
     logic [31:0] data;
 
-    // Slot crossbar: a random permutation
+    // Permute the slot crossbar
     for (int s = 0; s < NUM_SLOTS; s++)
       map[s] = s;
     map.shuffle();
     set_slot_map(map);
 
-    // Macro ownership: one macro per table
+    // Give each table one macro
     for (int g = 0; g < NUM_GROUPS; g++) begin
       for (int m = 0; m < MACROS_PER_GROUP; m++)
         macros[m] = m;
@@ -825,8 +817,8 @@ module match_resolve_tb;
       end
     end
 
-    // Pairs of tables on each bus: each table has its own slot, and some reach
-    // one or two ranks into the neighbouring pair
+    // Pair the tables on the buses, each on its own slot, some reaching one or
+    // two ranks into the next pair
     for (int t = 0; t < NUM_TABLES; t++)
       order[t] = t;
     order.shuffle();
@@ -856,7 +848,7 @@ module match_resolve_tb;
       end
     end
 
-    // Indirection contents reachable from the index pools
+    // Write the rows that the index pools reach
     set_pools(2);
     write_reachable_rows(256);
     note($sformatf("workload: %0d transfers so far, indirection rows written", transfers));
@@ -897,6 +889,10 @@ module match_resolve_tb;
     per_cycle = real'(total) / real'(window) / real'(enabled_tables);
     note($sformatf("workload: %0d lookups delivered by %0d tables in %0d cycles, %0d valid records checked",
                    total, enabled_tables, window, model.valid_records));
+    for (int t = 0; t < NUM_TABLES; t++)
+      if (model.table_records[t] < window / 20)
+        fail($sformatf("workload: table %0d delivered only %0d valid records", t, model.table_records[t]));
+    note($sformatf("workload: valid records per table %p", model.table_records));
     $display("FIGURE window_start_ns %0d", window_start_time / 1000);
     $display("FIGURE window_end_ns %0d", window_end_time / 1000);
     $display("FIGURE lookups_per_cycle %0.3f", per_cycle);
@@ -914,7 +910,7 @@ module match_resolve_tb;
     if (model.unchecked_fields > 0)
       fail($sformatf("workload: %0d records read rows that were never written", model.unchecked_fields));
 
-    // Configuration faults must not have occurred
+    // Check that no configuration fault was flagged
     read_register(BUS_COLLISION, data);
     if (data != 0)
       fail($sformatf("workload: BUS_COLLISION %08h", data));
@@ -929,41 +925,15 @@ module match_resolve_tb;
   // Run: entry sizes, field extremes, misses
   // ---------------------------------------------------------------------
 
-  // All tables in pairs on the buses, sizes rotating from epoch to epoch
-  task automatic field_epoch(input int epoch);
-    int map [NUM_SLOTS];
+  // Pair the tables on the buses, with disjoint ranges inside a pair and
+  // overlapping ones across pairs
+  task automatic set_pairs();
     int buses [B];
     int order [NUM_TABLES];
-    int macros [MACROS_PER_GROUP];
     int span;
     int start;
     int split;
     int t;
-    int disabled;
-    traffic = TRAFFIC_OFF;
-    disable_all();
-    repeat (20) @(posedge clk);
-
-    // Slot crossbar: a permutation
-    for (int s = 0; s < NUM_SLOTS; s++)
-      map[s] = s;
-    map.shuffle();
-    set_slot_map(map);
-
-    // Macro ownership, one macro per table
-    for (int g = 0; g < NUM_GROUPS; g++) begin
-      for (int m = 0; m < MACROS_PER_GROUP; m++)
-        macros[m] = m;
-      macros.shuffle();
-      for (int l = 0; l < TABLES_PER_GROUP; l++) begin
-        t = g * TABLES_PER_GROUP + l;
-        bench_ctrl[t] = (macros[l] << 8) | (((t + epoch) % 4) << 4);
-        write_register(ctrl_address(t), bench_ctrl[t]);
-        write_register(owner_address(g * MACROS_PER_GROUP + macros[l]), 32'h100 | l);
-      end
-    end
-
-    // Pairs with disjoint ranges inside the pair; ranges of different pairs overlap
     for (int i = 0; i < NUM_TABLES; i++)
       order[i] = i;
     order.shuffle();
@@ -971,7 +941,7 @@ module match_resolve_tb;
       buses[b] = b;
     buses.shuffle();
     for (int p = 0; p < B; p++) begin
-      span = $urandom_range(10, 2);
+      span = $urandom_range(12, 2);
       start = $urandom_range(NUM_SLOTS - span, 0);
       split = $urandom_range(span - 1, 1);
       pair_table[p][0] = order[2 * p];
@@ -982,47 +952,30 @@ module match_resolve_tb;
       table_last[order[2 * p + 1]] = start + span - 1;
       for (int j = 0; j < 2; j++) begin
         t = pair_table[p][j];
-        table_ranks[t] = NUM_SLOTS;
+        table_ranks[t] = 6;
         write_register(slots_address(t), (table_last[t] << 8) | table_first[t]);
         write_register(table_bus_address(t), 32'h100 | buses[p]);
-        set_fields(t, 1);
       end
     end
+  endtask
 
-    // One table stays disabled while its partner on the bus runs
-    disabled = order[$urandom_range(NUM_TABLES - 1, 0)];
+  // Enable every table but one, which stays disabled while its partner on the bus runs
+  task automatic enable_but_one();
+    int disabled;
+    disabled = $urandom_range(NUM_TABLES - 1, 0);
     for (int i = 0; i < NUM_TABLES; i++)
       row_tables[i] = (i != disabled);
-    write_reachable_rows(6);
+    write_reachable_rows(8);
     for (int i = 0; i < NUM_TABLES; i++)
       if (i != disabled)
         enable_table(i, 1);
     traffic = TRAFFIC_EXCLUSIVE;
-    note($sformatf("epoch %0d: fifteen tables in pairs, table %0d disabled", epoch, disabled));
+    note($sformatf("fields: fifteen tables in pairs, table %0d disabled", disabled));
   endtask
 
-  // Same pairs and fields with every table on another entry size
-  task automatic size_epoch(input int epoch);
-    traffic = TRAFFIC_OFF;
-    for (int t = 0; t < NUM_TABLES; t++) begin
-      bench_ctrl[t] = (bench_ctrl[t] & ~32'h31) | (((t + epoch) % 4) << 4);
-      write_register(ctrl_address(t), bench_ctrl[t]);
-    end
-    write_reachable_rows(4);
-    for (int t = 0; t < NUM_TABLES; t++)
-      if (row_tables[t])
-        enable_table(t, 1);
-    traffic = TRAFFIC_EXCLUSIVE;
-    note($sformatf("epoch %0d: entry sizes rotated", epoch));
-  endtask
-
-  task automatic run_fields();
-    set_pools(2);
-    field_epoch(0);
-    repeat (500) @(posedge clk);
-
-    // Read half of the table registers back while the tables run
-    for (int t = $urandom_range(1, 0); t < NUM_TABLES; t += 2) begin
+  // Read the registers of every other table back
+  task automatic read_tables(input int parity);
+    for (int t = parity; t < NUM_TABLES; t += 2) begin
       check_register(ctrl_address(t));
       check_register(slots_address(t));
       check_register(table_bus_address(t));
@@ -1031,12 +984,70 @@ module match_resolve_tb;
         check_register(base_address(t, f));
       end
     end
-    size_epoch(2);
-    repeat (500) @(posedge clk);
+  endtask
+
+  task automatic run_fields();
+    int map [NUM_SLOTS];
+    int macros [MACROS_PER_GROUP];
+    int t;
+    int width;
+    int length;
+    int parity;
+    set_pools(2);
+
+    // Permute the slot crossbar and give each table one macro
+    for (int s = 0; s < NUM_SLOTS; s++)
+      map[s] = s;
+    map.shuffle();
+    set_slot_map(map);
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      for (int m = 0; m < MACROS_PER_GROUP; m++)
+        macros[m] = m;
+      macros.shuffle();
+      for (int l = 0; l < TABLES_PER_GROUP; l++) begin
+        t = g * TABLES_PER_GROUP + l;
+        bench_ctrl[t] = (macros[l] << 8) | ((t % 4) << 4);
+        write_register(ctrl_address(t), bench_ctrl[t]);
+        write_register(owner_address(g * MACROS_PER_GROUP + macros[l]), 32'h100 | l);
+      end
+    end
+
+    // Run the first pairs with extreme field set-ups
+    set_pairs();
+    for (int i = 0; i < NUM_TABLES; i++)
+      set_fields(i, 1);
+    enable_but_one();
+    repeat (400) @(posedge clk);
+    parity = $urandom_range(1, 0);
+    read_tables(parity);
+
+    // Run new pairs with every table on another entry size
+    traffic = TRAFFIC_OFF;
+    for (int i = 0; i < NUM_TABLES; i++) begin
+      bench_ctrl[i] = (bench_ctrl[i] & ~32'h31) | (((i + 2) % 4) << 4);
+      write_register(ctrl_address(i), bench_ctrl[i]);
+    end
+    set_pairs();
+    enable_but_one();
+    repeat (400) @(posedge clk);
+
+    // Move every field within the entry, keeping long lengths
+    traffic = TRAFFIC_OFF;
+    disable_all();
+    for (int i = 0; i < NUM_TABLES; i++)
+      for (int f = 0; f < NUM_FIELDS; f++) begin
+        width = field_width(f);
+        length = $urandom_range(31, width - 2);
+        write_register(pos_address(i, f), {length[4:0], 2'b00, 6'($urandom_range((8 << (bench_ctrl[i] >> 4 & 3)) - 1, 0))});
+      end
+    enable_but_one();
+    repeat (400) @(posedge clk);
+    read_tables(1 - parity);
+
     traffic = TRAFFIC_OFF;
     repeat (16) @(posedge clk);
-    for (int t = 0; t < NUM_TABLES; t++)
-      check_register(status_address(t));
+    for (int i = 0; i < NUM_TABLES; i++)
+      check_register(status_address(i));
     check_register(BUS_COLLISION);
     for (int m = 0; m < NUM_MACROS; m++)
       check_register(owner_address(m));
@@ -1060,23 +1071,22 @@ module match_resolve_tb;
       map[s] = s;
     set_slot_map(map);
 
-    // Group 0: out-of-range cases
-    // Table 0: 8-bit entries, MACRO_BASE 3, so ranks 8 and up name macro 4
+    // Point table 0 at macro 4 from rank 8 on (8-bit entries, MACRO_BASE 3)
     bench_ctrl[0] = (3 << 8) | (0 << 4);
     write_register(ctrl_address(0), bench_ctrl[0]);
     write_register(slots_address(0), (15 << 8) | 0);
     write_register(owner_address(3), 32'h100 | 0);
-    // Table 1: owner of its macro disabled
+    // Disable the owner of the macro of table 1
     bench_ctrl[1] = (1 << 8) | (3 << 4);
     write_register(ctrl_address(1), bench_ctrl[1]);
     write_register(slots_address(1), (5 << 8) | 2);
     write_register(owner_address(1), 32'h000 | 1);
-    // Table 2: owner names table 3
+    // Let the owner of the macro of table 2 name table 3
     bench_ctrl[2] = (2 << 8) | (1 << 4);
     write_register(ctrl_address(2), bench_ctrl[2]);
     write_register(slots_address(2), (9 << 8) | 4);
     write_register(owner_address(2), 32'h100 | 3);
-    // Table 3: owns macro 2, FIRST greater than LAST
+    // Give table 3 macro 2 and FIRST above LAST
     bench_ctrl[3] = (2 << 8) | (2 << 4);
     write_register(ctrl_address(3), bench_ctrl[3]);
     write_register(slots_address(3), (3 << 8) | 7);
@@ -1085,7 +1095,7 @@ module match_resolve_tb;
       set_fields(t, 0);
     end
 
-    // Group 1: tables 4 and 5 share bus 4 and slots, table 6 selects bus 9, table 7 has no bus
+    // Share bus 4 and slots between tables 4 and 5, give table 6 bus 9 and table 7 no bus
     for (int t = 4; t < 8; t++) begin
       bench_ctrl[t] = ((t - 4) << 8) | (2 << 4);
       write_register(ctrl_address(t), bench_ctrl[t]);
@@ -1101,7 +1111,7 @@ module match_resolve_tb;
     write_register(table_bus_address(6), 32'h109);
     write_register(table_bus_address(7), 32'h005);
 
-    // Group 2: overlapping ranges on their own buses
+    // Overlap the ranges of group 2, with table 10 on bus 15
     for (int t = 8; t < 12; t++) begin
       bench_ctrl[t] = ((t - 8) << 8) | (3 << 4);
       write_register(ctrl_address(t), bench_ctrl[t]);
@@ -1123,7 +1133,7 @@ module match_resolve_tb;
     note("ranges: out-of-range, collision and bus-select tables running");
     repeat (800) @(posedge clk);
 
-    // Flags while traffic runs
+    // Read the flags while traffic runs
     read_register(status_address(0), data);
     if (data[0] != 1)
       fail("ranges: table 0 RANGE_ERROR not set by macro 4");
@@ -1140,13 +1150,13 @@ module match_resolve_tb;
     if (data[4] != 1)
       fail("ranges: BUS_COLLISION bit 4 not set");
 
-    // Writing zero leaves the flags set
+    // Write zero, which leaves the flags set
     write_register(status_address(0), 0);
     check_register(status_address(0));
     write_register(BUS_COLLISION, 0);
     check_register(BUS_COLLISION);
 
-    // Clear with traffic stopped
+    // Clear the flags with traffic stopped
     traffic = TRAFFIC_OFF;
     repeat (16) @(posedge clk);
     for (int t = 0; t < 4; t++) begin
@@ -1160,7 +1170,7 @@ module match_resolve_tb;
     if (data != 0)
       fail("ranges: BUS_COLLISION not cleared");
 
-    // Clear while errors keep coming
+    // Clear them while errors keep coming
     traffic = TRAFFIC_RANDOM;
     repeat (200) @(posedge clk);
     write_register(status_address(0), 1);
@@ -1168,7 +1178,7 @@ module match_resolve_tb;
     write_register(BUS_COLLISION, 32'h10);
     check_register(BUS_COLLISION);
 
-    // Slot map change with the tables disabled
+    // Change the slot map with the tables disabled
     traffic = TRAFFIC_OFF;
     disable_all();
     for (int s = 0; s < NUM_SLOTS; s++)
@@ -1269,14 +1279,14 @@ module match_resolve_tb;
     int busy_row;
     configure_access();
 
-    // Table 0 reads macro 0 in every cycle, table 1 in about half of them
+    // Hit macro 0 in every cycle and macro 1 in about half of them
     block_rate[0] = 100;
     block_rate[1] = 50;
     block_rate[2] = 5;
     traffic = TRAFFIC_RANDOM;
     repeat (40) @(posedge clk);
 
-    // A write to the busy macro stays pending
+    // Leave a write to the busy macro pending
     busy_row = index_pool[0][1] >> 1;
     pending_word = random_word();
     write_word(0, busy_row, pending_word);
@@ -1285,7 +1295,7 @@ module match_resolve_tb;
       fail("access: write to a macro read in every cycle did not stay pending");
     note("access: macro 0 write pending under sustained hits");
 
-    // Other macros complete in the meantime
+    // Complete accesses to the other macros meanwhile
     for (int m = 1; m < 4; m++) begin
       write_word(m, 200 + m, next_word(m));
       wait_access(m, 20);
@@ -1295,7 +1305,7 @@ module match_resolve_tb;
     wait_access(4, 20);
     note("access: macros 1 to 4 wrote and read while macro 0 stayed busy");
 
-    // Writes to the busy macro's access registers are refused
+    // Check that writes to the access registers of the busy macro are refused
     write_expect(data_address(0, 0), 32'hDEAD_BEEF, 1);
     write_expect(data_address(0, 3), 32'h0BAD_F00D, 1);
     write_expect(row_address(0), 32'h55, 1);
@@ -1307,7 +1317,7 @@ module match_resolve_tb;
     if (data != 32'h8000_0001)
       fail($sformatf("access: ACC_CMD of the busy macro reads %08h", data));
 
-    // Lookups of the busy row still see the old word; disabling the owner lets the write through
+    // Keep the old word for lookups, then disable the owner to let the write through
     repeat (100) @(posedge clk);
     enable_table(0, 0);
     wait_access(0, 10);
@@ -1318,7 +1328,7 @@ module match_resolve_tb;
     repeat (60) @(posedge clk);
     note("access: pending write completed after the owner was disabled");
 
-    // Clearing MACRO_OWNER.EN also makes idle cycles
+    // Clear MACRO_OWNER.EN to make idle cycles
     write_word(0, index_pool[0][2] >> 1, random_word());
     read_register(cmd_address(0), data);
     if (data[31] != 1)
@@ -1327,7 +1337,7 @@ module match_resolve_tb;
     wait_access(0, 10);
     write_register(owner_address(0), 32'h100);
 
-    // A pending read under load
+    // Hold a read pending under load
     write_register(row_address(0), index_pool[0][0] >> 1);
     write_register(cmd_address(0), 0);
     read_register(cmd_address(0), data);
@@ -1339,7 +1349,7 @@ module match_resolve_tb;
       check_register(data_address(0, i));
     enable_table(0, 1);
 
-    // Writes under partial load are seen by later lookups only
+    // Write under partial load, to be seen by later lookups only
     block_rate[1] = 60;
     for (int i = 0; i < 4; i++) begin
       write_word(1, index_pool[1][i % 4] >> 1, random_word());
@@ -1404,7 +1414,7 @@ module match_resolve_tb;
     configure_reset_table();
     repeat (300) @(posedge clk);
 
-    // R5: a long core reset with a table enabled, then no record until it is set up again
+    // Reset for 40 cycles with a table enabled (R5), then expect no record until it is set up again
     align_pclk($urandom_range(9999, 0));
     note("core reset: 40 cycles with table 8 enabled");
     core_reset(40 * clk_period + $urandom_range(800, 0));
@@ -1424,7 +1434,7 @@ module match_resolve_tb;
     for (int r = 0; r < 4; r++)
       read_word(8, 32 + r, word);
 
-    // R6: minimum-width pulses at several phases of a register write
+    // Pulse a minimum-width reset at several phases of a register write (R6)
     for (int i = 0; i < 9; i++) begin
       table_number = 12 + (i % 4);
       value = 32'($urandom_range(16'hFFFF, 1)) & 32'h0F0F;
@@ -1444,7 +1454,7 @@ module match_resolve_tb;
       join
       note($sformatf("core reset: pulse %0d ns into a write of TABLE_SLOTS[%0d], %s", offset / 1000,
                      table_number, error ? "PSLVERR" : "OKAY"));
-      // First access right after the reset, then the written register
+      // Access right after the reset, then read the written register
       align_pclk(100);
       check_register(slots_address(table_number));
       repeat (5) @(posedge pclk);
@@ -1453,7 +1463,7 @@ module match_resolve_tb;
       repeat (60) @(posedge clk);
     end
 
-    // R6: pulses during an indirection command
+    // Pulse it during an indirection command (R6)
     for (int i = 0; i < 6; i++) begin
       write_register(row_address(8), 40 + i);
       for (int part = 0; part < 4; part++)
@@ -1485,7 +1495,7 @@ module match_resolve_tb;
       repeat (40) @(posedge clk);
     end
 
-    // A reset of 7 cycles that pclk may miss, with a write raised just after it
+    // Reset for 7 cycles, which pclk may miss, and raise a write just after it
     for (int i = 0; i < 6; i++) begin
       table_number = 12 + (i % 4);
       value = 32'($urandom_range(16'hFFFF, 1)) & 32'h0F0F;
@@ -1499,7 +1509,7 @@ module match_resolve_tb;
       repeat (30) @(posedge clk);
     end
 
-    // Transfers while the pclk side surely sees a long core reset
+    // Transfer while the pclk side surely sees a long core reset
     fork
       core_reset(200_000);
       begin
@@ -1534,7 +1544,7 @@ module match_resolve_tb;
     check_register(SENS_DATA);
 
     for (int i = 0; i < 4; i++) begin
-      // APB reset in the middle of a core write
+      // Reset APB in the middle of a core write
       @(posedge pclk);
       fork
         write_register(slots_address(12 + i), 32'h0A03 + i);
@@ -1546,7 +1556,7 @@ module match_resolve_tb;
       if (!last_aborted)
         note("apb reset: the write completed before the reset");
 
-      // A transfer whose setup edge is k, the first edge that sees presetn high
+      // Start a transfer whose setup edge is k, the first edge that sees presetn high
       apb_access(0, i % 2 ? SENS_CTRL : slots_address(12 + i), 0, data, error);
       cycles = last_cycles;
       if (cycles < 4)
@@ -1555,7 +1565,7 @@ module match_resolve_tb;
         fail($sformatf("apb reset: first sensor transfer took %0d cycles", cycles));
       note($sformatf("apb reset %0d: first transfer completed %0d cycles after its setup edge", i, cycles - 1));
 
-      // No repeated or spurious request
+      // Check for a repeated or spurious request
       check_register(slots_address(12 + i));
       write_register(slots_address(12 + i), 32'h0E01);
       check_register(slots_address(12 + i));
@@ -1563,7 +1573,7 @@ module match_resolve_tb;
       check_register(slots_address(12 + i));
       check_register(ctrl_address(8));
 
-      // Sensor turned off and cleared
+      // Check that the sensor was turned off and cleared
       check_register(SENS_CTRL);
       read_register(SENS_DATA, data);
       if (data != 0)
@@ -1577,7 +1587,7 @@ module match_resolve_tb;
       check_register(SENS_DATA);
     end
 
-    // APB reset during an indirection command
+    // Reset APB during an indirection command
     write_register(row_address(8), 50);
     for (int part = 0; part < 4; part++)
       write_register(data_address(8, part), $urandom());
@@ -1613,7 +1623,7 @@ module match_resolve_tb;
       check_register(SENS_DATA);
       repeat (25 + $urandom_range(10, 0)) @(posedge pclk);
 
-      // Reset mid-conversion, with reads while it lasts
+      // Reset the sensor mid-conversion, reading while it lasts
       #($urandom_range(9999, 0));
       fork
         sens_reset(6 * sens_period + $urandom_range(3000, 0));
@@ -1625,7 +1635,7 @@ module match_resolve_tb;
         end
       join
 
-      // First access right after it, then the cleared state
+      // Access right after it, then check the cleared state
       @(posedge pclk);
       apb_access(0, SENS_DATA, 0, data, error);
       repeat (4) @(posedge pclk);
@@ -1663,7 +1673,7 @@ module match_resolve_tb;
     write_register(SENS_CTRL, 32'h11);
     repeat (40) @(posedge pclk);
 
-    // Back-to-back control writes at a sweep of phases
+    // Write controls back to back at a sweep of phases
     for (int i = 0; i < 40; i++) begin
       write_register(SENS_CTRL, 32'h1 | (pairs[i % 8][0] << 4));
       first_cycles = last_cycles;
@@ -1687,7 +1697,7 @@ module match_resolve_tb;
       fail($sformatf("sensor: %0d channel changes gave no sample of the new channel", missing));
     note($sformatf("sensor: %0d channel changes swept, readings per channel %p", 40, sensor.channel_seen));
 
-    // VALID is cleared by a control write placed between two samples
+    // Place control writes between two samples, where they must clear VALID
     for (int i = 0; i < 3; i++)
       timed_clear(i);
   endtask
@@ -1748,7 +1758,7 @@ module match_resolve_tb;
   // Run: test mode with scan shift off
   // ---------------------------------------------------------------------
 
-  // Reset pins act without their synchronizers; the rest runs as in functional mode
+  // Reset pins act without their synchronizers, and the rest runs as in functional mode
   task automatic run_test_mode();
     logic [31:0] data;
     logic [127:0] word;
@@ -1766,7 +1776,7 @@ module match_resolve_tb;
     if (!data[31])
       fail("test mode: no sensor sample");
 
-    // Core reset with the tables enabled
+    // Reset the core with the tables enabled
     align_pclk($urandom_range(9999, 0));
     core_reset(10 * clk_period);
     repeat (6) @(posedge pclk);
@@ -1787,7 +1797,7 @@ module match_resolve_tb;
     end
     repeat (300) @(posedge clk);
 
-    // Sensor reset and APB reset
+    // Reset the sensor, then APB
     sens_reset(5 * sens_period);
     repeat (5) @(posedge pclk);
     check_register(SENS_CTRL);
@@ -1812,7 +1822,7 @@ module match_resolve_tb;
     for (int t = 0; t < NUM_TABLES; t++)
       set_fields(t, 1);
 
-    // Unmapped addresses, each written and read
+    // Write and read each unmapped address
     unmapped = '{16'h0008, 16'h000C, 16'h0018, 16'h003C, 16'h0080, 16'h0FFC,
                  16'h100C, 16'h1024, 16'h102C, 16'h1044, 16'h107C, 16'h108C,
                  16'h1200, 16'h1280, 16'h1384, 16'h13FC, 16'h140C, 16'h142C, 16'h146C,
@@ -1825,11 +1835,11 @@ module match_resolve_tb;
     end
     note($sformatf("errors: %0d unmapped addresses refused", unmapped.size()));
 
-    // Read-only registers
+    // Write the read-only registers
     write_expect(BLOCK_ID, 32'h1234_5678, 1);
     check_register(BLOCK_ID);
 
-    // Refused sensor writes leave a waiting sample valid
+    // Check that refused sensor writes leave a waiting sample valid
     write_register(SENS_CTRL, 32'h41);
     for (int i = 0; i < 3; i++) begin
       repeat (45) @(posedge pclk);
@@ -1840,7 +1850,7 @@ module match_resolve_tb;
     end
     check_register(SENS_CTRL);
 
-    // No write above had an effect
+    // Check that no write above had an effect
     for (int t = 0; t < NUM_TABLES; t++) begin
       check_register(ctrl_address(t));
       check_register(slots_address(t));
@@ -1854,7 +1864,7 @@ module match_resolve_tb;
     check_register(SLOT_MAP0);
     check_register(SLOT_MAP0 + 4);
 
-    // Unlisted bits and the ignored address bits
+    // Check unlisted bits and the ignored address bits
     write_register(table_bus_address(3) + 1, 32'hFFFF_FFFF);
     check_register(table_bus_address(3) + 2);
     write_register(slots_address(5) + 3, 32'hFFFF_FFFF);
@@ -1875,7 +1885,7 @@ module match_resolve_tb;
     check_register(SENS_CTRL);
     write_register(SENS_CTRL, 32'h0);
 
-    // Busy macro: writes to its access registers are refused
+    // Refuse writes to the access registers of a busy macro
     block_rate[8] = 100;
     repeat (20) @(posedge clk);
     write_word(8, 33, random_word());
@@ -1886,7 +1896,7 @@ module match_resolve_tb;
     wait_access(8, 10);
     enable_table(8, 1);
 
-    // Core transfers while the pclk side sees a core reset
+    // Transfer while the pclk side sees a core reset
     fork
       core_reset(120_000);
       begin
@@ -1899,7 +1909,7 @@ module match_resolve_tb;
     repeat (5) @(posedge pclk);
     check_register(slots_address(2));
 
-    // Sensor transfers while the pclk side sees a sensor reset
+    // Transfer while the pclk side sees a sensor reset
     fork
       sens_reset(90_000);
       begin
