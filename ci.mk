@@ -17,10 +17,10 @@ ci-early: table_group-global-place match_resolve-synth
 	$(SIGNOFF) run signoff/match_resolve.toml --early $(BUILD)/match_resolve/1_synth.v \
 	  -j $(SIGNOFF_CORES) --out $(ci_out)/ci_early_match_resolve
 
-# Hold the placed group to the floorplan and scan targets, and show that the
-# check fails on its planted faults
-ci-floorplan: table_group-global-place
-	DATABASE=$(BUILD)/table_group/3_1_global_place.odb $(floorplan_check)
+# Hold the stitched group to the floorplan and scan targets, and show that
+# the check fails on its planted faults
+ci-floorplan: table_group-stitch
+	DATABASE=$(BUILD)/table_group/3_2_scan_stitch.odb $(floorplan_check)
 	@echo "ci-floorplan: the planted faults must fail the check"
 	@status=0; DATABASE=tests/cases/floorplan_faults.def SETTINGS=tests/cases/floorplan_faults.tcl \
 	  $(floorplan_check) || status=$$?; \
