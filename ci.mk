@@ -11,8 +11,8 @@ ci-function:
 	  -j $(SIGNOFF_CORES) --out $(ci_out)/ci_function
 
 # Hold each level's constraints and taps to the limits before routing
-ci-early: table_group-global-place match_resolve-synth
-	$(SIGNOFF) run signoff/table_group.toml --early $(BUILD)/table_group/3_1_global_place.odb \
+ci-early: table_group-stitch match_resolve-synth
+	$(SIGNOFF) run signoff/table_group.toml --early $(BUILD)/table_group/3_2_scan_stitch.odb \
 	  -j $(SIGNOFF_CORES) --out $(ci_out)/ci_early_table_group
 	$(SIGNOFF) run signoff/match_resolve.toml --early $(BUILD)/match_resolve/1_synth.v \
 	  -j $(SIGNOFF_CORES) --out $(ci_out)/ci_early_match_resolve
