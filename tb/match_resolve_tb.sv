@@ -959,10 +959,10 @@ module match_resolve_tb;
     end
   endtask
 
-  // Enable every table but one, which stays disabled while its partner on the bus runs
-  task automatic enable_but_one();
+  // Enable the tables, leaving one disabled while its partner on the bus runs if asked
+  task automatic enable_but_one(input bit leave_one);
     int disabled;
-    disabled = $urandom_range(NUM_TABLES - 1, 0);
+    disabled = leave_one ? $urandom_range(NUM_TABLES - 1, 0) : -1;
     for (int i = 0; i < NUM_TABLES; i++)
       row_tables[i] = (i != disabled);
     write_reachable_rows(8);
@@ -970,7 +970,10 @@ module match_resolve_tb;
       if (i != disabled)
         enable_table(i, 1);
     traffic = TRAFFIC_EXCLUSIVE;
-    note($sformatf("fields: fifteen tables in pairs, table %0d disabled", disabled));
+    if (leave_one)
+      note($sformatf("fields: fifteen tables in pairs, table %0d disabled", disabled));
+    else
+      note("fields: sixteen tables in pairs");
   endtask
 
   // Read the registers of every other table back
@@ -1016,7 +1019,7 @@ module match_resolve_tb;
     set_pairs();
     for (int i = 0; i < NUM_TABLES; i++)
       set_fields(i, 1);
-    enable_but_one();
+    enable_but_one(0);
     repeat (400) @(posedge clk);
     parity = $urandom_range(1, 0);
     read_tables(parity);
@@ -1028,7 +1031,7 @@ module match_resolve_tb;
       write_register(ctrl_address(i), bench_ctrl[i]);
     end
     set_pairs();
-    enable_but_one();
+    enable_but_one(0);
     repeat (400) @(posedge clk);
 
     // Move every field within the entry, keeping long lengths
@@ -1040,7 +1043,7 @@ module match_resolve_tb;
         length = $urandom_range(31, width - 2);
         write_register(pos_address(i, f), {length[4:0], 2'b00, 6'($urandom_range((8 << (bench_ctrl[i] >> 4 & 3)) - 1, 0))});
       end
-    enable_but_one();
+    enable_but_one(1);
     repeat (400) @(posedge clk);
     read_tables(1 - parity);
 
@@ -1197,7 +1200,70 @@ module match_resolve_tb;
       check_register(status_address(t));
     check_register(BUS_COLLISION);
 
+    run_priority();
     note($sformatf("ranges: %0d valid records checked", model.valid_records));
+  endtask
+
+  // One table per group owns the four macros of its group with 64-bit entries, so
+  // the winning rank selects the macro, and every block carries one index, so each
+  // macro needs a single row
+  task automatic run_priority();
+    int map [NUM_SLOTS];
+    int index;
+    int row;
+    int first;
+    int t;
+    traffic = TRAFFIC_OFF;
+    disable_all();
+    for (int s = 0; s < NUM_SLOTS; s++)
+      map[s] = s;
+    map.shuffle();
+    set_slot_map(map);
+    index = $urandom_range(511, 0);
+    row = index >> 1;
+    for (int b = 0; b < NUM_BLOCKS; b++) begin
+      index_pool[b].delete();
+      index_pool[b].push_back(index);
+      block_rate[b] = $urandom_range(45, 15);
+    end
+    for (int m = 0; m < NUM_MACROS; m++)
+      if (!model.memory_known[m][row])
+        write_word(m, row, next_word(m));
+
+    // Rotate the enabled table of each group, each on its own bus
+    for (int phase = 0; phase < TABLES_PER_GROUP; phase++) begin
+      traffic = TRAFFIC_OFF;
+      disable_all();
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        t = g * TABLES_PER_GROUP + (g + phase) % TABLES_PER_GROUP;
+        for (int m = 0; m < MACROS_PER_GROUP; m++)
+          write_register(owner_address(g * MACROS_PER_GROUP + m), 32'h100 | (t % TABLES_PER_GROUP));
+        bench_ctrl[t] = 3 << 4;
+        write_register(table_bus_address(t), 32'h100 | g);
+        for (int f = 0; f < NUM_FIELDS; f++)
+          write_register(pos_address(t, f), {5'd31, 2'b00, 6'($urandom_range(63, 0))});
+      end
+
+      // Draw wide slot ranges a few times
+      for (int draw = 0; draw < 3; draw++) begin
+        traffic = TRAFFIC_OFF;
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          t = g * TABLES_PER_GROUP + (g + phase) % TABLES_PER_GROUP;
+          first = $urandom_range(12, 0);
+          write_register(slots_address(t), ($urandom_range(15, first) << 8) | first);
+          enable_table(t, 1);
+        end
+        traffic = TRAFFIC_RANDOM;
+        repeat (300) @(posedge clk);
+        traffic = TRAFFIC_OFF;
+        for (int g = 0; g < NUM_GROUPS; g++)
+          enable_table(g * TABLES_PER_GROUP + (g + phase) % TABLES_PER_GROUP, 0);
+      end
+    end
+    repeat (16) @(posedge clk);
+    for (int i = 0; i < NUM_TABLES; i++)
+      check_register(status_address(i));
+    note("ranges: priority phases over every table done");
   endtask
 
   // ---------------------------------------------------------------------
