@@ -1935,14 +1935,20 @@ module match_resolve_tb;
     check_register(table_bus_address(3) + 2);
     write_register(slots_address(5) + 3, 32'hFFFF_FFFF);
     check_register(slots_address(5));
-    write_register(pos_address(6, 4), 32'hFFFF_FFFF);
-    check_register(pos_address(6, 4));
-    for (int f = 0; f < NUM_FIELDS; f++) begin
-      write_register(base_address(7, f), 32'hFFFF_FFFF);
-      check_register(base_address(7, f));
+    for (int t = 0; t < NUM_TABLES; t++) begin
+      if (t == 8)
+        continue;
+      write_register(ctrl_address(t), 32'hFFFF_FFFE);
+      check_register(ctrl_address(t));
+      write_register(slots_address(t), 32'hFFFF_FFFF);
+      check_register(slots_address(t));
+      for (int f = 0; f < NUM_FIELDS; f++) begin
+        write_register(pos_address(t, f), 32'hFFFF_FFFF);
+        check_register(pos_address(t, f));
+        write_register(base_address(t, f), 32'hFFFF_FFFF);
+        check_register(base_address(t, f));
+      end
     end
-    write_register(ctrl_address(15), 32'hFFFF_FFFE);
-    check_register(ctrl_address(15));
     write_register(owner_address(13), 32'hFFFF_FEFF);
     check_register(owner_address(13));
     write_register(row_address(13), 32'hFFFF_FFFF);
