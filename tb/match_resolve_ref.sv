@@ -388,7 +388,7 @@ package match_resolve_ref;
       flag.sure_edge = -1;
     endfunction
 
-    // Table and macro helpers
+    // Group of a table
     function int group_of_table(int table_number);
       return table_number / TABLES_PER_GROUP;
     endfunction

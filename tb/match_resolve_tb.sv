@@ -626,7 +626,7 @@ module match_resolve_tb;
   end
 
   // ---------------------------------------------------------------------
-  // Configuration helpers
+  // Configuration tasks
   // ---------------------------------------------------------------------
 
   int enabled_tables;
