@@ -49,7 +49,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 26,
     "instance": "dut.u_group0",
     "plusargs": [
       "+test=workload +seed=1",
@@ -60,7 +60,8 @@
       "+test=apb_reset +seed=6",
       "+test=sensor_reset +seed=7",
       "+test=sensor +seed=8 +sens_ps=10037",
-      "+test=errors +seed=9"
+      "+test=errors +seed=9",
+      "+test=test_mode +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

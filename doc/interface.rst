@@ -320,7 +320,9 @@ Core reset (``rst_n``)
   that it has raised. A request that is high when the clk side leaves reset
   is answered with PSLVERR and not performed, and a request that rises after
   that is performed normally. A register write that was performed before the
-  reset is cleared by the reset, whatever the response.
+  reset is cleared by the reset, whatever the response. ``ACC_DATA`` has no reset, so
+  an ``ACC_DATA`` write that meets a core reset may keep its effect even when
+  it completes with PSLVERR.
 * An indirection write that meets a core reset completes with PSLVERR. The
   addressed row then holds either its old or its new word, so you must repeat
   the write.
@@ -367,7 +369,8 @@ control update has not yet returned to idle, the write waits with
 ``enable`` and ``channel`` from its copy.
 
 When the monitor signals ``code_valid``, the sens_clk side takes the code
-together with the channel of its copy in that cycle, and sends both as one word
+together with the channel that the monitor converted (the channel it applied
+in the cycle before ``code_valid``), and sends both as one word
 to the pclk side, unless the previous sample has not yet been acknowledged. In
 that case the new code is dropped. The pclk side loads the word into
 ``SENS_DATA`` and sets VALID. Reading ``SENS_DATA`` returns the word and clears

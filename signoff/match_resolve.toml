@@ -35,3 +35,9 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into chains after synthesis"
+
+# Activity of the sustained workload's measured window
+[power]
+workload = "test=workload,seed=1"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
