@@ -30,7 +30,7 @@ open item is listed in ``signoff/pending``.
        and no change.
      - Testbench run ``test=access``: sustained hits on one macro while the
        other macros are written and read, and a write to the busy macro's
-       registers answered with PSLVERR.
+       registers answered with PSLVERR. Passes.
    * - R2
      - Medium
      - Spine registers clocked about 280 ps after the block pin and group
@@ -51,8 +51,9 @@ open item is listed in ``signoff/pending``.
        reset so that only a real sample can be captured, sensor register
        accesses answered with PSLVERR during the sensor reset, and the pclk
        copy of the controls cleared by it.
-     - Testbench run ``test=resets``: sensor reset alone mid-conversion and
-       APB reset alone, each with an access in the first cycle after it ends.
+     - Testbench runs ``test=sensor_reset`` and ``test=apb_reset``: each
+       reset alone mid-conversion, with an access in the first cycle after it
+       ends. Pass.
    * - R4
      - Medium
      - Two sensor control writes 20 ns apart (channel 1, then 6). The
@@ -61,7 +62,7 @@ open item is listed in ``signoff/pending``.
      - Each word is held until it is acknowledged. A control write waits with
        PREADY low while the previous update is unacknowledged.
      - Testbench run ``test=sensor``: back-to-back control writes over a
-       sweep of pclk to sens_clk phase.
+       sweep of pclk to sens_clk phase. Passes.
    * - R5
      - High
      - A table's configuration bank is clock-gated by its write decode. No
@@ -69,8 +70,10 @@ open item is listed in ``signoff/pending``.
        synchronous reset never loads. The table stays enabled after reset.
      - The gate enable of every register bank that has a reset value is ORed
        with the domain's synchronized reset.
-     - Testbench run ``test=resets`` (core reset with tables enabled) and the
-       four-state reset simulation (not yet written).
+     - Testbench run ``test=core_reset`` (core reset with tables enabled) and
+       the four-state reset simulation (``make four-state``), which fails on
+       a copy of the RTL with the reset term removed from one gate enable.
+       Both pass.
    * - R6
      - High
      - A core reset of 5 to 15 ns while the request of an APB write is high.
@@ -79,8 +82,8 @@ open item is listed in ``signoff/pending``.
      - Minimum reset width of four cycles of the domain's own clock. A request
        that is high when the clk side leaves reset is answered with PSLVERR and
        not performed.
-     - Testbench run ``test=resets``: minimum-width core reset pulses at
-       several phases during an APB write and an indirection command.
+     - Testbench run ``test=core_reset``: minimum-width core reset pulses at
+       several phases during an APB write and an indirection command. Passes.
    * - R7
      - Medium
      - The platform's SRAM view charges 1.345 pJ on every clock edge whatever
@@ -103,8 +106,8 @@ open item is listed in ``signoff/pending``.
        sees the reset. A missed reset is then harmless, because the clk side
        answers every request that was high when it left reset with PSLVERR
        and performs every later one.
-     - Testbench run ``test=resets``: a 7-cycle core reset with a write raised
-       just after it ends.
+     - Testbench run ``test=core_reset``: a 7-cycle core reset with a write
+       raised just after it ends. Passes.
    * - R9
      - High
      - The sensor runs on channel 0 with a sample waiting in the crossing. A
@@ -114,6 +117,8 @@ open item is listed in ``signoff/pending``.
      - The channel in use travels with each code in the same handshake word
        and is returned in ``SENS_DATA``. A control write clears VALID.
      - Testbench run ``test=sensor``: a channel change followed by reads.
+       This run found samples tagged with the new channel, so the sample now
+       carries the channel that the monitor converted. Passes.
    * - R10
      - Medium
      - An APB reset alone while the sensor runs on channel 5. The pclk
@@ -121,7 +126,8 @@ open item is listed in ``signoff/pending``.
        on channel 5, so the read-back disagrees with the sensor.
      - The sens_clk side turns the monitor off, selects channel 0 and drops
        any waiting sample when it sees the synchronized APB reset.
-     - Testbench run ``test=resets``: APB reset alone with the sensor on.
+     - Testbench run ``test=apb_reset``: APB reset alone with the sensor on.
+       Passes.
    * - R11
      - Medium
      - A reset flag that the clk side holds until pclk acknowledges it, with a
@@ -130,5 +136,5 @@ open item is listed in ``signoff/pending``.
        and lets a request that pclk later answers with PSLVERR be performed.
      - No reset flag handshake. The rule of R8 (no withdrawn request, one
        acknowledge for each request) gives a consistent response without one.
-     - Testbench run ``test=resets``: back-to-back minimum-width core resets
-       during APB writes.
+     - Testbench run ``test=core_reset``: back-to-back minimum-width core
+       resets during APB writes. Passes.
