@@ -143,7 +143,8 @@ module match_resolve_tb;
   typedef enum int {
     TRAFFIC_OFF,
     TRAFFIC_RANDOM,
-    TRAFFIC_EXCLUSIVE
+    TRAFFIC_EXCLUSIVE,
+    TRAFFIC_SWEEP
   } traffic_t;
 
   traffic_t traffic;
@@ -229,6 +230,23 @@ module match_resolve_tb;
     end
   endfunction
 
+  // Field sweep traffic, one table of each pair per cycle and both entries of one row
+  int sweep_cycle;
+  int sweep_row;
+
+  function automatic void sweep_hits();
+    int half;
+    int entry;
+    half = sweep_cycle % 2;
+    entry = (sweep_cycle / 2) % 2;
+    drive_flag = '0;
+    for (int s = 0; s < NUM_SLOTS; s++)
+      drive_index[INDEX_BITS*slot_block[s] +: INDEX_BITS] = 9'((sweep_row << 1) | entry);
+    for (int p = 0; p < B; p++)
+      drive_flag[slot_block[pair_table[p][half]]] = 1;
+    sweep_cycle++;
+  endfunction
+
   always @(posedge clk) begin
     clk_edge = clk_edge + 1;
     model.compare(clk_edge, result_valid, result_action, result_instr, result_meter, result_stateful, result_next,
@@ -239,6 +257,8 @@ module match_resolve_tb;
         random_hits();
       TRAFFIC_EXCLUSIVE:
         exclusive_hits();
+      TRAFFIC_SWEEP:
+        sweep_hits();
       default: begin
         drive_flag = '0;
         drive_index = '0;
@@ -1046,8 +1066,14 @@ module match_resolve_tb;
     enable_but_one(1);
     repeat (400) @(posedge clk);
     read_tables(1 - parity);
-
     traffic = TRAFFIC_OFF;
+    note($sformatf("fields: %0d valid records checked, %0d with unwritten data", model.valid_records,
+                   model.unchecked_fields));
+    if (model.valid_records < 4000)
+      fail("fields: too few valid records");
+
+    sweep_offsets();
+
     repeat (16) @(posedge clk);
     for (int i = 0; i < NUM_TABLES; i++)
       check_register(status_address(i));
@@ -1056,10 +1082,73 @@ module match_resolve_tb;
       check_register(owner_address(m));
     check_register(SLOT_MAP0);
     check_register(SLOT_MAP0 + 4);
-    note($sformatf("fields: %0d valid records checked, %0d with unwritten data", model.valid_records,
-                   model.unchecked_fields));
-    if (model.valid_records < 4000)
-      fail("fields: too few valid records");
+  endtask
+
+  // Sweep every field of every table over the offsets 8c, 9c and 8c+7 of each byte c,
+  // reading one entry and its complement. A shifter that moves by bytes and then by bits
+  // shows its lowest bits only at 8c and its highest only at 8c+7, and 9c takes each bit
+  // shift once.
+  task automatic sweep_offsets();
+    int offsets [$];
+    int offset;
+    int width;
+    int macro;
+    int steps;
+    longint records;
+    longint unknown;
+    logic [63:0] entry;
+
+    // List the offsets
+    for (int o = 0; o < 64; o++)
+      if (o % 8 == 0 || o % 8 == 7 || o % 9 == 0)
+        offsets.push_back(o);
+    steps = offsets.size();
+
+    // Give each table its own slot and 64-bit entries, keeping its macro and bus
+    disable_all();
+    for (int t = 0; t < NUM_TABLES; t++)
+      write_register(slots_address(t), (t << 8) | t);
+
+    // Write one entry and its complement to the same row of every macro
+    sweep_row = $urandom_range(RAM_ROWS - 1, 0);
+    for (int t = 0; t < NUM_TABLES; t++) begin
+      macro = (t / TABLES_PER_GROUP) * MACROS_PER_GROUP + (bench_ctrl[t] >> 8 & 3);
+      entry = {$urandom(), $urandom()};
+      write_word(macro, sweep_row, {~entry, entry});
+    end
+    for (int t = 0; t < NUM_TABLES; t++) begin
+      bench_ctrl[t] = (bench_ctrl[t] & ~32'h31) | (3 << 4) | 1;
+      write_register(ctrl_address(t), bench_ctrl[t]);
+    end
+    note($sformatf("fields: sweep of %0d offsets per field over row %0d", steps, sweep_row));
+
+    // Move every field, then look up both entries back to back. The tables stay enabled
+    // while their fields move, because no slot carries a hit then and no lookup can meet
+    // the change, and this saves two writes per table and step.
+    records = model.valid_records;
+    unknown = model.unchecked_fields;
+    for (int step = 0; step < steps; step++) begin
+      for (int t = 0; t < NUM_TABLES; t++)
+        for (int f = 0; f < NUM_FIELDS; f++) begin
+          width = field_width(f);
+          offset = offsets[(step + t + 3 * f) % steps];
+          write_register(pos_address(t, f), {width[4:0], 2'b00, offset[5:0]});
+        end
+      sweep_cycle = 0;
+      traffic = TRAFFIC_SWEEP;
+      repeat (8) @(posedge clk);
+      traffic = TRAFFIC_OFF;
+      repeat (12) @(posedge clk);
+      if (step % 4 == 3)
+        note($sformatf("fields: sweep step %0d of %0d done", step + 1, steps));
+    end
+    records = model.valid_records - records;
+    unknown = model.unchecked_fields - unknown;
+    note($sformatf("fields: sweep checked %0d valid records", records));
+    if (unknown > 0)
+      fail($sformatf("fields: %0d sweep records read unwritten data", unknown));
+    if (records < steps * NUM_TABLES * 2)
+      fail($sformatf("fields: sweep gave %0d valid records, expected at least %0d", records, steps * NUM_TABLES * 2));
   endtask
 
   // ---------------------------------------------------------------------
