@@ -1,0 +1,81 @@
+# Match resolve
+
+`match_resolve` resolves the TCAM hits of one match-action stage of a switch
+ASIC into action records. Each cycle it takes a hit flag and a 9-bit index
+from each of the stage's 16 TCAM blocks, picks the winning block for each of
+16 logical tables with a lookahead priority tree, reads a packed indirection
+entry from SRAM, extracts five fields and adds per-table bases, and merges the
+16 records onto eight result buses (536 bits) for the action unit. The latency
+is exactly 10 cycles at one hit vector per cycle. Configuration and
+indirection writes are over APB, and a voltage and thermal monitor sits in
+the spine.
+
+The block is built in ASAP7 at 1.125 GHz (889 ps) as a top level,
+`match_resolve`, with four copies of one hardened partition, `table_group`,
+which holds four 256x128 SRAMs.
+
+![Top-level placement](doc/images/match_resolve_placement.png)
+
+The picture shows the top-level placement of run match_resolve_04: the four
+groups (hatched) as two mirrored pairs, the spine between them with the hit
+and APB logic at the north end, the sensor at the centre, and the merge
+crossbar and result registers at the south end.
+
+## Status
+
+The design is **not signed off**. Both levels are placed at 889 ps, and the
+testbench, coverage and mutant checks pass on the RTL. Clock trees, routing,
+GDS and the full sign-off runs are in progress. Every open item stands in
+[signoff/pending](signoff/pending) with its figure.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group +12.0 ps, top +0.9 ps (placed, ideal clocks, estimate) | table_group_05, match_resolve_04 |
+| Hold at FF | >= 0 | not yet measured with a clock tree | |
+| Hit input delay, result output delay | 356 ps, 445 ps | constrained and met in placed timing | match_resolve_04 |
+| Latency | at most 10 cycles | 10 | sign-off bench, workload run |
+| Throughput | 1.0 lookup per cycle per table | 1.0 | sign-off bench, workload run |
+| Clock insertion, both levels | at most 600 ps | not yet measured | |
+| Partition utilization | 53% | 51.4% (placed) | table_group_05 |
+| Top channels | at most 12 um | 10.8 um | match_resolve_04 |
+| SLVT share | at most 35% of cells | group 6.8%, top 4.8% | table_group_05, match_resolve_04 |
+| Static IR drop | 0.5% group, 1.5% top, 1% at the sensor | not yet measured | |
+| SRAM power | 2.0 mW each | not yet measured | |
+| RTL coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off mutants |
+
+The figures come from commit c490c50. Placed timing uses ideal clocks and
+estimated wires and rests on the SRAM's typical-only timing view, so it is an
+estimate.
+
+## Tools
+
+You need the machine's `signoff` command, which is the project's sign-off,
+and OpenROAD, Yosys with `read_slang`, OpenSTA, Verilator, Icarus Verilog,
+KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | The CI checks: sign-off's lock, design, bench and mutant checks on the RTL, the group through global placement and scan stitching, early sign-off of both levels, and the floorplan check with its planted faults. This is the test command. |
+| `make place` | Both levels through detailed placement, with the group's views for the top. |
+| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on the group and the top, and the project's own checks. |
+| `make four-state`, `make scan-shift`, `make flat-timing`, `make check-targets` | The project's own checks of what `signoff` does not measure. |
+
+`build/` holds every result. Keep it as a link to a folder outside the
+checkout, for example under /var/cache, so that a fresh clone starts empty.
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/`, `models/` | Testbench, reference model, and the SRAM and monitor models |
+| `ip/vt_monitor/` | Monitor LEF and Liberty with their generator |
+| `constraints/` | SDC of each level and mode |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and level settings |
+| `signoff/`, `designs/` | Sign-off configurations, locked limits and open items |
+| `tests/` | The project's own checks and their cases |
+| `doc/` | Specification, interface, design review, integration notes |
+| `runs/` | Table of runs and records of the runs that decided something |
