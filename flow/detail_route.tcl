@@ -7,7 +7,6 @@ set_routing_limits
 # Route
 set violations $build_dir/reports/5_2_drc.rpt
 detailed_route -output_drc $violations -output_maze $build_dir/reports/5_2_maze.log \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -drc_report_iter_step 5 -verbose 1
 
 # Stop on an open net or a rule violation

@@ -5,11 +5,13 @@ read_db $build_dir/5_2_drt.odb
 
 # Fill every gap, decaps first
 # Their only metal is the M1 rails and shapes inside the cell, which the
-# routed M2 and above never reach, so filling after the route is safe.
-set fill_vt [lindex $vt_list 0]
+# routed M2 and above never reach, so filling after the route is safe. Each
+# flavour is offered, because a gap takes the implant of its neighbours.
 set fill_cells {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells [vt_cell $name $fill_vt]
+foreach vt $vt_list {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells [vt_cell $name $vt]
+  }
 }
 filler_placement -prefix FILL_ $fill_cells
 check_placement -verbose

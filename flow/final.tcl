@@ -10,7 +10,6 @@ check_supplies
 write_checkpoint 6_final
 set physical_only [get_lib_cells -quiet {*/FILLER* */DECAP* */TAPCELL*}]
 write_verilog -remove_cells $physical_only $build_dir/6_final.v
-write_verilog -include_pwr_gnd -remove_cells $physical_only $build_dir/6_final.pg.v
 write_def $build_dir/6_final.def
 
 # List the LEF files for the stream, technology first

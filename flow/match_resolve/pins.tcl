@@ -33,5 +33,8 @@ place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] \
   -pin_size {0.024 0.024} -force_to_die_boundary
 
 # Spread the rest over M5 and M7
+# A micron on either side of the clock pin stays free for the clock net's
+# double spacing rule.
+set clock_gap [list [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]]
 place_pins -hor_layers M4 -ver_layers {M5 M7} -corner_avoidance 1 \
-  -exclude left:* -exclude right:*
+  -exclude left:* -exclude right:* -exclude top:[join $clock_gap -]

@@ -33,5 +33,9 @@ place_pin -pin_name clk -layer M4 -location [list $die_width $clock_y] \
   -pin_size {0.024 0.024} -force_to_die_boundary
 
 # Place the rest on M4
+# A micron on either side of the clock pin stays free, because the clock
+# net's double spacing rule reaches past the next track and met a signal
+# pin there in the first route.
+set clock_gap [list [expr {$clock_y - 1.0}] [expr {$clock_y + 1.0}]]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 \
-  -exclude left:* -exclude top:* -exclude bottom:*
+  -exclude left:* -exclude top:* -exclude bottom:* -exclude right:[join $clock_gap -]
