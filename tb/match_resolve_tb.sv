@@ -144,7 +144,8 @@ module match_resolve_tb;
     TRAFFIC_OFF,
     TRAFFIC_RANDOM,
     TRAFFIC_EXCLUSIVE,
-    TRAFFIC_SWEEP
+    TRAFFIC_SWEEP,
+    TRAFFIC_PATTERN
   } traffic_t;
 
   traffic_t traffic;
@@ -247,6 +248,26 @@ module match_resolve_tb;
     sweep_cycle++;
   endfunction
 
+  // Listed sets of tables, one set per cycle, each table hitting on its own slot
+  logic [NUM_TABLES-1:0] pattern_queue [$];
+
+  task automatic drain_patterns();
+    while (pattern_queue.size() > 0)
+      @(posedge clk);
+    repeat (12) @(posedge clk);
+  endtask
+
+  function automatic void pattern_hits();
+    logic [NUM_TABLES-1:0] tables;
+    tables = (pattern_queue.size() > 0) ? pattern_queue.pop_front() : '0;
+    drive_flag = '0;
+    for (int b = 0; b < NUM_BLOCKS; b++)
+      drive_index[INDEX_BITS*b +: INDEX_BITS] = 9'(index_pool[b][0]);
+    for (int t = 0; t < NUM_TABLES; t++)
+      if (tables[t])
+        drive_flag[slot_block[t]] = 1;
+  endfunction
+
   always @(posedge clk) begin
     clk_edge = clk_edge + 1;
     model.compare(clk_edge, result_valid, result_action, result_instr, result_meter, result_stateful, result_next,
@@ -259,6 +280,8 @@ module match_resolve_tb;
         exclusive_hits();
       TRAFFIC_SWEEP:
         sweep_hits();
+      TRAFFIC_PATTERN:
+        pattern_hits();
       default: begin
         drive_flag = '0;
         drive_index = '0;
@@ -641,7 +664,7 @@ module match_resolve_tb;
       apb_low_edges <= 0;
     if (judge && !apb_pready && (apb_prdata != 0 || apb_pslverr))
       fail($sformatf("PRDATA %08h PSLVERR %0d while PREADY is low", apb_prdata, apb_pslverr));
-    if (judge && !presetn && apb_low_edges >= 2 && apb_pready)
+    if (judge && !presetn && apb_low_edges >= (test_mode ? 1 : 2) && apb_pready)
       fail("PREADY high while the APB slave is in reset");
   end
 
@@ -1333,21 +1356,24 @@ module match_resolve_tb;
           write_register(pos_address(t, f), {5'd31, 2'b00, 6'($urandom_range(63, 0))});
       end
 
-      // Draw wide slot ranges a few times
-      for (int draw = 0; draw < 3; draw++) begin
+      // Step FIRST by three, so that every slot wins at a rank of 0 to 3 once. The
+      // tables stay enabled while their ranges move, because the hits have drained.
+      for (int step = 0; step < 5; step++) begin
         traffic = TRAFFIC_OFF;
+        repeat (12) @(posedge clk);
+        first = 3 * step;
         for (int g = 0; g < NUM_GROUPS; g++) begin
           t = g * TABLES_PER_GROUP + (g + phase) % TABLES_PER_GROUP;
-          first = $urandom_range(12, 0);
-          write_register(slots_address(t), ($urandom_range(15, first) << 8) | first);
-          enable_table(t, 1);
+          write_register(slots_address(t), ($urandom_range(15, first + 3) << 8) | first);
+          if (step == 0)
+            enable_table(t, 1);
         end
         traffic = TRAFFIC_RANDOM;
-        repeat (300) @(posedge clk);
-        traffic = TRAFFIC_OFF;
-        for (int g = 0; g < NUM_GROUPS; g++)
-          enable_table(g * TABLES_PER_GROUP + (g + phase) % TABLES_PER_GROUP, 0);
+        repeat (180) @(posedge clk);
       end
+      traffic = TRAFFIC_OFF;
+      for (int g = 0; g < NUM_GROUPS; g++)
+        enable_table(g * TABLES_PER_GROUP + (g + phase) % TABLES_PER_GROUP, 0);
     end
     repeat (16) @(posedge clk);
     for (int i = 0; i < NUM_TABLES; i++)
@@ -1425,6 +1451,103 @@ module match_resolve_tb;
     end
     traffic = TRAFFIC_OFF;
     note("access: every macro kept a pending write under sustained hits and completed it");
+  endtask
+
+  int sweep_base_row;
+
+  // Write one row of every macro, then the eight rows that differ from it in one bit,
+  // and read the first row back. ACC_DATA then holds another word in every part, so
+  // the read must load all four parts from the macro.
+  task automatic sweep_rows();
+    logic [127:0] word;
+    logic [127:0] other;
+    traffic = TRAFFIC_OFF;
+    disable_all();
+
+    // Read a register of each group back to back, in both orders
+    for (int g = 0; g < NUM_GROUPS; g++)
+      write_register(base_address(g * TABLES_PER_GROUP + 2, 0), 32'($urandom_range(21'h1F_FFFF, 1)));
+    for (int i = 0; i < 2 * NUM_GROUPS; i++)
+      check_register(base_address((i < NUM_GROUPS ? i : 2 * NUM_GROUPS - 1 - i) * TABLES_PER_GROUP + 2, 0));
+
+    sweep_base_row = $urandom_range(RAM_ROWS - 1, 0);
+    for (int m = 0; m < NUM_MACROS; m++) begin
+      write_word(m, sweep_base_row, next_word(m));
+      other = ~model.acc_data[m] ^ {$urandom(), $urandom(), $urandom(), $urandom()};
+      for (int i = 0; i < 4; i++)
+        if (other[32*i +: 32] == model.acc_data[m][32*i +: 32])
+          other[32*i +: 32] = ~other[32*i +: 32];
+      for (int row_bit = 0; row_bit < 8; row_bit++)
+        write_word(m, sweep_base_row ^ (1 << row_bit), other);
+      read_word(m, sweep_base_row, word);
+    end
+    note($sformatf("access: row %0d and its neighbours written and read back on every macro", sweep_base_row));
+  endtask
+
+  // Rotate the slot map through every block for every slot, and the bus map through every
+  // bus for every table. Table t owns slot t and macro t, and block b carries an index
+  // whose entry bit is the parity of b, so a slot that takes the index of another block
+  // reads the other entry of the row.
+  task automatic sweep_crossbar();
+    int map [NUM_SLOTS];
+    logic [NUM_TABLES-1:0] tables;
+    logic [31:0] data;
+    traffic = TRAFFIC_OFF;
+    for (int b = 0; b < NUM_BLOCKS; b++) begin
+      index_pool[b].delete();
+      index_pool[b].push_back(2 * sweep_base_row + $countones(b) % 2);
+    end
+    for (int t = 0; t < NUM_TABLES; t++) begin
+      write_register(pos_address(t, 0), {5'd21, 2'b00, 6'($urandom_range(43, 0))});
+      enable_table(t, 1);
+    end
+    write_register(BUS_COLLISION, 32'hFF);
+    traffic = TRAFFIC_PATTERN;
+
+    for (int round = 0; round < NUM_SLOTS; round++) begin
+      // Move every slot and every bus on by one
+      drain_patterns();
+      for (int s = 0; s < NUM_SLOTS; s++)
+        map[s] = (s + round) % NUM_BLOCKS;
+      set_slot_map(map);
+      if (round < B)
+        for (int t = 0; t < NUM_TABLES; t++)
+          write_register(table_bus_address(t), 32'h100 | ((t + round) % B));
+
+      // Hit one block at a time, then all lower tables, then all upper ones
+      for (int b = 0; b < NUM_BLOCKS; b++)
+        for (int t = 0; t < NUM_TABLES; t++)
+          if (map[t] == b)
+            pattern_queue.push_back(NUM_TABLES'(1) << t);
+      pattern_queue.push_back(NUM_TABLES'(16'h00FF));
+      pattern_queue.push_back(NUM_TABLES'(16'hFF00));
+      if (round >= B)
+        continue;
+
+      // Check that no bus flagged a collision, then meet both tables of each bus
+      drain_patterns();
+      read_register(BUS_COLLISION, data);
+      if (data != 0)
+        fail($sformatf("access: BUS_COLLISION %08h without two records on one bus", data));
+      for (int i = 0; i < 4; i++) begin
+        tables = 0;
+        for (int p = 0; p < B; p++) begin
+          tables[p] = ((i + p) % 4) inside {1, 3};
+          tables[p + B] = ((i + p) % 4) inside {2, 3};
+        end
+        pattern_queue.push_back(tables);
+      end
+      pattern_queue.push_back('1);
+      drain_patterns();
+      read_register(BUS_COLLISION, data);
+      if (data != 32'hFF)
+        fail($sformatf("access: BUS_COLLISION %08h, expected every bus", data));
+      write_register(BUS_COLLISION, 32'hFF);
+    end
+    drain_patterns();
+    traffic = TRAFFIC_OFF;
+    disable_all();
+    note("access: every slot took every block and every table drove every bus");
   endtask
 
   task automatic run_access();
@@ -1515,6 +1638,8 @@ module match_resolve_tb;
     traffic = TRAFFIC_OFF;
     repeat (16) @(posedge clk);
     access_every_macro();
+    sweep_rows();
+    sweep_crossbar();
     note($sformatf("access: %0d valid records checked", model.valid_records));
   endtask
 
@@ -1959,9 +2084,39 @@ module match_resolve_tb;
     apb_reset(5 * pclk_period);
     repeat (3) @(posedge pclk);
     check_register(ctrl_address(0));
+    for (int i = 0; i < 3; i++)
+      apb_reset_direct(i);
     traffic = TRAFFIC_OFF;
     repeat (16) @(posedge clk);
     note($sformatf("test mode: %0d valid records checked", model.valid_records));
+  endtask
+
+  // Pulse presetn with the sensor on and a core read waiting for its answer. The pin
+  // resets the slave directly in test mode, so PREADY stays low from the next edge, the
+  // sensor controls clear, and the first transfer after the pulse starts at edge k.
+  task automatic apb_reset_direct(input int attempt);
+    write_register(SENS_CTRL, 32'h21 + (attempt << 4));
+    @(posedge pclk);
+    fork
+      check_register(ctrl_address(attempt));
+      begin
+        #(15_000 + attempt * 3_000);
+        apb_reset(4 * pclk_period + attempt * 3_000);
+      end
+    join
+    if (!last_aborted)
+      fail("test mode: core read completed across the APB reset pulse");
+    repeat (8) @(posedge pclk);
+    check_register(SENS_CTRL);
+
+    // Start a transfer at the first edge that samples presetn high
+    repeat (2) @(posedge pclk);
+    #(4_000);
+    apb_reset(4 * pclk_period);
+    check_register(SENS_CTRL);
+    if (last_cycles != 3)
+      fail($sformatf("test mode: first transfer after the APB reset took %0d cycles, expected 3", last_cycles));
+    note($sformatf("test mode: APB reset pulse %0d acted without its synchronizer", attempt));
   endtask
 
   // ---------------------------------------------------------------------
