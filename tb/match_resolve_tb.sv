@@ -1492,7 +1492,9 @@ module match_resolve_tb;
     int map [NUM_SLOTS];
     logic [NUM_TABLES-1:0] tables;
     logic [31:0] data;
+    longint records;
     traffic = TRAFFIC_OFF;
+    records = model.valid_records;
     for (int b = 0; b < NUM_BLOCKS; b++) begin
       index_pool[b].delete();
       index_pool[b].push_back(2 * sweep_base_row + $countones(b) % 2);
@@ -1510,7 +1512,7 @@ module match_resolve_tb;
       for (int s = 0; s < NUM_SLOTS; s++)
         map[s] = (s + round) % NUM_BLOCKS;
       set_slot_map(map);
-      if (round < B)
+      if (round > 0 && round < B)
         for (int t = 0; t < NUM_TABLES; t++)
           write_register(table_bus_address(t), 32'h100 | ((t + round) % B));
 
@@ -1544,10 +1546,23 @@ module match_resolve_tb;
         fail($sformatf("access: BUS_COLLISION %08h, expected every bus", data));
       write_register(BUS_COLLISION, 32'hFF);
     end
+
+    // Look up the eight neighbour rows, lower tables and then upper ones
+    for (int row_bit = 0; row_bit < 8; row_bit++) begin
+      while (pattern_queue.size() > 0)
+        @(posedge clk);
+      for (int b = 0; b < NUM_BLOCKS; b++)
+        index_pool[b][0] = 2 * (sweep_base_row ^ (1 << row_bit)) + $countones(b) % 2;
+      pattern_queue.push_back(NUM_TABLES'(16'h00FF));
+      pattern_queue.push_back(NUM_TABLES'(16'hFF00));
+    end
     drain_patterns();
     traffic = TRAFFIC_OFF;
     disable_all();
-    note("access: every slot took every block and every table drove every bus");
+    records = model.valid_records - records;
+    if (records < 2 * NUM_SLOTS * NUM_TABLES + 16 * B)
+      fail($sformatf("access: crossbar and bus sweep gave only %0d valid records", records));
+    note($sformatf("access: every slot took every block and every table drove every bus, %0d valid records", records));
   endtask
 
   task automatic run_access();
