@@ -1484,13 +1484,12 @@ module match_resolve_tb;
     note($sformatf("access: row %0d and its neighbours written and read back on every macro", sweep_base_row));
   endtask
 
-  // Rotate the slot map through every block for every slot, and the bus map through every
-  // bus for every table. Table t owns slot t and macro t, and block b carries an index
+  // Rotate the slot map through every block for every slot, and put all tables on one
+  // bus after another. Table t owns slot t and macro t, and block b carries an index
   // whose entry bit is the parity of b, so a slot that takes the index of another block
   // reads the other entry of the row.
   task automatic sweep_crossbar();
     int map [NUM_SLOTS];
-    logic [NUM_TABLES-1:0] tables;
     logic [31:0] data;
     longint records;
     traffic = TRAFFIC_OFF;
@@ -1507,62 +1506,55 @@ module match_resolve_tb;
     traffic = TRAFFIC_PATTERN;
 
     for (int round = 0; round < NUM_SLOTS; round++) begin
-      // Move every slot and every bus on by one
+      // Move every slot on by one, and every table to the next bus
       drain_patterns();
       for (int s = 0; s < NUM_SLOTS; s++)
         map[s] = (s + round) % NUM_BLOCKS;
       set_slot_map(map);
-      if (round > 0 && round < B)
+      if (round < B)
         for (int t = 0; t < NUM_TABLES; t++)
-          write_register(table_bus_address(t), 32'h100 | ((t + round) % B));
+          write_register(table_bus_address(t), 32'h100 | round);
 
-      // Hit one block at a time, then all lower tables, then all upper ones
+      // Hit one block at a time
       for (int b = 0; b < NUM_BLOCKS; b++)
         for (int t = 0; t < NUM_TABLES; t++)
           if (map[t] == b)
             pattern_queue.push_back(NUM_TABLES'(1) << t);
-      pattern_queue.push_back(NUM_TABLES'(16'h00FF));
-      pattern_queue.push_back(NUM_TABLES'(16'hFF00));
       if (round >= B)
         continue;
 
-      // Check that no bus flagged a collision, then meet both tables of each bus
+      // Check that no collision was flagged, then meet every pair of tables on the bus
       drain_patterns();
       read_register(BUS_COLLISION, data);
       if (data != 0)
         fail($sformatf("access: BUS_COLLISION %08h without two records on one bus", data));
-      for (int i = 0; i < 4; i++) begin
-        tables = 0;
-        for (int p = 0; p < B; p++) begin
-          tables[p] = ((i + p) % 4) inside {1, 3};
-          tables[p + B] = ((i + p) % 4) inside {2, 3};
-        end
-        pattern_queue.push_back(tables);
-      end
-      pattern_queue.push_back('1);
+      for (int lower = 0; lower < NUM_TABLES; lower++)
+        for (int upper = lower + 1; upper < NUM_TABLES; upper++)
+          pattern_queue.push_back((NUM_TABLES'(1) << lower) | (NUM_TABLES'(1) << upper));
       drain_patterns();
       read_register(BUS_COLLISION, data);
-      if (data != 32'hFF)
-        fail($sformatf("access: BUS_COLLISION %08h, expected every bus", data));
+      if (data != 32'(1) << round)
+        fail($sformatf("access: BUS_COLLISION %08h, expected only bus %0d", data, round));
       write_register(BUS_COLLISION, 32'hFF);
     end
 
-    // Look up the eight neighbour rows, lower tables and then upper ones
+    // Look up the eight neighbour rows, one table at a time
     for (int row_bit = 0; row_bit < 8; row_bit++) begin
       while (pattern_queue.size() > 0)
         @(posedge clk);
       for (int b = 0; b < NUM_BLOCKS; b++)
         index_pool[b][0] = 2 * (sweep_base_row ^ (1 << row_bit)) + $countones(b) % 2;
-      pattern_queue.push_back(NUM_TABLES'(16'h00FF));
-      pattern_queue.push_back(NUM_TABLES'(16'hFF00));
+      for (int t = 0; t < NUM_TABLES; t++)
+        pattern_queue.push_back(NUM_TABLES'(1) << t);
     end
     drain_patterns();
     traffic = TRAFFIC_OFF;
     disable_all();
     records = model.valid_records - records;
-    if (records < 2 * NUM_SLOTS * NUM_TABLES + 16 * B)
+    if (records < (NUM_SLOTS + 8) * NUM_TABLES + B * NUM_TABLES * (NUM_TABLES - 1) / 2)
       fail($sformatf("access: crossbar and bus sweep gave only %0d valid records", records));
-    note($sformatf("access: every slot took every block and every table drove every bus, %0d valid records", records));
+    note($sformatf("access: every slot took every block and every pair of tables met on every bus, %0d valid records",
+                   records));
   endtask
 
   task automatic run_access();
