@@ -39,7 +39,8 @@ match_resolve_clocks := clk:889 pclk:10000 sens_clk:10000
 # Views that the top reads
 group_views := $(BUILD)/table_group/views
 group_view_files := $(group_views)/table_group.lef \
-  $(foreach corner,ss tt ff,$(group_views)/table_group_$(corner).lib)
+  $(foreach corner,ss tt ff,$(group_views)/table_group_$(corner).lib) \
+  $(foreach corner,ss tt ff,$(group_views)/table_group_latency_$(corner).txt)
 monitor_view_files := ip/vt_monitor/vt_monitor.lef \
   $(foreach corner,ss tt ff,ip/vt_monitor/vt_monitor_$(corner).lib)
 table_group_views :=
@@ -170,14 +171,21 @@ $$($(1)_build)/5_2_drt.stamp: $$($(1)_build)/5_1_grt.odb FORCE
 $$($(1)_build)/5_2_drt.odb: $$($(1)_build)/5_2_drt.stamp
 	$$(call openroad,$(1),5_2_drt,detail_route)
 
+# Repair on the extracted parasitics and route the changes
+$$($(1)_build)/5_3_eco.stamp: $$($(1)_build)/5_2_drt.odb FORCE
+	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
+	  flow/eco.tcl $$(call sdc,$(1),func)
+$$($(1)_build)/5_3_eco.odb: $$($(1)_build)/5_3_eco.stamp
+	$$(call openroad,$(1),5_3_eco,eco)
+
 # Filler and decap cells
-$$($(1)_build)/5_3_fill.stamp: $$($(1)_build)/5_2_drt.odb FORCE
+$$($(1)_build)/5_4_fill.stamp: $$($(1)_build)/5_3_eco.odb FORCE
 	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) flow/fill.tcl
-$$($(1)_build)/5_3_fill.odb: $$($(1)_build)/5_3_fill.stamp
-	$$(call openroad,$(1),5_3_fill,fill)
+$$($(1)_build)/5_4_fill.odb: $$($(1)_build)/5_4_fill.stamp
+	$$(call openroad,$(1),5_4_fill,fill)
 
 # Final database, netlist and layout
-$$($(1)_build)/6_final.stamp: $$($(1)_build)/5_3_fill.odb $$($(1)_gds) FORCE
+$$($(1)_build)/6_final.stamp: $$($(1)_build)/5_4_fill.odb $$($(1)_gds) FORCE
 	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
 	  flow/final.tcl flow/stream.py $$($(1)_gds)
 $$($(1)_build)/6_final.odb $$($(1)_build)/6_final.gds &: $$($(1)_build)/6_final.stamp
@@ -208,13 +216,14 @@ $(1)-place: $$($(1)_build)/3_3_detail_place.odb $$($(1)_build)/reports/3_4_place
 $(1)-cts: $$($(1)_build)/4_1_cts.odb
 $(1)-grt: $$($(1)_build)/5_1_grt.odb
 $(1)-drt: $$($(1)_build)/5_2_drt.odb
-$(1)-fill: $$($(1)_build)/5_3_fill.odb
+$(1)-eco: $$($(1)_build)/5_3_eco.odb
+$(1)-fill: $$($(1)_build)/5_4_fill.odb
 $(1)-final: $$($(1)_build)/6_final.gds
 $(1)-report: $$($(1)_build)/reports/6_figures.txt
 $(1)-clean:
 	rm -rf $$($(1)_build)
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global-place $(1)-stitch $(1)-place \
-  $(1)-cts $(1)-grt $(1)-drt $(1)-fill $(1)-final $(1)-report $(1)-clean
+  $(1)-cts $(1)-grt $(1)-drt $(1)-eco $(1)-fill $(1)-final $(1)-report $(1)-clean
 endef
 
 $(foreach level,table_group match_resolve,$(eval $(call level_rules,$(level))))

@@ -1,7 +1,7 @@
 # Filler and decap cells
 
 source flow/setup.tcl
-read_db $build_dir/5_2_drt.odb
+read_db $build_dir/5_3_eco.odb
 
 # Fill every gap, decaps first
 # Their only metal is the M1 rails and shapes inside the cell, which the
@@ -35,4 +35,4 @@ puts "fill: $covered of $sites sites covered"
 global_connect
 check_supplies
 report_design_area
-write_checkpoint 5_3_fill
+write_checkpoint 5_4_fill

@@ -1,7 +1,7 @@
 # Final database and netlist
 
 source flow/setup.tcl
-read_db $build_dir/5_3_fill.odb
+read_db $build_dir/5_4_fill.odb
 global_connect
 check_supplies
 

@@ -30,6 +30,15 @@ puts "views: writing $spef"
 write_spef $spef
 read_spef $spef
 
+# Write the registers' mean clock latency for the top's trunk
+# The view's clock tree paths run from the SRAM clocks to the latest
+# register, so they do not give the registers' own latency.
+set latency $build_dir/views/${design_name}_latency_$suffix.txt
+set channel [open $latency w]
+puts $channel [format %.1f [mean_clock_arrival clk]]
+close $channel
+puts "views: register latency [format %.1f [mean_clock_arrival clk]] ps at $corner"
+
 # Write the timing view of this corner
 set liberty $build_dir/views/${design_name}_$suffix.lib
 puts "views: writing $liberty"

@@ -55,33 +55,27 @@ foreach pair_y [lsort -integer [dict keys $group_pins]] {
     -buffer_name $name -net_name $name
 }
 
-# Read the group's latency from its slow view
-# The view gives the shortest and longest clock path inside the group, and
-# its registers sit near the middle of the two.
-set liberty [lindex [dict get $macro_liberty SS] 0]
-set channel [open $liberty]
-set text [read $channel]
+# Read the group registers' mean latency at the slow corner
+# It was measured from the group's clock pin when its views were written.
+set channel [open $group_views/table_group_latency_ss.txt]
+set group_internal [string trim [read $channel]]
 close $channel
-foreach kind {min max} {
-  set pattern "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\) \\{\\s*values\\(\"(\[0-9.\]+)\"\\)"
-  if {![regexp $pattern $text -> ${kind}_path]} {
-    utl::error FLW 50 "no ${kind}_clock_tree_path in $liberty"
-  }
-}
-set group_internal [expr {($min_path + $max_path) / 2.0}]
 
-# Measure the latest clock arrival at a pin at the slow corner
+# Measure the clock arrival at a pin at the slow corner
+# The arrival is taken midway between early and late, as the registers' mean.
 proc slow_arrival {pin} {
-  set latest 0.0
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ SS } [$path tag]]} {
-      set latest [expr {max($latest, [sta::time_sta_ui [$path arrival]])}]
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ SS } [$path tag]]} {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
     }
+    $paths finish
   }
-  $paths finish
-  return $latest
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
 }
 
 # Delay the spine's tree to the groups' total arrival
