@@ -10,6 +10,22 @@ set_wire_parasitics
 set_routing_limits
 set block [ord::get_db_block]
 
+# Rename the nets of the output ports
+# A net named like its bus port loses the coupling to its inner nodes when
+# the SPEF is read back (STA-1652, a thousand in the group), so it takes a
+# name of its own. The netlist then joins it to the port by an assign.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getName] ne [$bterm getName]} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$bterm getName]]_port
+  if {[$block findNet $name] ne "NULL"} {
+    utl::error FLW 45 "cannot rename the net of [$bterm getName], $name is taken"
+  }
+  $net rename $name
+}
+
 # Extract the routed parasitics for both corners
 set spef $build_dir/5_3_eco.spef
 define_process_corner -ext_model_index 0 X
