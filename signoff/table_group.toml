@@ -18,6 +18,13 @@ sdc = ["constraints/table_group.shift.sdc"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
+# The group is tested where it stands, so the top's monitor needs its model
+[[macro]]
+name = "vt_monitor"
+lef = "ip/vt_monitor/vt_monitor.lef"
+lib = { slow = "ip/vt_monitor/vt_monitor_ss.lib", typical = "ip/vt_monitor/vt_monitor_tt.lib", fast = "ip/vt_monitor/vt_monitor_ff.lib" }
+model = ["models/vt_monitor.sv"]
+
 # Port budgets of the partition, derived from the top level's wires
 [[timing.port]]
 name = "slot_*"
