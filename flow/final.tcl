@@ -5,6 +5,22 @@ read_db $build_dir/5_4_fill.odb
 global_connect
 check_supplies
 
+# Rename the registers that carry a port's name
+# A register named after the port that it drives makes the extracted SPEF
+# ambiguous, because a node such as cfg_rdata[30]:10 then also reads as a pin
+# of that register, so the timer leaves the port net partly unannotated.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set plain [string map [list "\\\[" "\[" "\\\]" "\]"] $name]
+  if {[$block findBTerm $plain] ne "NULL"} {
+    $inst rename "${name}_reg"
+    incr renamed
+  }
+}
+puts "final: renamed $renamed registers that carried a port's name"
+
 # Write the database, the netlist and the DEF for the layout stream
 # The netlist leaves out the cells that have no logic.
 write_checkpoint 6_final

@@ -23,30 +23,35 @@ crossbar and result registers at the south end.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at 889 ps, and the
-testbench, coverage and mutant checks pass on the RTL. Clock trees, routing,
-GDS and the full sign-off runs are in progress. Every open item stands in
-[signoff/pending](signoff/pending) with its figure.
+The design is **not signed off**. The group (`table_group`) is routed to GDS
+with no router violations, and its first whole sign-off run passes DRC, LVS,
+equivalence, crossings, clocks and the constraint checks, but misses setup at
+the slow corner by 17.2 ps on ten extractor endpoints, slew on one
+high-fanout net, and the parasitics check on the port nets (record
+table_group_signoff_01). The top is placed, but its clock tree, routing and
+GDS do not exist yet. The testbench, coverage and mutant checks pass on the
+RTL. Every open item stands in [signoff/pending](signoff/pending) with its
+figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group +12.0 ps, top +0.9 ps (placed, ideal clocks, estimate) | table_group_05, match_resolve_04 |
-| Hold at FF | >= 0 | not yet measured with a clock tree | |
-| Hit input delay, result output delay | 356 ps, 445 ps | constrained and met in placed timing | match_resolve_04 |
+| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group -17.2 ps (routed, extracted); top +0.9 ps (placed, ideal clocks, estimate) | table_group sign-off 01, match_resolve_04 |
+| Hold at FF | >= 0 | group +10.2 ps; top not yet measured | table_group sign-off 01 |
+| Hit input delay, result output delay | 356 ps, 445 ps | constrained, and met in the top's placed timing (estimate) | match_resolve_04 |
 | Latency | at most 10 cycles | 10 | sign-off bench, workload run |
 | Throughput | 1.0 lookup per cycle per table | 1.0 | sign-off bench, workload run |
-| Clock insertion, both levels | at most 600 ps | not yet measured | |
-| Partition utilization | 53% | 51.4% (placed) | table_group_05 |
+| Clock insertion, both levels | at most 600 ps | group 251 ps from its clock pin; top not yet built | table_group sign-off 01 |
+| Partition utilization | 53% | 53.4% | table_group sign-off 01 |
 | Top channels | at most 12 um | 10.8 um | match_resolve_04 |
-| SLVT share | at most 35% of cells | group 6.8%, top 4.8% | table_group_05, match_resolve_04 |
+| SLVT share | at most 35% of cells | group 8.2%, top 4.8% | check_targets on the latest databases |
 | Static IR drop | 0.5% group, 1.5% top, 1% at the sensor | not yet measured | |
 | SRAM power | 2.0 mW each | not yet measured | |
 | RTL coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | sign-off mutants |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, default draw |
 
-The figures come from commit c490c50. Placed timing uses ideal clocks and
-estimated wires and rests on the SRAM's typical-only timing view, so it is an
-estimate.
+The figures come from commit 607aa33 and the runs named, listed in
+[runs/runs.csv](runs/runs.csv). Every timing figure rests on the SRAM's
+typical-only timing view, with a 10% derate, so it is an estimate.
 
 ## Tools
 
