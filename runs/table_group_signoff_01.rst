@@ -45,10 +45,14 @@ Parasitics and slew
 every ``record_stateful`` output. The extracted SPEF holds complete networks
 for them, with coupling to neighbouring port nets. The output registers are
 named after the ports that they drive, and the timer then resolves the port
-name in the SPEF to the wrong object. Renaming the port registers in
-synthesis is the planned fix. This diagnosis rests on a reading of the SPEF
-and on the same observation in the flat timing script, and has not yet been
-confirmed by a run.
+name in the SPEF to the wrong object. The power run stopped on the same clash::
+
+    error run: the parasitics do not fit the layout (pin cfg_rdata[30]:10 not found)
+
+The final stage now renames every register that carries a port's name. On
+the routed group that touches exactly 296 registers, one for each of the
+partly annotated nets. The stage has not yet been rerun, so the fix is not
+yet confirmed by sign-off.
 
 The slew misses have another cause. 119 pins at SS are over the 0.32 ns
 limit, the worst at 0.43 ns on ``_30076_/A2``. That net (``net1072``) is
