@@ -10,22 +10,6 @@ set_wire_parasitics
 set_routing_limits
 set block [ord::get_db_block]
 
-# Rename the nets of the output ports
-# A net named like its bus port loses the coupling to its inner nodes when
-# the SPEF is read back (STA-1652, a thousand in the group), so it takes a
-# name of its own. The netlist then joins it to the port by an assign.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getName] ne [$bterm getName]} {
-    continue
-  }
-  set name [string map {[ _ ] {}} [$bterm getName]]_port
-  if {[$block findNet $name] ne "NULL"} {
-    utl::error FLW 45 "cannot rename the net of [$bterm getName], $name is taken"
-  }
-  $net rename $name
-}
-
 # Extract the routed parasitics for both corners
 set spef $build_dir/5_3_eco.spef
 define_process_corner -ext_model_index 0 X
@@ -39,77 +23,63 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 
-# Note every cell and its nets before the repair
+# Note every cell before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      lappend nets [[$iterm getNet] getName]
-    }
-  }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Repair slew, setup and hold
+# Repair what misses on the extracted wires
+# No margin is asked for here, because any change sends the whole block
+# through detailed route again.
 global_route -start_incremental
 free_scan_enable
 repair_design
 hold_scan_enable 0
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold
 detailed_placement
 check_placement -verbose
 
-# Collect the nets of every new, resized, moved or removed cell
-set touched [dict create]
+# Count the cells that changed
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 2] eq $now} {
-    dict unset before $name
-    continue
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    incr changed
   }
   dict unset before $name
-  incr changed
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-      dict set touched [[$iterm getNet] getName] 1
+}
+incr changed [dict size $before]
+puts "eco: $changed cells changed"
+
+# Route the whole block again when a cell changed
+# A second route over the kept wires ran into a million violations in its
+# first iteration, so every wire goes and the router starts again from the
+# updated guides.
+if {$changed} {
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-}
-dict for {name record} $before {
-  incr changed
-  foreach net_name [lindex $record 3] {
-    dict set touched $net_name 1
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion.rpt
+  set violations $build_dir/reports/5_3_drc.rpt
+  detailed_route -output_drc $violations -output_maze $build_dir/reports/5_3_maze.log \
+    -drc_report_iter_step 5 -verbose 1
+  if {![design_is_routed]} {
+    utl::error FLW 43 "the design has unrouted nets"
   }
-}
-
-# Take the routes off those nets, so the router draws them again
-set unrouted 0
-foreach net_name [dict keys $touched] {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
+  set markers [regexp -all -line {^\s*violation type} [read [set channel [open $violations]]]]
+  close $channel
+  puts "route: $markers violations in $violations"
+  if {$markers} {
+    write_checkpoint 5_3_eco_failed
+    utl::error FLW 44 "detailed route left $markers violations"
   }
-}
-puts "eco: $changed cells changed, $unrouted nets to route again"
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion.rpt
-
-# Route the changed nets
-set violations $build_dir/reports/5_3_drc.rpt
-detailed_route -output_drc $violations -output_maze $build_dir/reports/5_3_maze.log -verbose 1
-if {![design_is_routed]} {
-  utl::error FLW 43 "the design has unrouted nets"
-}
-set markers [regexp -all -line {^\s*violation type} [read [set channel [open $violations]]]]
-close $channel
-puts "route: $markers violations in $violations"
-if {$markers} {
-  write_checkpoint 5_3_eco_failed
-  utl::error FLW 44 "detailed route left $markers violations"
+} else {
+  global_route -end_incremental
 }
 
 report_design_area

@@ -8,6 +8,7 @@ read_constraints func
 set_cell_dont_use
 set_wire_parasitics
 set_routing_limits
+rename_output_nets
 
 # Route
 # Overflow stops the stage, and the database is kept for the congestion map.
@@ -18,11 +19,13 @@ if {[catch {global_route -congestion_report_file $congestion -verbose} message]}
 }
 
 # Repair slew and load on the routed wires
+# The margins cover the extracted wires, which put a 131-load net 33% over
+# the slew limit and the worst setup path 18 ps below this estimate.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 free_scan_enable
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 hold_scan_enable 0
 global_route -start_incremental
 detailed_placement
@@ -30,7 +33,7 @@ global_route -end_incremental -congestion_report_file $congestion
 
 # Repair setup, then hold
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

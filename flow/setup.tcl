@@ -180,6 +180,25 @@ proc set_wire_parasitics {} {
   set_wire_rc -clock -layer M5
 }
 
+# Rename the nets of the output ports
+# A net named like its bus port loses the coupling to its inner nodes when
+# the SPEF is read back (STA-1652, a thousand in the group), so it takes a
+# name of its own. The netlist then joins it to the port by an assign.
+proc rename_output_nets {} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getName] ne [$bterm getName]} {
+      continue
+    }
+    set name [string map {[ _ ] {}} [$bterm getName]]_port
+    if {[$block findNet $name] ne "NULL"} {
+      utl::error FLW 45 "cannot rename the net of [$bterm getName], $name is taken"
+    }
+    $net rename $name
+  }
+}
+
 # Write a checkpoint
 proc write_checkpoint {name} {
   puts "checkpoint: writing $::build_dir/$name.odb"

@@ -50,6 +50,10 @@ set clock_buffers [list [vt_cell BUFx4 SLVT] [vt_cell BUFx8 SLVT] [vt_cell BUFx1
 set clock_delay_buffer [vt_cell BUFx2 LVT]
 set hold_margin 15
 
+# Global route repair
+set setup_margin 20
+set slew_margin 20
+
 # Scan chains per clock port
 set scan_chains {clk {8 9} pclk {10} sens_clk {11}}
 

@@ -39,6 +39,10 @@ set clock_root_buffer [vt_cell BUFx16f SLVT]
 set clock_buffers [list [vt_cell BUFx4 SLVT] [vt_cell BUFx8 SLVT] [vt_cell BUFx12f SLVT] [vt_cell BUFx16f SLVT]]
 set hold_margin 15
 
+# Global route repair
+set setup_margin 20
+set slew_margin 20
+
 # Scan chains per clock port
 set scan_chains {clk {0 1}}
 
