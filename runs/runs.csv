@@ -13,3 +13,4 @@ table_group_05,table_group,detailed placement,12.0,0.0,10.7,0,,2788,51.4,a181471
 match_resolve_04,match_resolve,detailed placement,0.9,0.0,11.6,0,,2027,80.0,a181471
 table_group_06,table_group,detailed route (stopped),0.2,0.0,13.2,0,2,3126,53.5,6f00533
 table_group_07,table_group,final,-17.2,-84.5,-1.7,0,0,3125,53.5,5f20529
+table_group_08,table_group,routed repair (stopped),-17.2,-84.5,10.2,0,,3125,53.5,127691f
