@@ -253,7 +253,7 @@ doc/images/%_placement.png: $(BUILD)/%/3_3_detail_place.odb doc/images/placement
 
 # Routed layout pictures
 doc/images/%_routed.png: $(BUILD)/%/6_final.gds doc/images/routed.py
-	$(PYTHON) doc/images/routed.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp $@ 400
+	$(PYTHON) doc/images/routed.py $< $@ 400
 
 # Sign-off of each level, the group first, and the project's own checks
 SIGNOFF ?= signoff

@@ -45,3 +45,26 @@ puts $figures "${mode}_[string tolower $corner]_wns_ps [sta::format_time [sta::w
 puts $figures "${mode}_[string tolower $corner]_tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1]"
 puts $figures "${mode}_[string tolower $corner]_hold_ps [sta::format_time [sta::worst_slack_cmd min] 1]"
 close $figures
+
+# Estimate the static drop at the typical corner
+# The activity is the tool's default and not the workload's, so the figure
+# only guides the grid. M8 and M9 get the extraction rules' resistance,
+# which the technology LEF leaves out.
+if {$corner eq "TT" && $mode eq "func"} {
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  report_power
+  set figures [open $build_dir/reports/6_figures_ir.txt w]
+  foreach net {VDD VSS} {
+    set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? 0.70 : 0.0}]
+    utl::redirectStringBegin
+    analyze_power_grid -net $net -voltage_file $build_dir/reports/6_ir_$net.csv
+    set messages [utl::redirectStringEnd]
+    puts -nonewline $messages
+    if {[regexp -line {Worstcase IR drop:\s*(\S+)\s*V} $messages -> drop]} {
+      puts $figures "ir_[string tolower $net]_pct [format %.2f [expr {100.0 * $drop / 0.70}]]"
+    }
+  }
+  close $figures
+}
+

@@ -2,18 +2,36 @@
 
 import sys
 
-import klayout.db as db
 import klayout.lay as lay
 
+# Routing layers of the kit's layer map, lowest first: (GDS layer, colour)
+LAYERS = [
+    (20, 0x4A90D9),
+    (30, 0x2E7D32),
+    (40, 0xD0021B),
+    (50, 0xF5A623),
+    (60, 0x8E44AD),
+    (70, 0x00A5A8),
+]
 
-def main(gds_path, properties_path, image_path, width):
-    # Show the layout with the kit's layer colours
+
+def main(gds_path, image_path, width):
+    # Show the metal layers only
     print(f"image: reading {gds_path}")
     view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
+    view.set_config("grid-show-ruler", "false")
     index = view.load_layout(gds_path, False)
-    view.load_layer_props(properties_path)
+    view.clear_layers()
+    for number, colour in LAYERS:
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{number}/0@{index + 1}"
+        properties.fill_color = 0xFF000000 | colour
+        properties.frame_color = 0xFF000000 | colour
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     view.zoom_fit()
 
@@ -25,4 +43,4 @@ def main(gds_path, properties_path, image_path, width):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2], sys.argv[3], int(sys.argv[4]) if len(sys.argv) > 4 else 400)
+    main(sys.argv[1], sys.argv[2], int(sys.argv[3]) if len(sys.argv) > 3 else 400)
