@@ -28,8 +28,11 @@ with no router violations, and its first whole sign-off run passes DRC, LVS,
 equivalence, crossings, clocks and the constraint checks, but misses setup at
 the slow corner by 17.2 ps on ten extractor endpoints, slew on one
 high-fanout net, and the parasitics check on the port nets (record
-table_group_signoff_01). The top is placed, but its clock tree, routing and
-GDS do not exist yet. The testbench, coverage and mutant checks pass on the
+table_group_signoff_01). A repair on the routed group met setup and hold in
+its own timing, but its detailed route against the kept wires did not
+converge (run table_group_08), so the next run routes the whole group again
+after a repair at global route. The top is placed, but its clock tree,
+routing and GDS do not exist yet. The testbench, coverage and mutant checks pass on the
 RTL. Every open item stands in [signoff/pending](signoff/pending) with its
 figure.
 
