@@ -4,19 +4,16 @@ set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set trunk_step 60.0
 
-# Name the input pins that a net drives
-proc net_loads {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  return $pins
-}
-
 # Keep the roots of the spine's own tree apart from the group pins
-set spine_roots [net_loads $clock_net]
+# They stay on the clock port, because the spine's tree alone is deeper than
+# the trunk, and a delay chain below brings them to the groups' arrival.
+set spine_roots {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend spine_roots [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set root_iterm $iterm
+  }
+}
 
 # Put the group clock pins back on the clock port
 set group_pins [dict create]
@@ -25,8 +22,11 @@ foreach {iterm net} $trunk_pins {
   dict lappend group_pins [[$iterm getBBox] yMin] \
     [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
+set group_iterm [lindex $trunk_pins 0]
 
 # Run the trunk down the middle of the spine to the die centre
+# insert_buffer numbers the nets it makes, so each new net is found from a
+# group pin that it drives.
 set port_box [$clock_port getBBox]
 set trunk_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set station_y [expr {[ord::dbu_to_microns [$port_box yMin]] - 3.0}]
@@ -34,10 +34,22 @@ set centre_y [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] / 2}]
 set trunk_net $clock_net
 set station 0
 while {1} {
+  set station_x $trunk_x
+  if {$station_y <= $centre_y} {
+    # Stand beside the sensor's keep-out, which covers the die centre
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      set x [ord::microns_to_dbu $station_x]
+      set y [ord::microns_to_dbu $station_y]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set station_x [expr {[ord::dbu_to_microns [$box xMin]] - 2.0}]
+      }
+    }
+  }
   insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [$trunk_net getName]] \
-    -load_pins [net_loads $trunk_net] -location [list $trunk_x $station_y] \
+    -load_pins [concat {*}[dict values $group_pins]] -location [list $station_x $station_y] \
     -buffer_name clock_trunk_$station -net_name clock_trunk_$station
-  set trunk_net [$block findNet clock_trunk_$station]
+  set trunk_net [$group_iterm getNet]
   if {$station_y <= $centre_y} {
     break
   }
@@ -64,6 +76,7 @@ close $channel
 # Measure the clock arrival at a pin at the slow corner
 # The arrival is taken midway between early and late, as the registers' mean.
 proc slow_arrival {pin} {
+  sta::worst_slack_cmd max
   set times {}
   foreach side {min max} {
     set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
@@ -89,17 +102,18 @@ foreach pin [concat {*}[dict values $group_pins]] {
   set group_arrival [expr {max($group_arrival, [slow_arrival $pin])}]
 }
 set target [expr {$group_arrival + $group_internal}]
-set root [[$block findInst [get_full_name [get_cells -of_objects [lindex $spine_roots 0]]]] getLocation]
-set delay_net $trunk_net
+lassign [[$root_iterm getInst] getLocation] root_x root_y
 set delays 0
 while {[set spine [mean_clock_arrival clk SS]] < $target - 10.0} {
   set name clock_spine_delay_$delays
-  insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets [$delay_net getName]] \
-    -load_pins $spine_roots -location [list [ord::dbu_to_microns [lindex $root 0]] [ord::dbu_to_microns [lindex $root 1]]] \
+  insert_buffer -buffer_cell $clock_delay_buffer -net [get_nets [[$root_iterm getNet] getName]] \
+    -load_pins $spine_roots -location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]] \
     -buffer_name $name -net_name $name
-  set delay_net [$block findNet $name]
   estimate_parasitics -placement
   incr delays
 }
 puts [format "clock: group pins %.1f ps, group registers %.1f ps, spine registers %.1f ps after %d delay buffers" \
   $group_arrival $target $spine $delays]
+if {abs($spine - $target) > 30.0} {
+  utl::warn FLW 51 [format "spine registers are %.1f ps from the group registers" [expr {$spine - $target}]]
+}
