@@ -238,6 +238,43 @@ remaining ports get 0.5. No multicycle or false path is planned inside one
 clock. Crossings are bounded by ``set_max_delay -ignore_clock_latency`` with
 the hold check removed, each with a written reason in the constraints.
 
+Outline and RTL freeze
+----------------------
+
+The RTL is frozen at commit 49ed72c, the last change to rtl/. A later RTL
+change needs a reason from a report, a review finding or a failing test, and
+its commit message and run record give it. The outline of each level is
+fixed with the RTL.
+
+============= ============ ============= ============== =============================
+Level         Width (um)   Height (um)   Area (um2)     Set by
+============= ============ ============= ============== =============================
+table_group   96.768       170.64        16,512.5       SRAM stack, 53% utilization
+match_resolve 243.216      352.08        85,631.5       four groups, spine, channel
+============= ============ ============= ============== =============================
+
+The group's height comes from its two stacked SRAMs (2 x 84 um = 168 um),
+which stand flush with its north and south edges, rounded up to a whole
+multiple of 2.16 um (79 pitches) so that its pins land on the top's M4
+tracks in every copy. The gap left between the stacked macros is 2.64 um.
+
+The group's width comes from the utilization target. The core is the die,
+and its four macros cover 4 x 16.72 x 84 = 5,617.9 um2. At 53% of
+16,512.5 um2 (8,751.6 um2) that leaves 3,133.7 um2 for standard cells and
+taps, which is what the routed group holds (3,125 um2 in run table_group_07,
+3,230 um2 after the global route repair with margins in run table_group_09).
+The width is the sum of two macro columns (2 x 16.72 um), the 18.144 um
+channel between them and 45.184 um of logic beside the spine edge, 224 steps
+of 0.432 um, the common pitch of the placement sites and the M5 tracks.
+
+The top's width is two groups and the 49.68 um spine (2 x 96.768 + 49.68 =
+243.216 um) and its height two groups and the 10.8 um channel (2 x 170.64 +
+10.8 = 352.08 um). The spine is 115 steps of 0.432 um wide. Its own cells
+(2,027 um2 in run match_resolve_04) fill about 11% of the 19,581 um2 outside
+the groups, so the spine's width is set by the sensor with its halo (30.3 um)
+and the wiring between the groups' pins and the pin rows on the north and
+south edges, not by cell area. With the groups, 79.9% of the die is used.
+
 Test
 ----
 

@@ -14,3 +14,5 @@ match_resolve_04,match_resolve,detailed placement,0.9,0.0,11.6,0,,2027,80.0,a181
 table_group_06,table_group,detailed route (stopped),0.2,0.0,13.2,0,2,3126,53.5,6f00533
 table_group_07,table_group,final,-17.2,-84.5,-1.7,0,0,3125,53.5,5f20529
 table_group_08,table_group,routed repair (stopped),-17.2,-84.5,10.2,0,,3125,53.5,127691f
+table_group_09,table_group,detailed route,-17.6,-63.5,4.8,0,0,3230,54.0,7057dec
+table_group_09b,table_group,routed repair over kept wires (stopped),,,,0,463634,,,7057dec
