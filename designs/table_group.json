@@ -61,7 +61,8 @@
       "+test=sensor_reset +seed=7",
       "+test=sensor +seed=8 +sens_ps=10037",
       "+test=errors +seed=9",
-      "+test=test_mode +seed=10"
+      "+test=test_mode +seed=10",
+      "+test=slow_core +seed=11 +clk_ps=20011"
     ],
     "timescale": "1ns/1ps"
   },

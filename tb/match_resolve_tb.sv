@@ -297,6 +297,7 @@ module match_resolve_tb;
 
   int transfers;
   int core_cycles_max;
+  int core_cycles_limit;
   bit last_aborted;
   int last_cycles;
 
@@ -355,14 +356,31 @@ module match_resolve_tb;
     return macro_address(m, 'h10 + 4 * i);
   endfunction
 
-  // Response rules around the resets, for a setup phase starting at setup_time
+  // Response rules around the resets, for a setup phase starting at setup_time.
+  // The windows are the specification's pclk counts, widened only when clk is so
+  // slow that its own synchronizers take longer.
   function automatic void core_reset_rules(longint setup_time, longint end_time, output bit overlap,
-                                           output bit performed_before, output bit must_error);
+                                           output bit performed_before, output bit must_error,
+                                           output bit stale);
     longint rise;
+    longint launch;
+    longint after_rise;
+    longint seen_low;
     rise = core_low ? end_time : core_rise;
-    overlap = core_fall >= 0 && core_fall <= end_time && rise + 4 * pclk_period > setup_time;
+    after_rise = 3 * pclk_period + 4 * clk_period;
+    if (after_rise < 4 * pclk_period)
+      after_rise = 4 * pclk_period;
+    seen_low = 2 * pclk_period + 3 * clk_period;
+    if (seen_low < 3 * pclk_period)
+      seen_low = 3 * pclk_period;
+    overlap = core_fall >= 0 && core_fall <= end_time && rise + after_rise > setup_time;
     performed_before = overlap && core_fall >= setup_time;
-    must_error = core_low && core_fall + 3 * pclk_period <= setup_time;
+    must_error = core_low && core_fall + seen_low <= setup_time;
+
+    // A request raised at the launch edge into a reset that the clk side already
+    // sees, and that lasts past its arrival, is still high at reset exit (R8)
+    launch = setup_time + 2 * pclk_period;
+    stale = core_fall >= 0 && core_fall + clk_period <= launch && (core_low || core_rise >= launch + clk_period);
   endfunction
 
   function automatic void sens_reset_rules(longint setup_time, longint end_time, output bit overlap,
@@ -385,6 +403,7 @@ module match_resolve_tb;
     bit overlap;
     bit performed_before;
     bit must_error;
+    bit stale;
     bit sens_overlap;
     bit sens_must_error;
     response_t expected;
@@ -413,7 +432,7 @@ module match_resolve_tb;
     cycles = 1;
 
     // Wait for PREADY
-    limit = 24;
+    limit = 16 + core_cycles_limit;
     forever begin
       @(posedge pclk);
       cycles++;
@@ -445,18 +464,18 @@ module match_resolve_tb;
     end
 
     // Check the response and its timing
-    core_reset_rules(setup_time, end_time, overlap, performed_before, must_error);
+    core_reset_rules(setup_time, end_time, overlap, performed_before, must_error, stale);
     sens_reset_rules(setup_time, end_time, sens_overlap, sens_must_error);
     if (cycles == 2)
       fail($sformatf("transfer to %04h: PREADY high in the first access cycle", address));
     if (core) begin
       if (overlap && expected == RESPONSE_OKAY)
         expected = RESPONSE_EITHER;
-      if (must_error)
+      if (must_error || stale)
         expected = RESPONSE_ERROR;
       if (must_error && cycles > 3)
         fail($sformatf("transfer to %04h during core reset took %0d cycles, not at once", address, cycles));
-      if (!overlap && cycles > 8)
+      if (!overlap && cycles > core_cycles_limit)
         fail($sformatf("core transfer to %04h took %0d pclk cycles", address, cycles));
       if (!overlap && cycles > core_cycles_max)
         core_cycles_max = cycles;
@@ -647,12 +666,23 @@ module match_resolve_tb;
     sens_rise = $time;
   endtask
 
-  task automatic apb_reset(input longint low_time);
+  // The master drops PSEL in reset, and the address and data it leaves on the bus
+  // are free to change
+  task automatic apb_reset_to(input longint low_time, input logic [15:0] address, input logic [31:0] data);
     presetn = 0;
+    apb_psel <= 0;
+    apb_penable <= 0;
+    apb_pwrite <= 1;
+    apb_paddr <= address;
+    apb_pwdata <= data;
     sensor.reset($time);
     #(low_time);
     presetn = 1;
     apb_rise = $time;
+  endtask
+
+  task automatic apb_reset(input longint low_time);
+    apb_reset_to(low_time, ~apb_paddr, ~apb_pwdata);
   endtask
 
   // PREADY, PRDATA and PSLVERR outside completion, and PREADY in APB reset
@@ -809,7 +839,7 @@ module match_resolve_tb;
     for (int b = 0; b < NUM_BLOCKS; b++)
       block_rate[b] = 0;
     model.core_reset_assert(0);
-    #(60_000 + $urandom_range(9999, 0));
+    #((6 * clk_period > 60_000 ? 6 * clk_period : 60_000) + $urandom_range(9999, 0));
     rst_n = 1;
     core_low = 0;
     core_rise = $time;
@@ -1809,6 +1839,27 @@ module match_resolve_tb;
     join
     repeat (6) @(posedge pclk);
     check_register(ctrl_address(8));
+
+    // Raise a write just after the clk side has entered a reset that outlasts the
+    // request's arrival, so the request is still high at reset exit and must be
+    // refused (R8). The request rises at the second pclk edge after the setup phase.
+    for (int i = 0; i < 4; i++) begin
+      table_number = 12 + i;
+      value = 32'($urandom_range(16'hFFFF, 1)) & 32'h0F0F;
+      configure_reset_table();
+      @(posedge pclk);
+      fork
+        apb_access(1, slots_address(table_number), value, data, error);
+        begin
+          #(2 * pclk_period - 2 * clk_period - i * 300);
+          core_reset(10 * clk_period);
+        end
+      join
+      note($sformatf("core reset: write raised %0d ps into a reset, %s", 2 * clk_period + i * 300,
+                     error ? "PSLVERR" : "OKAY"));
+      check_register(slots_address(table_number));
+      repeat (30) @(posedge clk);
+    end
     traffic = TRAFFIC_OFF;
     repeat (16) @(posedge clk);
   endtask
@@ -1891,6 +1942,27 @@ module match_resolve_tb;
     wait_access(8, 20);
     read_word(8, 50, word);
     read_word(8, 0, word);
+
+    // Reset APB after the edge that takes a core write's address and before the edge
+    // that raises its request, and move the bus to a register of a disabled table. The
+    // request must carry the held address, so that register keeps its value.
+    for (int i = 0; i < 3; i++) begin
+      read_register(base_address(9 + i, 1), data);
+      @(posedge pclk);
+      fork
+        write_register(slots_address(12 + i), 32'h0B04 + i);
+        begin
+          #(pclk_period + 3_000 + i * 2_000);
+          apb_reset_to(5 * pclk_period, base_address(9 + i, 1), ~data);
+        end
+      join
+      if (!last_aborted)
+        fail("apb reset: a core write completed across a reset in its access phase");
+      repeat (4) @(posedge pclk);
+      check_register(base_address(9 + i, 1));
+      check_register(slots_address(12 + i));
+      note($sformatf("apb reset: bus moved to FIELD_BASE[%0d][1] after a core write's setup edge", 9 + i));
+    end
     traffic = TRAFFIC_OFF;
     repeat (16) @(posedge clk);
   endtask
@@ -2127,6 +2199,66 @@ module match_resolve_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Run: core clock slower than pclk
+  // ---------------------------------------------------------------------
+
+  // The handshakes carry held words and must work at any ratio of the clocks. With
+  // clk slower than pclk, an acknowledge that rises before its response word is held
+  // shows as wrong read data or a lost PSLVERR.
+  task automatic run_slow_core();
+    logic [31:0] data;
+    logic [127:0] word;
+    int t;
+    note($sformatf("slow core: clk at %0d ps, core transfers allowed %0d pclk cycles", clk_period, core_cycles_limit));
+    repeat (6) @(posedge clk);
+
+    // Run lookups on group 0 while the other groups are accessed
+    configure_access();
+    for (int b = 0; b < 4; b++)
+      block_rate[b] = 50;
+    traffic = TRAFFIC_RANDOM;
+
+    // Write and read back registers of every group, the running tables of group 0
+    // only read, and refuse unmapped offsets
+    for (int round = 0; round < 3; round++)
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        t = g * TABLES_PER_GROUP + (g + round + 1) % TABLES_PER_GROUP;
+        if (g > 0) begin
+          write_register(base_address(t, round), $urandom());
+          write_register(pos_address(t, round + 2), $urandom());
+        end
+        check_register(base_address(t, round));
+        check_register(pos_address(t, round + 2));
+        check_register(owner_address(g * MACROS_PER_GROUP + round));
+        check_register(table_address(t, 'h00C));
+        write_expect(table_address(t, 'h02C), 32'hFFFF_FFFF, 1);
+        check_register(16'((g + 1) << 12) + 16'h480);
+      end
+    note("slow core: every group answered reads and refused unmapped offsets");
+
+    // Read back indirection words of every group
+    for (int g = 1; g < NUM_GROUPS; g++) begin
+      write_word(g * MACROS_PER_GROUP + g, 10 * g, random_word());
+      wait_access(g * MACROS_PER_GROUP + g, 20);
+      read_word(g * MACROS_PER_GROUP + g, 10 * g, word);
+    end
+    for (int m = 0; m < 4; m++)
+      read_word(m, index_pool[m][0] >> 1, word);
+
+    // Spine registers
+    write_register(table_bus_address(5), 32'h103);
+    check_register(table_bus_address(5));
+    check_register(BLOCK_ID);
+    check_register(SLOT_MAP0);
+    read_register(BUS_COLLISION, data);
+    if (data != 0)
+      fail($sformatf("slow core: BUS_COLLISION %08h", data));
+    traffic = TRAFFIC_OFF;
+    repeat (16) @(posedge clk);
+    note($sformatf("slow core: %0d valid records checked", model.valid_records));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Run: error responses
   // ---------------------------------------------------------------------
 
@@ -2254,6 +2386,7 @@ module match_resolve_tb;
 
   initial begin
     longint sens_ps;
+    longint clk_ps;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -2264,7 +2397,12 @@ module match_resolve_tb;
       sens_ps = 10_000;
     void'($urandom(seed));
     clk_period = longint'(period_ns * 1000.0);
+    if ($value$plusargs("clk_ps=%d", clk_ps))
+      clk_period = clk_ps;
     pclk_period = 10_000;
+
+    // Allow 8 pclk cycles for a core transfer, and about 10 clk cycles more if clk is slowed down
+    core_cycles_limit = 7 + int'((10 * clk_period + pclk_period - 1) / pclk_period);
     sens_period = sens_ps;
     pclk_phase = $urandom_range(9999, 0);
     sens_phase = $urandom_range(9999, 0);
@@ -2290,6 +2428,7 @@ module match_resolve_tb;
       "sensor": run_sensor();
       "errors": run_errors();
       "test_mode": run_test_mode();
+      "slow_core": run_slow_core();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
