@@ -4,11 +4,12 @@ BUILD ?= build
 PYTHON ?= python3
 checks_build := $(BUILD)/checks
 
-# Placed or later netlist of a level, the latest stage first
-level_netlist = $(firstword $(wildcard $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/3_3_detail_place.v))
+# Final netlist and chain report of a level
+# Scan shift is judged on the final netlist only. To try a placed netlist, name it
+# on the command line, for example match_resolve_netlist=build/match_resolve/3_3_detail_place.v.
 level_report = $(BUILD)/$(1)/reports/scan_chains.rpt
-table_group_netlist ?= $(call level_netlist,table_group)
-match_resolve_netlist ?= $(call level_netlist,match_resolve)
+table_group_netlist ?= $(BUILD)/table_group/6_final.v
+match_resolve_netlist ?= $(BUILD)/match_resolve/6_final.v
 
 # Clock port of each chain
 table_group_scan_clocks := --clock 0-1=clk
@@ -16,11 +17,12 @@ match_resolve_scan_clocks := --clock 0-9=clk --clock 10=pclk --clock 11=sens_clk
 
 SCAN_LEVELS ?= table_group match_resolve
 
-# Stop when a level has no netlist to simulate
+# Stop when a level has no netlist or chain report to read
 define need_netlist
-	@if [ -z "$($(1)_netlist)" ] || [ ! -f "$($(1)_netlist)" ]; then \
-	  echo "scan_shift: no placed netlist of $(1) in $(BUILD)/$(1)"; \
-	  echo "scan_shift: FAIL (the check could not run)"; exit 2; fi
+	@for file in "$($(1)_netlist)" "$(call level_report,$(1))"; do \
+	  if [ ! -f "$$file" ]; then \
+	    echo "scan_shift: $(1): missing $$file"; \
+	    echo "scan_shift: FAIL (the check could not run)"; exit 2; fi; done
 endef
 
 four-state:

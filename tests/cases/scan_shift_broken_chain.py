@@ -15,9 +15,13 @@ if not names:
 victim = names[len(names) // 2]
 
 # Tie its scan input low, which cuts the chain in two
+# The final stage may have renamed it to NAME_reg after the report was written.
 text = open(netlist).read()
-pattern = re.compile(r"(\n\s*\w+\s+\\?" + re.escape(victim) + r"\s+\([^;]*?\.SI\()[^)]*(\))")
-text, count = pattern.subn(lambda match: match.group(1) + "1'b0" + match.group(2), text)
+for name in (victim, f"{victim}_reg"):
+    pattern = re.compile(r"(\n\s*\w+\s+\\?" + re.escape(name) + r"\s+\([^;]*?\.SI\()[^)]*(\))")
+    text, count = pattern.subn(lambda match: match.group(1) + "1'b0" + match.group(2), text)
+    if count:
+        break
 if count != 1:
     sys.exit(f"found {count} scan inputs of {victim} in {netlist}")
 open(output, "w").write(text)

@@ -429,6 +429,18 @@ def read_report(path):
     return chains
 
 
+def final_names(chains, module):
+    # The final stage renames a register that carries a port's name to NAME_reg,
+    # after the chains were reported, so follow the rename where the netlist has it
+    port_bits = {bit for name in module.ports for bit in module.bits(name)}
+    instances = {name for cell, name, pins in module.instances}
+    renamed = {}
+    for chain, names in chains.items():
+        renamed[chain] = [f"{name}_reg" if name in port_bits and name not in instances and f"{name}_reg" in instances
+                          else name for name in names]
+    return renamed
+
+
 def make_pattern(chains, cycles):
     columns = {}
     for chain in chains:
@@ -618,7 +630,7 @@ def run(arguments):
             blocks[name] = module
             modules[name] = module
             if report:
-                block_reports[name] = read_report(report)
+                block_reports[name] = final_names(read_report(report), module)
         block_files.append(path)
     for module in modules.values():
         unknown = connect(module, directions, blocks)
@@ -683,8 +695,10 @@ def run(arguments):
         elif chain in chain_clocks and chain_clocks[chain] != {port}:
             failures.append(f"chain {chain}: clocked from {', '.join(sorted(chain_clocks[chain]))}, expected {port}")
     if arguments.report:
-        report = read_report(arguments.report)
-        say(f"comparing the chains with {arguments.report}")
+        reported = read_report(arguments.report)
+        report = final_names(reported, top)
+        followed = sum(a != b for chain in report for a, b in zip(report[chain], reported[chain]))
+        say(f"comparing the chains with {arguments.report}, {followed} names renamed to NAME_reg by the final stage")
         for chain in sorted(set(report) | set(stage_flops)):
             listed = report.get(chain, [])
             if chain >= chain_count:
