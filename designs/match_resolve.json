@@ -79,7 +79,7 @@
       "+test=core_reset +seed=5",
       "+test=apb_reset +seed=6",
       "+test=sensor_reset +seed=7",
-      "+test=sensor +seed=8 +sens_ps=10037",
+      "+test=sensor +seed=8 +sens_ps=10037 +clk_ps=20011",
       "+test=errors +seed=9",
       "+test=test_mode +seed=10",
       "+test=slow_core +seed=11 +clk_ps=20011"

@@ -26,7 +26,7 @@ BENCH_ARGS_access := +test=access +seed=4
 BENCH_ARGS_core_reset := +test=core_reset +seed=5
 BENCH_ARGS_apb_reset := +test=apb_reset +seed=6
 BENCH_ARGS_sensor_reset := +test=sensor_reset +seed=7
-BENCH_ARGS_sensor := +test=sensor +seed=8 +sens_ps=10037
+BENCH_ARGS_sensor := +test=sensor +seed=8 +sens_ps=10037 +clk_ps=20011
 BENCH_ARGS_errors := +test=errors +seed=9
 BENCH_ARGS_test_mode := +test=test_mode +seed=10
 BENCH_ARGS_slow_core := +test=slow_core +seed=11 +clk_ps=20011

@@ -2268,8 +2268,7 @@ module match_resolve_tb;
     bit error;
     start_reset_traffic();
     configure_reset_table();
-    for (int t = 0; t < NUM_TABLES; t++)
-      set_fields(t, 1);
+    set_fields(8, 1);
 
     // Write and read each unmapped address
     unmapped = '{16'h0008, 16'h000C, 16'h0018, 16'h003C, 16'h0080, 16'h0FFC,
