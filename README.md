@@ -66,7 +66,7 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI checks: sign-off's lock, design, bench and mutant checks on the RTL, the group through global placement and scan stitching, early sign-off of both levels, and the floorplan check with its planted faults. This is the test command. |
+| `make ci` | The CI checks: sign-off's lock, design, bench, mutant and coverage checks on the RTL, the group through global placement and scan stitching, early sign-off of both levels, and the floorplan check with its planted faults. This is the test command. |
 | `make place` | Both levels through detailed placement, with the group's views for the top. |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on the group and the top, and the project's own checks. |
 | `make four-state`, `make scan-shift`, `make flat-timing`, `make check-targets` | The project's own checks of what `signoff` does not measure. |
