@@ -23,6 +23,111 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
 
+# Balance the port registers on the routed tree
+# The placement estimate put every port register within 17 ps of the mean
+# arrival, but the routed tree left the four record_valid registers up to
+# 49 ps late at SS, over the port skew limit of 44.45 ps. A register more
+# than 30 ps from its clock's mean is moved to the clock net of the nearest
+# register that arrives within 10 ps of the mean behind the same gate.
+set port_skew_limit 30.0
+set port_skew_target 10.0
+set moved_clock_pins 0
+set moved_clock_nets {}
+proc clock_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+foreach clock [all_clocks] {
+  set clock_pin_names [dict create]
+  set register_arrivals [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set clock_pin_names [get_full_name $pin] 1
+    if {[get_name $pin] eq "CLK"} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      dict set register_arrivals $inst [get_property $pin arrival_max_rise]
+    }
+  }
+  set arrivals [dict create]
+  foreach port [concat [get_ports -quiet [all_inputs -no_clocks]] [get_ports -quiet [all_outputs]]] {
+    if {[get_property $port direction] eq "input"} {
+      set paths [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -to $port -path_delay max -group_path_count 1]
+    }
+    foreach path_end $paths {
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] == 1 && [dict exists $clock_pin_names [get_full_name $cell]/CLK]} {
+          set inst [sta::sta_to_db_inst $cell]
+          set clock_pin [sta::find_pin [get_full_name $cell]/CLK]
+          dict set arrivals $inst [get_property $clock_pin arrival_max_rise]
+        }
+      }
+    }
+  }
+  if {![dict size $arrivals]} {
+    continue
+  }
+  set total 0.0
+  dict for {inst arrival} $arrivals {
+    set total [expr {$total + $arrival}]
+  }
+  set mean [expr {$total / [dict size $arrivals]}]
+  puts "clock: [get_full_name $clock] reaches [dict size $arrivals] port registers at [format %.1f $mean] ps on average"
+
+  # Move the outliers
+  dict for {inst arrival} $arrivals {
+    if {abs($arrival - $mean) <= $port_skew_limit} {
+      continue
+    }
+    set name [$inst getName]
+    set clock_iterm [$inst findITerm CLK]
+    set source [clock_source [$clock_iterm getNet]]
+    set location [$inst getLocation]
+    set best ""
+    set best_distance 0
+    dict for {other_inst other_arrival} $register_arrivals {
+      if {abs($other_arrival - $mean) > $port_skew_target} {
+        continue
+      }
+      set other_net [[$other_inst findITerm CLK] getNet]
+      if {[clock_source $other_net] ne $source} {
+        continue
+      }
+      set other_location [$other_inst getLocation]
+      set distance [expr {abs([lindex $location 0] - [lindex $other_location 0])
+                          + abs([lindex $location 1] - [lindex $other_location 1])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $other_net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "clock: no leaf near the mean for $name at [format %.1f $arrival] ps"
+      continue
+    }
+    lappend moved_clock_nets [[$clock_iterm getNet] getName] [$best getName]
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    incr moved_clock_pins
+    puts "clock: $name moved from [format %.1f $arrival] ps to the net [$best getName],\
+      [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  }
+}
+puts "clock: $moved_clock_pins port registers moved to another clock net"
+
 # Note every cell and its nets before the repair
 set before [dict create]
 set cell_nets [dict create]
@@ -94,6 +199,10 @@ foreach name [dict keys $before] {
     dict set touched $net_name 1
   }
 }
+foreach net_name $moved_clock_nets {
+  dict set touched $net_name 1
+}
+incr changed $moved_clock_pins
 puts "eco: $changed cells changed, [dict size $touched] nets changed"
 
 # Route the whole block again from its guides

@@ -9,11 +9,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and straps
 # The M6 straps are the group's supply pins, which the top reaches from M7.
 # The M5 offset keeps every strap pair clear of the SRAM edges, where its vias
-# to the SRAM's M4 bars would be cut short.
+# to the SRAM's M4 bars would be cut short. At an M5 pitch of 5.4 um the thin
+# rails between straps dropped 0.70% under the clock buffers at the east edge
+# and in the SRAM channel, over the 0.5% budget, so the pitch is 2.7 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
