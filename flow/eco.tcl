@@ -146,10 +146,13 @@ foreach inst [$block getInsts] {
 
 # Repair what misses on the extracted wires
 # The margins cover the second detailed route, which keeps the guides but
-# not the wires, so every net's extraction moves a little.
+# not the wires, so every net's extraction moves a little. Hold gets 10 ps,
+# because flat timing across the levels reads hold inside a block a few
+# picoseconds worse than the block's own run (4.2 ps at FF in run
+# table_group_10).
 set eco_slew_margin 15
 set eco_setup_margin 10
-set eco_hold_margin 5
+set eco_hold_margin 10
 global_route -start_incremental
 free_scan_enable
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
