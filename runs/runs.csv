@@ -16,3 +16,4 @@ table_group_07,table_group,final,-17.2,-84.5,-1.7,0,0,3125,53.5,5f20529
 table_group_08,table_group,routed repair (stopped),-17.2,-84.5,10.2,0,,3125,53.5,127691f
 table_group_09,table_group,detailed route,-17.6,-63.5,4.8,0,0,3230,54.0,7057dec
 table_group_09b,table_group,routed repair over kept wires (stopped),,,,0,463634,,,7057dec
+table_group_10,table_group,routed repair and sign-off,9.1,0.0,4.2,0,0,3150,53.6,2f32fcd
