@@ -14,3 +14,5 @@ match_resolve_04,match_resolve,detailed placement,0.9,0.0,11.6,0,,2027,80.0,a181
 table_group_06,table_group,detailed route (stopped),0.2,0.0,13.2,0,2,3126,53.5,6f00533
 table_group_07,table_group,final,-17.2,-84.5,-1.7,0,0,3125,53.5,5f20529
 table_group_08,table_group,routed repair (stopped),-17.2,-84.5,10.2,0,,3125,53.5,127691f
+match_resolve_05,match_resolve,clock tree,-61.0,-442.1,13.6,,,2495.5,80.6,7057dec
+match_resolve_06,match_resolve,global route,-24.0,-24.0,15.0,0,,2517.7,80.6,7057dec
