@@ -117,3 +117,68 @@ puts [format "clock: group pins %.1f ps, group registers %.1f ps, spine register
 if {abs($spine - $target) > 30.0} {
   utl::warn FLW 51 [format "spine registers are %.1f ps from the group registers" [expr {$spine - $target}]]
 }
+
+# Split the wires from the group scan outputs to their ports
+# A group's own arc from clk to scan_out takes about 460 ps, which leaves the
+# top about 170 ps to cross the spine to the south edge. The placement's
+# buffers leave spans of over 200 um, and repair never splits the wire of a
+# net with one load, so a repeater is placed every 90 um along each span.
+set repeater_spacing 90.0
+set repeaters 0
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+foreach group [instances_of table_group] {
+  foreach iterm [$group getITerms] {
+    if {![string match scan_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {![llength [$net getBTerms]]} {
+      set loads {}
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set load [lindex $loads 0]
+      set output [[$load getInst] findITerm Y]
+      lassign [[net_driver $net] getAvgXY] found x0 y0
+      lassign [$load getAvgXY] found x1 y1
+      set splits [expr {int(ceil(abs($x1 - $x0) + abs($y1 - $y0)) / [ord::microns_to_dbu $repeater_spacing])}]
+      for {set piece $splits} {$piece > 0} {incr piece -1} {
+        set fraction [expr {double($piece) / ($splits + 1)}]
+        set x [ord::dbu_to_microns [expr {round($x0 + $fraction * ($x1 - $x0))}]]
+        set y [ord::dbu_to_microns [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+        set name scan_repeater_$repeaters
+        insert_buffer -load_pins [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]] \
+          -buffer_cell [vt_cell BUFx12f SLVT] -location [list $x $y] -buffer_name $name -net_name $name
+        set load [[[net_driver [$load getNet]] getInst] findITerm A]
+        incr repeaters
+      }
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        break
+      }
+      set net [$output getNet]
+    }
+  }
+}
+puts "clock: $repeaters repeaters on the group scan outputs"
+
+# Buffer the test mode net
+# Both modes hold test_mode by case analysis, so no repair before the tree
+# touched its net, which runs from the north edge to the reset bypasses of
+# three domains and of all four groups with 633 ps of slew at SS. It is freed
+# for one repair of slew and load.
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+set_case_analysis 0 [get_ports test_mode]
