@@ -16,3 +16,6 @@ table_group_07,table_group,final,-17.2,-84.5,-1.7,0,0,3125,53.5,5f20529
 table_group_08,table_group,routed repair (stopped),-17.2,-84.5,10.2,0,,3125,53.5,127691f
 match_resolve_05,match_resolve,clock tree,-61.0,-442.1,13.6,,,2495.5,80.6,7057dec
 match_resolve_06,match_resolve,global route,-24.0,-24.0,15.0,0,,2517.7,80.6,7057dec
+match_resolve_06b,match_resolve,detailed route (stopped),-24.0,-24.0,15.0,0,15938,2517.7,80.6,7057dec
+match_resolve_07,match_resolve,clock tree,-30.8,-138.6,13.6,,,2505.1,80.6,a431e1e
+match_resolve_07,match_resolve,global route,-3.6,-5.7,15.1,0,,2523.0,80.6,a431e1e
