@@ -34,6 +34,23 @@ proc die_size {} {
 # Sensor keep-out
 set sensor_halo 5.0
 
+# Spine straps
+# The grid builds them, and the floorplan keeps the port pins and the sensor's
+# pins clear of them. Each strap pair is VSS then VDD, centred from the offset.
+set spine_straps {
+  M5 {offset 1.0 pitch 5.4 width 0.12 spacing 0.072}
+  M6 {offset 0.513 pitch 5.4 width 0.288 spacing 0.096}
+  M7 {offset 2.0 pitch 10.8 width 0.544 spacing 0.288}
+}
+
+# Give the span of a strap pair within its pitch, from the first strap's edge
+proc strap_span {layer} {
+  set strap [dict get $::spine_straps $layer]
+  set width [dict get $strap width]
+  set start [expr {[dict get $strap offset] - $width / 2}]
+  return [list $start [expr {$start + 2 * $width + [dict get $strap spacing]}] [dict get $strap pitch]]
+}
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7

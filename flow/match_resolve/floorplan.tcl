@@ -30,6 +30,25 @@ set site_width 0.054
 set row_height 0.27
 set sensor_x [expr {$site_width * round(($die_width - $sensor_width) / 2 / $site_width)}]
 set sensor_y [expr {$row_height * round(($die_height - $sensor_height) / 2 / $row_height)}]
+
+# Move the sensor's pin row between two M6 strap pairs
+# Its M5 pins on the north edge lie inside the keep-out, so the router can
+# reach them only from M6, which a strap over the pin row closes. The sensor
+# moves by whole rows, at most 10, until the row's middle is nearest the
+# middle of the gap.
+lassign [strap_span M6] strap_start strap_end strap_pitch
+set gap_middle [expr {($strap_end + $strap_start + $strap_pitch) / 2}]
+set pin_middle [expr {$sensor_height - 0.144}]
+set best_offset ""
+for {set rows -10} {$rows <= 10} {incr rows} {
+  set y [expr {$sensor_y + $rows * $row_height + $pin_middle}]
+  set offset [expr {abs(fmod($y - $gap_middle + 1.5 * $strap_pitch, $strap_pitch) - $strap_pitch / 2)}]
+  if {$best_offset eq "" || $offset < $best_offset - 1e-6} {
+    set best_offset $offset
+    set best_rows $rows
+  }
+}
+set sensor_y [expr {$sensor_y + $best_rows * $row_height}]
 puts "macros: [$sensor getName] at $sensor_x $sensor_y R0"
 place_macro -macro_name [$sensor getName] -location [list $sensor_x $sensor_y] -orientation R0
 

@@ -9,8 +9,10 @@ proc port_names {patterns} {
 }
 
 # Keep every pin within the spine
-set spine_west $group_width
-set spine_east [expr {$die_width - $group_width}]
+# A micron stays free beside each group, whose abstract blocks the tracks up
+# to its edge.
+set spine_west [expr {$group_width + 1.0}]
+set spine_east [expr {$die_width - $group_width - 1.0}]
 
 # Results and scan outputs leave on the south edge
 set south_ports [port_names {result_* scan_out*}]
@@ -36,5 +38,20 @@ place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] \
 # A micron on either side of the clock pin stays free for the clock net's
 # double spacing rule.
 set clock_gap [list [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]]
-place_pins -hor_layers M4 -ver_layers {M5 M7} -corner_avoidance 1 \
-  -exclude left:* -exclude right:* -exclude top:[join $clock_gap -]
+set exclusions [list -exclude left:* -exclude right:* -exclude top:[join $clock_gap -]]
+
+# Keep the pins off the M5 and M7 straps
+# The straps run to the north and south edges, where a pin on one of them
+# would short to the supply, so each strap pair and 0.1 um beside it is left
+# out on both edges.
+foreach layer {M5 M7} {
+  lassign [strap_span $layer] strap_start strap_end strap_pitch
+  set first [expr {int(floor(($spine_west - $strap_end) / $strap_pitch))}]
+  set last [expr {int(ceil(($spine_east - $strap_start) / $strap_pitch))}]
+  for {set index $first} {$index <= $last} {incr index} {
+    set low [format %.3f [expr {$strap_start + $index * $strap_pitch - 0.1}]]
+    set high [format %.3f [expr {$strap_end + $index * $strap_pitch + 0.1}]]
+    lappend exclusions -exclude top:$low-$high -exclude bottom:$low-$high
+  }
+}
+place_pins -hor_layers M4 -ver_layers {M5 M7} -corner_avoidance 1 {*}$exclusions
