@@ -48,17 +48,33 @@ close $figures
 
 # Estimate the static drop at the typical corner
 # The activity is the tool's default and not the workload's, so the figure
-# only guides the grid. M8 and M9 get the extraction rules' resistance,
-# which the technology LEF leaves out.
+# only guides the grid. M8 and M9 get sign-off's resistance, which the
+# technology LEF leaves out.
 if {$corner eq "TT" && $mode eq "func"} {
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_layer_rc -layer M8 -resistance 0.01
+  set_layer_rc -layer M9 -resistance 0.01
   report_power
+
+  # Feed a level that has supply bumps at their feed points, as sign-off does
+  # Without them the grid is fed over every strap of its top layer.
+  if {[file exists flow/$level/bumps.tcl]} {
+    source flow/$level/bumps.tcl
+  }
   set figures [open $build_dir/reports/6_figures_ir.txt w]
   foreach net {VDD VSS} {
     set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? 0.70 : 0.0}]
+    set sources {}
+    if {[info procs bump_points] ne ""} {
+      set source_file $build_dir/reports/6_ir_${net}_sources.csv
+      set channel [open $source_file w]
+      foreach point [bump_points $net] {
+        puts $channel "[lindex $point 0],[lindex $point 1],0.5,0.5"
+      }
+      close $channel
+      set sources [list -vsrc $source_file]
+    }
     utl::redirectStringBegin
-    analyze_power_grid -net $net -voltage_file $build_dir/reports/6_ir_$net.csv
+    analyze_power_grid -net $net {*}$sources -voltage_file $build_dir/reports/6_ir_$net.csv
     set messages [utl::redirectStringEnd]
     puts -nonewline $messages
     if {[regexp -line {Worstcase IR drop:\s*(\S+)\s*V} $messages -> drop]} {
@@ -67,4 +83,3 @@ if {$corner eq "TT" && $mode eq "func"} {
   }
   close $figures
 }
-
