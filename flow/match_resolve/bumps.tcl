@@ -3,8 +3,8 @@
 # Bump array over the block
 # Each rail has a 16 um bump on a 43.2 um grid, two M9 strap pitches, so that
 # every bump sits over one M9 strap of its own rail. The VSS array is offset
-# by half a pitch in both directions. A VDD bump stands beside the sensor's
-# east edge, at the die centre, and VSS bumps lie 22 um above and below it.
+# by half a pitch in both directions. A VDD bump stands 5 um from the sensor's
+# east edge, and VSS bumps lie just above and below its west end.
 set bump_pitch 43.2
 set bump_size 16.0
 set bump_die {243.216 352.08}
