@@ -19,3 +19,4 @@ match_resolve_06,match_resolve,global route,-24.0,-24.0,15.0,0,,2517.7,80.6,7057
 match_resolve_06b,match_resolve,detailed route (stopped),-24.0,-24.0,15.0,0,15938,2517.7,80.6,7057dec
 match_resolve_07,match_resolve,clock tree,-30.8,-138.6,13.6,,,2505.1,80.6,a431e1e
 match_resolve_07,match_resolve,global route,-3.6,-5.7,15.1,0,,2523.0,80.6,a431e1e
+match_resolve_07b,match_resolve,detailed route (stopped),-3.6,-5.7,15.1,0,63,2523.0,80.6,a431e1e
