@@ -30,13 +30,28 @@ clock gate enables::
     400.0 1289.0   clock network delay (propagated)
     -13.5   slack (VIOLATED)
 
-The group pins now get the clock at 245 ps on the routed estimate, against
-230 ps in match resolve 07, while the result register above is clocked at
-400 ps, 14 ps before the spine's mean. The trunk is balanced on the
-placement estimate only, so the routed trunk's extra delay falls on every
-path out of the groups. The result pins moved by a few tracks as well. This
-was not traced further before the route had to start, so the cause is not
-settled.
+The trunk was timed stage by stage on this global route, with the placement
+estimate and with the global route estimate:
+
+=============================== ================= ==================
+Clock arrival at SS             Placement (ps)    Global route (ps)
+=============================== ================= ==================
+Trunk station 3 (die centre)    161.9             174.5
+North branch buffer             223.6             233.8
+South branch buffer             223.6             227.0
+Upper group pins                236.5             245.4
+Lower group pins                236.5             238.7
+Last spine delay buffer         144.1             156.1
+=============================== ================= ==================
+
+The trunk script balances the spine on the placement estimate, so the 9 to
+12 ps that the routed estimate adds to the trunk's long wires, and the 7 ps
+by which the north branch now trails the south one, fall on every path out
+of an upper group. The trunk's last station stands 17 um west of the spine's
+middle, beside the sensor's keep-out, so both branches take a detour. In
+match resolve 07 the upper group pins read 230 ps at global route; the 15 ps
+between the runs was not traced further, and the result pins' new positions
+may add to it.
 
 Flat estimate
 -------------
