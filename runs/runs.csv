@@ -22,3 +22,5 @@ match_resolve_07,match_resolve,global route,-3.6,-5.7,15.1,0,,2523.0,80.6,a431e1
 match_resolve_07b,match_resolve,detailed route (stopped),-3.6,-5.7,15.1,0,63,2523.0,80.6,a431e1e
 match_resolve_09,match_resolve,clock tree,-22.0,-227.9,13.7,,,2514.5,80.6,9ad259f
 match_resolve_09,match_resolve,global route,-22.5,-1038.2,14.0,0,,2550.0,80.6,9ad259f
+match_resolve_10,match_resolve,detailed route,-49.8,-5392.2,9.4,0,0,2550.0,80.6,9ad259f
+match_resolve_10,match_resolve,routed repair (stopped),-17.4,-85.0,,0,,,,9ad259f
