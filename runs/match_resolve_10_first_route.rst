@@ -63,3 +63,44 @@ The second detailed route could not end in the time left, so the run was
 stopped, and fill, the final database, the GDS, the final report and
 sign-off were not run on the top. The figures rest on the SRAM's
 typical-only view, so they are estimates.
+
+Flat timing on the routed levels
+--------------------------------
+
+The flat timing script was run on a netlist written from this route and on
+the routed repair's extraction, with the group's final netlist and extracted
+parasitics on all four copies (func mode). The top's wires are those of the
+first route, before the routed repair.
+
+================================= ============== ==============
+Flat, func                        SS             FF
+================================= ============== ==============
+Setup WNS                         -89.1 ps       +46.0 ps
+Setup TNS                         -9,891.0 ps    0.0 ps
+Hold WNS                          +32.5 ps       +9.4 ps
+Insertion, worst sink             484.9 ps       331.1 ps
+Group pins                        218 to 220 ps  154 to 156 ps
+Group, pin to latest register     247 ps         172 ps
+Spine to group skew, mean         -4.4 ps        +25.0 ps
+Spine to group skew, largest      -35.8 ps       +49.8 ps
+Group to spine skew, mean         -7.8 ps        -26.4 ps
+Group to spine skew, largest      +41.6 ps       -46.3 ps
+================================= ============== ==============
+
+Insertion across both levels stays within 600 ps at both corners, the worst
+sink being the configuration master's ``waiting_q``, behind two clock gates.
+The mean skew between the levels is within 8 ps at SS and about 25 ps at FF,
+where the group registers run late, as the estimate of match resolve 09
+showed. The worst flat setup path, from ``scan_in[6]`` into a lower group's
+first chain register (-89.1 ps), is about 90 ps worse than the top's own
+timing on the group's view shows for that pin; the gap was not traced. The
+worst record path is -59.2 ps flat against -49.8 ps on the view.
+
+Early sign-off
+--------------
+
+``signoff run signoff/match_resolve.toml --early build/match_resolve/5_2_drt.odb``
+(out folder signoff_top_01) passed lock, placement (taps), constrained,
+exceptions and sdc, which is all that an early run judges::
+
+    SIGNOFF PARTIAL match_resolve (not signed off): 5 passed
