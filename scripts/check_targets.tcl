@@ -53,6 +53,8 @@ set group_database [setting GROUP_DATABASE $root/build/table_group/6_final.odb]
 set top_database [setting TOP_DATABASE $root/build/match_resolve/6_final.odb]
 set flat_dir [setting FLAT_DIR $root/build/flat]
 set signoff_dir [setting SIGNOFF_DIR $root/build/signoff]
+set top_signoff_dir [setting TOP_SIGNOFF_DIR ""]
+set group_signoff_dir [setting GROUP_SIGNOFF_DIR ""]
 
 # Read both levels
 proc read_level {file} {
@@ -269,6 +271,9 @@ if {[llength $missing]} {
 }
 
 # Find the newest file of a sign-off run
+# A run's own folder, when given, is taken instead of the runs under
+# SIGNOFF_DIR, because a run written with --out need not carry the level's
+# name.
 proc newest {pattern} {
   set found ""
   foreach file [glob -nocomplain $pattern] {
@@ -320,7 +325,11 @@ if {$sensor_instance eq ""} {
 }
 foreach {net rail} [list VDD $supply_volts VSS 0.0] {
   set target "sensor supply drop, $net"
-  set file [newest $signoff_dir/match_resolve*/ir/$net.voltage.csv]
+  if {$top_signoff_dir ne ""} {
+    set file [newest $top_signoff_dir/ir/$net.voltage.csv]
+  } else {
+    set file [newest $signoff_dir/match_resolve*/ir/$net.voltage.csv]
+  }
   if {$file eq ""} {
     unjudged $target "no $net.voltage.csv"
     continue
@@ -368,7 +377,11 @@ foreach {net rail} [list VDD $supply_volts VSS 0.0] {
 # The platform view charges every clock edge, so about 3.2 mW per macro is
 # expected against the 2.0 mW of the specification (design review, R7).
 set target "SRAM power"
-set file [newest $signoff_dir/table_group*/power/instances.tsv]
+if {$group_signoff_dir ne ""} {
+  set file [newest $group_signoff_dir/power/instances.tsv]
+} else {
+  set file [newest $signoff_dir/table_group*/power/instances.tsv]
+}
 if {$file eq ""} {
   unjudged $target "no power/instances.tsv"
 } else {
