@@ -56,7 +56,7 @@ with its figure.
 | RTL coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, default draw |
 
-The figures come from commit 607aa33 and the runs named, listed in
+The figures come from the runs named, listed with their commits in
 [runs/runs.csv](runs/runs.csv). Every timing figure rests on the SRAM's
 typical-only timing view, with a 10% derate, so it is an estimate.
 
