@@ -31,32 +31,28 @@ high-fanout net, and the parasitics check on the port nets (record
 table_group_signoff_01). A repair on the routed group met setup and hold in
 its own timing, but its detailed route against the kept wires did not
 converge (run table_group_08), so the next run routes the whole group again
-after a repair at global route. The top is routed with no router violations
-(run match_resolve_10), after its first route had stalled on port and sensor
-pins under the supply straps (run match_resolve_08). Its extracted setup
-misses by 49.8 ps on record paths into the result registers, and the routed
-repair's second route was stopped for time, so the top has no final
-database, GDS or sign-off run yet. The testbench, coverage and mutant checks
-pass on the RTL. Every open item stands in [signoff/pending](signoff/pending)
-with its figure.
+after a repair at global route. The top is placed, but its clock tree,
+routing and GDS do not exist yet. The testbench, coverage and mutant checks pass on the
+RTL. Every open item stands in [signoff/pending](signoff/pending) with its
+figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group -17.2 ps (routed, extracted); top -49.8 ps (routed, extracted, before its routed repair) | table_group sign-off 01, match_resolve_10 |
-| Hold at FF | >= 0 | group +10.2 ps; top +9.4 ps (routed, extracted) | table_group sign-off 01, match_resolve_10 |
+| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group -17.2 ps (routed, extracted); top +0.9 ps (placed, ideal clocks, estimate) | table_group sign-off 01, match_resolve_04 |
+| Hold at FF | >= 0 | group +10.2 ps; top not yet measured | table_group sign-off 01 |
 | Hit input delay, result output delay | 356 ps, 445 ps | constrained, and met in the top's placed timing (estimate) | match_resolve_04 |
 | Latency | at most 10 cycles | 10 | sign-off bench, workload run |
 | Throughput | 1.0 lookup per cycle per table | 1.0 | sign-off bench, workload run |
-| Clock insertion, both levels | at most 600 ps | 484.9 ps at SS, 331.1 ps at FF, flat on the top's first route | match_resolve_10 |
+| Clock insertion, both levels | at most 600 ps | group 251 ps from its clock pin; top not yet built | table_group sign-off 01 |
 | Partition utilization | 53% | 53.4% | table_group sign-off 01 |
 | Top channels | at most 12 um | 10.8 um | match_resolve_04 |
-| SLVT share | at most 35% of cells | group 8.2%, top 20.1%, all 10.5% | check_targets on the group's final and the top's route (match_resolve_10) |
-| Static IR drop | 0.5% group, 1.5% top, 1% at the sensor | not yet measured; the top is fed at its supply bumps | |
+| SLVT share | at most 35% of cells | group 8.2%, top 4.8% | check_targets on the latest databases |
+| Static IR drop | 0.5% group, 1.5% top, 1% at the sensor | not yet measured | |
 | SRAM power | 2.0 mW each | not yet measured | |
 | RTL coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, default draw |
 
-The figures come from the runs named, listed with their commits in
+The figures come from commit 607aa33 and the runs named, listed in
 [runs/runs.csv](runs/runs.csv). Every timing figure rests on the SRAM's
 typical-only timing view, with a 10% derate, so it is an estimate.
 
