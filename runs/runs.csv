@@ -17,3 +17,13 @@ table_group_08,table_group,routed repair (stopped),-17.2,-84.5,10.2,0,,3125,53.5
 table_group_09,table_group,detailed route,-17.6,-63.5,4.8,0,0,3230,54.0,7057dec
 table_group_09b,table_group,routed repair over kept wires (stopped),,,,0,463634,,,7057dec
 table_group_10,table_group,routed repair and sign-off,9.1,0.0,4.2,0,0,3150,53.6,2f32fcd
+match_resolve_05,match_resolve,clock tree,-61.0,-442.1,13.6,,,2495.5,80.6,7057dec
+match_resolve_06,match_resolve,global route,-24.0,-24.0,15.0,0,,2517.7,80.6,7057dec
+match_resolve_06b,match_resolve,detailed route (stopped),-24.0,-24.0,15.0,0,15938,2517.7,80.6,7057dec
+match_resolve_07,match_resolve,clock tree,-30.8,-138.6,13.6,,,2505.1,80.6,a431e1e
+match_resolve_07,match_resolve,global route,-3.6,-5.7,15.1,0,,2523.0,80.6,a431e1e
+match_resolve_07b,match_resolve,detailed route (stopped),-3.6,-5.7,15.1,0,63,2523.0,80.6,a431e1e
+match_resolve_09,match_resolve,clock tree,-22.0,-227.9,13.7,,,2514.5,80.6,9ad259f
+match_resolve_09,match_resolve,global route,-22.5,-1038.2,14.0,0,,2550.0,80.6,9ad259f
+match_resolve_10,match_resolve,detailed route,-49.8,-5392.2,9.4,0,0,2550.0,80.6,9ad259f
+match_resolve_10,match_resolve,routed repair (stopped),-17.4,-85.0,,0,,,,9ad259f
