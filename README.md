@@ -21,40 +21,60 @@ groups (hatched) as two mirrored pairs, the spine between them with the hit
 and APB logic at the north end, the sensor at the centre, and the merge
 crossbar and result registers at the south end.
 
+![Routed group](doc/images/table_group_routed.png)
+
+The routed group of run table_group_10, drawn from its GDS: the four SRAMs
+in two columns at the west edge, the logic beside the spine edge on the
+east, and the M5 and M6 straps of the power grid.
+
 ## Status
 
-The design is **not signed off**. The group (`table_group`) is routed to GDS
-with no router violations, and its first whole sign-off run passes DRC, LVS,
-equivalence, crossings, clocks and the constraint checks, but misses setup at
-the slow corner by 17.2 ps on ten extractor endpoints, slew on one
-high-fanout net, and the parasitics check on the port nets (record
-table_group_signoff_01). A repair on the routed group met setup and hold in
-its own timing, but its detailed route against the kept wires did not
-converge (run table_group_08), so the next run routes the whole group again
-after a repair at global route. The top is placed, but its clock tree,
-routing and GDS do not exist yet. The testbench, coverage and mutant checks pass on the
-RTL. Every open item stands in [signoff/pending](signoff/pending) with its
+The design is **not signed off**. The RTL is frozen, with the outline of
+both levels, at commit 49ed72c (see the specification, Outline and RTL
+freeze).
+
+The group (`table_group`) is routed to GDS with no router violations. Its
+second whole sign-off run (record table_group_10) passes 21 checks, among
+them setup and hold at every corner, parasitics, slew, power, DRC, LVS,
+equivalence, gate-level simulation, coverage and mutants. It fails on two
+figures: five of 510 port registers arrive up to 49.0 ps from their mean
+clock arrival (limit 44.45 ps), and the static drop is 0.70% (budget 0.5%).
+Both have fixes in the flow, a denser M5 grid and a port register balance in
+the routed repair, whose rebuilt group has not yet been judged.
+
+The top (`match_resolve`) has its clock tree, global route and a detailed
+route with no violations (record match_resolve_10), built on the views of
+the group's first route rather than those of run table_group_10. On the extracted wires it
+misses setup at SS by 49.8 ps on 383 record endpoints, which cross the merge
+crossbar after the group's record outputs, and 49 pins miss the slew limit.
+Its routed repair reached -17.4 ps but its second route did not run, so the
+top has no final database, GDS or whole sign-off run yet. A rebuild of the
+group with both fixes and the top's routed repair were still running when
+this status was written.
+
+Every open item stands in [signoff/pending](signoff/pending) with its
 figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group -17.2 ps (routed, extracted); top +0.9 ps (placed, ideal clocks, estimate) | table_group sign-off 01, match_resolve_04 |
-| Hold at FF | >= 0 | group +10.2 ps; top not yet measured | table_group sign-off 01 |
-| Hit input delay, result output delay | 356 ps, 445 ps | constrained, and met in the top's placed timing (estimate) | match_resolve_04 |
+| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group +9.1 ps; top -49.8 ps (routed, extracted, before its routed repair) | table_group_10 sign-off, match_resolve_10 |
+| Hold at FF | >= 0 | group +4.2 ps; top +9.4 ps | table_group_10 sign-off, match_resolve_10 |
+| Hit input delay, result output delay | 356 ps, 445 ps | constrained at the top; the record paths that reach `result_*` miss setup at SS | match_resolve_10 |
 | Latency | at most 10 cycles | 10 | sign-off bench, workload run |
 | Throughput | 1.0 lookup per cycle per table | 1.0 | sign-off bench, workload run |
-| Clock insertion, both levels | at most 600 ps | group 251 ps from its clock pin; top not yet built | table_group sign-off 01 |
-| Partition utilization | 53% | 53.4% | table_group sign-off 01 |
+| Clock insertion, both levels | at most 600 ps | group 252 ps from its clock pin to its port registers at SS; 484.9 ps at SS and 331.1 ps at FF from the block pin, flat across both routed levels | table_group_10 sign-off, match_resolve_10 |
+| Port register skew | within 5% of the period of the mean | group 49.0 ps (limit 44.45 ps) | table_group_10 sign-off |
+| Partition utilization | 53% | 53.6% | table_group_10 sign-off |
 | Top channels | at most 12 um | 10.8 um | match_resolve_04 |
-| SLVT share | at most 35% of cells | group 8.2%, top 4.8% | check_targets on the latest databases |
-| Static IR drop | 0.5% group, 1.5% top, 1% at the sensor | not yet measured | |
-| SRAM power | 2.0 mW each | not yet measured | |
-| RTL coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off mutants, default draw |
+| SLVT share | at most 35% of cells | group 8.2%, top 4.8% (placed databases of the first pass) | check_targets |
+| Static IR drop | 0.5% group, 1.5% top, 1% at the sensor | group 0.70% VDD, 0.65% VSS; top not yet measured | table_group_10 sign-off, match_resolve_10 |
+| SRAM power | 2.0 mW each | 3.18 mW each from the SRAM's typical view (estimate), which charges every clock edge | table_group_10 sign-off |
+| RTL coverage | 90% lines and branches | 100%, 100% | sign-off coverage, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (default draw) | sign-off mutants, in CI |
 
-The figures come from commit 607aa33 and the runs named, listed in
-[runs/runs.csv](runs/runs.csv). Every timing figure rests on the SRAM's
-typical-only timing view, with a 10% derate, so it is an estimate.
+The figures come from the runs named, listed in [runs/runs.csv](runs/runs.csv)
+with their commits. Every timing figure rests on the SRAM's typical-only
+timing view, with a 10% derate, so it is an estimate.
 
 ## Tools
 
