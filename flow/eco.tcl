@@ -46,35 +46,61 @@ proc clock_source {net} {
     set net [[$inst findITerm A] getNet]
   }
 }
+proc port_register_cells {block skipped_ports} {
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in $skipped_ports} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list $net]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        if {[[$inst getMaster] isSequential]} {
+          if {$pin in {D SI Q QN}} {
+            dict set found $inst 1
+          }
+        } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          set other [$inst findITerm [expr {$input ? "Y" : "A"}]]
+          if {$other ne "NULL" && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Skip the clocks and the test controls, which both modes hold constant
+set skipped_ports {scan_en test_mode}
 foreach clock [all_clocks] {
-  set clock_pin_names [dict create]
+  foreach source [get_property $clock sources] {
+    lappend skipped_ports [get_full_name $source]
+  }
+}
+foreach clock [all_clocks] {
   set register_arrivals [dict create]
   foreach pin [all_registers -clock $clock -clock_pins] {
-    dict set clock_pin_names [get_full_name $pin] 1
     if {[get_name $pin] eq "CLK"} {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       dict set register_arrivals $inst [get_property $pin arrival_max_rise]
     }
   }
+
+  # Find the registers at the ports through buffers and inverters
   set arrivals [dict create]
-  foreach port [concat [get_ports -quiet [all_inputs -no_clocks]] [get_ports -quiet [all_outputs]]] {
-    if {[get_property $port direction] eq "input"} {
-      set paths [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1]
-    } else {
-      set paths [find_timing_paths -to $port -path_delay max -group_path_count 1]
-    }
-    foreach path_end $paths {
-      foreach pin [[$path_end path] pins] {
-        if {[$pin is_top_level_port]} {
-          continue
-        }
-        set cell [get_cells -quiet -of_objects $pin]
-        if {[llength $cell] == 1 && [dict exists $clock_pin_names [get_full_name $cell]/CLK]} {
-          set inst [sta::sta_to_db_inst $cell]
-          set clock_pin [sta::find_pin [get_full_name $cell]/CLK]
-          dict set arrivals $inst [get_property $clock_pin arrival_max_rise]
-        }
-      }
+  foreach inst [port_register_cells $block $skipped_ports] {
+    if {[dict exists $register_arrivals $inst]} {
+      dict set arrivals $inst [dict get $register_arrivals $inst]
     }
   }
   if {![dict size $arrivals]} {
@@ -211,7 +237,11 @@ puts "eco: $changed cells changed, [dict size $touched] nets changed"
 # Route the whole block again from its guides
 # Only the touched nets get new guides. A detailed route over the kept wires
 # of the other nets ran into half a million violations in its first
-# iteration, in this and an earlier run, so every wire is removed.
+# iteration, in this and an earlier run, so every wire is removed, but only
+# after the incremental global route. Removed first, they sent every net
+# back to the global router, which stopped on congestion (GRT-0232) over the
+# 2.7 um M5 grid.
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion.rpt
 if {$changed} {
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -219,7 +249,6 @@ if {$changed} {
     }
   }
 }
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion.rpt
 if {$changed} {
   set violations $build_dir/reports/5_3_drc.rpt
   detailed_route -output_drc $violations -output_maze $build_dir/reports/5_3_maze.log \
