@@ -27,5 +27,7 @@ match_resolve_09,match_resolve,clock tree,-22.0,-227.9,13.7,,,2514.5,80.6,9ad259
 match_resolve_09,match_resolve,global route,-22.5,-1038.2,14.0,0,,2550.0,80.6,9ad259f
 match_resolve_10,match_resolve,detailed route,-49.8,-5392.2,9.4,0,0,2550.0,80.6,9ad259f
 match_resolve_10,match_resolve,routed repair (stopped),-17.4,-85.0,,0,,,,9ad259f
-table_group_11,table_group,rebuild from the grid with the 2.7 um M5 pitch (running at landing),,,,,,,,b3ceefc
-match_resolve_11,match_resolve,routed repair and final on the first route (running at landing),,,,,,,,9f6d6aa
+table_group_11,table_group,rebuild from the grid with the 2.7 um M5 pitch (routed repair stopped on GRT-0232),-31.7,,-9.8,0,0,,,b3ceefc
+table_group_11b,table_group,routed repair and sign-off of the rebuild (running at landing),,,,,,,,9b462c3
+match_resolve_11,match_resolve,routed repair on the first route (crashed),,,,,,,,9f6d6aa
+match_resolve_11b,match_resolve,routed repair and final on the first route (running at landing),,,,,,,,9b462c3

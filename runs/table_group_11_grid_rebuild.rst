@@ -53,5 +53,18 @@ Detailed route, extracted           -31.7      -9.8        43 nets
 After routed repair (estimate)      +10.8      +10.0
 =================================== ========== =========== ==============
 
+The stage then stopped before its second detailed route::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    Error: eco.tcl, 222 GRT-0232
+
+Every wire had been removed ahead of ``global_route -end_incremental``, which
+then routed every net again over the denser grid, where the first global
+route had needed its extra iterations to remove overflow. In table group 10 the
+same order had passed on the sparser grid. The stage now ends the
+incremental global route first, so that only the changed nets are routed
+again, and removes the wires after it. It was run again from the detailed
+route of this run and was still going at landing.
+
 Not yet known: the figures after the second route, the drop on the denser
 grid, and the port skew that sign-off reads on it.
