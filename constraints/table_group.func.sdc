@@ -49,9 +49,18 @@ set_input_delay {*}$outside -max [expr {0.45 * $clk_period}] $slot_inputs
 set_input_delay {*}$outside -min 0 $slot_inputs
 
 # Records
-# An upper group's record crosses about 180 um of spine and the merge crossbar
-set record_outputs [get_ports {record_valid[*] record_action[*] record_instr[*] record_meter[*] record_stateful[*] record_next[*]}]
-set_output_delay {*}$outside -max [expr {0.55 * $clk_period}] $record_outputs
+# An upper group's record crosses about 180 um of spine and the merge crossbar.
+# The valid flag also passes the merge's request, priority and grant logic and
+# a fanout to every field bit of a bus: on the top's first route (run
+# match_resolve_10) that took 551 ps at SS from the group pin, and the result
+# registers missed by 50 ps with the flag 497 ps after the group's clock pin.
+# The flag therefore leaves the group within a quarter of the period after its
+# mean clock arrival. The fields pass only the AND-OR select and get 40%.
+set record_valid_outputs [get_ports {record_valid[*]}]
+set record_outputs [get_ports {record_action[*] record_instr[*] record_meter[*] record_stateful[*] record_next[*]}]
+set_output_delay {*}$outside -max [expr {0.75 * $clk_period}] $record_valid_outputs
+set_output_delay {*}$outside -min 0 $record_valid_outputs
+set_output_delay {*}$outside -max [expr {0.60 * $clk_period}] $record_outputs
 set_output_delay {*}$outside -min 0 $record_outputs
 
 # Configuration bus
@@ -64,10 +73,13 @@ set_output_delay {*}$outside -max [expr {0.5 * $clk_period}] $cfg_outputs
 set_output_delay {*}$outside -min 0 $cfg_outputs
 
 # Reset, test and scan ports
-# The spine's synchronized core reset and the scan ports split the period evenly
+# The spine's synchronized core reset and the scan inputs split the period
+# evenly. A scan output crosses up to about 120 um of the top's repeaters to
+# the die edge (194 ps at SS in run match_resolve_10), so it leaves the group
+# within a quarter of the period after its mean clock arrival.
 set other_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
 set other_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max [expr {0.5 * $clk_period}] $other_inputs
 set_input_delay {*}$outside -min 0 $other_inputs
-set_output_delay {*}$outside -max [expr {0.5 * $clk_period}] $other_outputs
+set_output_delay {*}$outside -max [expr {0.75 * $clk_period}] $other_outputs
 set_output_delay {*}$outside -min 0 $other_outputs

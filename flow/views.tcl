@@ -43,6 +43,32 @@ puts "views: register latency [format %.1f [mean_clock_arrival clk]] ps at $corn
 set liberty $build_dir/views/${design_name}_$suffix.lib
 puts "views: writing $liberty"
 write_timing_model -library_name ${design_name}_$suffix -cell_name $design_name $liberty
+
+# Bound the slew at the data inputs
+# write_timing_model gives each input's setup and hold as one number, taken
+# at an ideal input slew, and no slew limit. On the top's first route a scan
+# input arrived at 533 ps of slew, and flat timing read that path 90 ps worse
+# than the view (run match_resolve_10). The limit keeps the top's drivers
+# near the view's own slew, and sign-off checks it.
+set input_slew_limit 100.0
+set channel [open $liberty]
+set text [read $channel]
+close $channel
+set limited 0
+set lines {}
+set pin ""
+foreach line [split $text \n] {
+  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  lappend lines $line
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ne "clk"} {
+    lappend lines "${indent}max_transition : $input_slew_limit;"
+    incr limited
+  }
+}
+set channel [open $liberty w]
+puts -nonewline $channel [join $lines \n]
+close $channel
+puts "views: $limited data inputs limited to $input_slew_limit ps of slew"
 report_clock_latency -clocks [all_clocks]
 
 # Write the abstract once
