@@ -28,7 +28,7 @@ puts "clock: [expr {[llength $trunk_pins] / 2}] macro clock pins taken off the t
 set_dont_use [get_lib_cells */CKINVDC*]
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-  -root_buf $clock_root_buffer -buf_list $clock_buffers
+  -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_args
 
 # Hang the macros on the trunk
 source flow/$level/clock_trunk.tcl

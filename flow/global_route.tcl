@@ -51,6 +51,8 @@ report_clock_latency -clocks [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -group_path_count 20 -format end
 report_design_area
 
 global_connect

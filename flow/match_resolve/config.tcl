@@ -65,6 +65,7 @@ set clock_trunk_pin clk
 set clock_root_buffer [vt_cell BUFx16f SLVT]
 set clock_buffers [list [vt_cell BUFx4 SLVT] [vt_cell BUFx8 SLVT] [vt_cell BUFx12f SLVT] [vt_cell BUFx16f SLVT]]
 set clock_delay_buffer [vt_cell BUFx2 LVT]
+set clock_tree_args {}
 set hold_margin 15
 
 # Global route repair

@@ -37,6 +37,12 @@ set clock_trunk_masters [list $ram_master]
 set clock_trunk_pin clk
 set clock_root_buffer [vt_cell BUFx16f SLVT]
 set clock_buffers [list [vt_cell BUFx4 SLVT] [vt_cell BUFx8 SLVT] [vt_cell BUFx12f SLVT] [vt_cell BUFx16f SLVT]]
+# The stock tree drove 16 leaf buffers from one net, and the leaves among the
+# SRAMs, 60 to 80 um from it, ran late: the record_valid and SRAM-side
+# registers reached 49 ps past the mean on the routed group (run
+# table_group_10), and up to 62 ps on the global route estimate. Buffers every
+# 40 um and clusters of at most 30 um cut that tail to 45 ps.
+set clock_tree_args {-distance_between_buffers 40 -sink_clustering_max_diameter 30}
 set hold_margin 15
 
 # Global route repair
