@@ -241,7 +241,7 @@ puts "eco: $changed cells changed, [dict size $touched] nets changed"
 # after the incremental global route. Removed first, they sent every net
 # back to the global router, which stopped on congestion (GRT-0232) over the
 # 2.7 um M5 grid.
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_3_congestion.rpt
+global_route -end_incremental -resistance_aware -congestion_report_file $build_dir/reports/5_3_congestion.rpt
 if {$changed} {
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {

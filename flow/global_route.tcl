@@ -12,8 +12,12 @@ rename_output_nets
 
 # Route
 # Overflow stops the stage, and the database is kept for the congestion map.
+# The stock layer assignment routed a 62 um net of the group as a staircase
+# of 167 M2 and M3 segments (-303 ps on the estimate after repair); with the
+# resistance-aware assignment the same placement read -51 ps before repair,
+# against -122 ps without it.
 set congestion $build_dir/reports/5_1_congestion.rpt
-if {[catch {global_route -congestion_report_file $congestion -verbose} message]} {
+if {[catch {global_route -resistance_aware -congestion_report_file $congestion -verbose} message]} {
   write_checkpoint 5_1_grt_failed
   utl::error FLW 40 "global route failed, see $congestion: $message"
 }
@@ -29,7 +33,7 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 hold_scan_enable 0
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -resistance_aware -congestion_report_file $congestion
 
 # Repair setup, then hold
 estimate_parasitics -global_routing
@@ -37,7 +41,7 @@ repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion
+global_route -end_incremental -resistance_aware -congestion_report_file $congestion
 
 # Check antennas
 # The kit's technology LEF has no antenna rules and no diode cell, so there
