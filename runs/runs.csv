@@ -28,6 +28,9 @@ match_resolve_09,match_resolve,global route,-22.5,-1038.2,14.0,0,,2550.0,80.6,9a
 match_resolve_10,match_resolve,detailed route,-49.8,-5392.2,9.4,0,0,2550.0,80.6,9ad259f
 match_resolve_10,match_resolve,routed repair (stopped),-17.4,-85.0,,0,,,,9ad259f
 table_group_11,table_group,rebuild from the grid with the 2.7 um M5 pitch (routed repair stopped on GRT-0232),-31.7,,-9.8,0,0,,,b3ceefc
-table_group_11b,table_group,routed repair and sign-off of the rebuild (running at landing),,,,,,,,9b462c3
+table_group_11b,table_group,routed repair of the rebuild (stopped in its second detailed route for the budget change),,,,,,,,9b462c3
 match_resolve_11,match_resolve,routed repair on the first route (crashed),,,,,,,,9f6d6aa
-match_resolve_11b,match_resolve,routed repair and final on the first route (running at landing),,,,,,,,9b462c3
+match_resolve_11b,match_resolve,routed repair and final on the first route (old group views),-66.4,-10163.9,5.6,0,0,69044,81,9b462c3
+table_group_12,table_group,global route with tighter record and scan budgets (stopped: late leaf among the SRAMs),-146.4,-723.9,-6.0,0,,8883,54,f4b90b7
+table_group_12b,table_group,global route with the deeper register tree (stopped: staircase route),-303.3,,-37.6,0,,,,b3b4777
+table_group_12c,table_group,global route with resistance-aware layer assignment,14.0,0.0,13.2,0,,8848,54,028baf5
