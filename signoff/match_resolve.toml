@@ -36,6 +36,73 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched into chains after synthesis"
 
+# Ports that the design does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word is ignored, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave acts on its registered PSEL and answers no earlier than the access cycle, so PENABLE carries nothing it needs"
+
+# Clock-domain crossings
+# Each handshake signal goes through a two-stage synchronizer of the reader.
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_request", "core_acknowledge", "control_request", "control_acknowledge", "sample_request", "sample_acknowledge"]
+reason = "four-phase request and acknowledge handshakes between the APB, core and sensor clocks"
+
+# Each asynchronous reset port reaches only its own reset synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.first_stage"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.u_sync.first_stage"]
+reason = "APB reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["sens_rst_n"]
+to = ["u_sensor_reset.u_sync.first_stage"]
+reason = "sensor reset, asserted asynchronously and released through its synchronizer"
+
+# A domain reads another domain's synchronized reset as a level, through a
+# synchronizer of its own, to know whether the other side is running.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.synced_n", "u_apb_reset.synced_n", "u_sensor_reset.synced_n"]
+reason = "the APB side waits for the core and sensor sides to leave reset, and the sensor side for the APB side"
+
+# Words held stable by the sender while its request is up, and loaded by the
+# reader only on a load enable or clock gate that follows from the
+# synchronized request or acknowledge.
+[[crossing]]
+scheme = "qualified"
+from = ["transfer_write", "transfer_region", "transfer_word", "transfer_write_data", "u_sensor_registers.write_enable"]
+reason = "the APB transfer is frozen by the pin clock gate from the launch of the core request until it falls; the configuration master and spine registers act on it only after u_config_master.u_request_sync (u_sensor_registers.write_enable is the net of transfer_write_data[0])"
+
+[[crossing]]
+scheme = "qualified"
+from = ["core_read_data", "core_error"]
+reason = "the core response is loaded with the acknowledge and held until the next request; the APB side reads it only after u_apb_slave.u_core_acknowledge_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["control_enable", "control_channel"]
+reason = "the sensor controls are held while the control request is up; the sensor side loads them only after u_sensor_control.u_control_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["sample_word"]
+reason = "the sample is held while the sample request is up; the APB side loads it only after u_sensor_registers.u_sample_request_sync"
+
 # Activity of the sustained workload's measured window
 [power]
 workload = "test=workload,seed=1"
