@@ -1,6 +1,7 @@
 """Layout stream"""
 
 import argparse
+import os
 import re
 import sys
 
@@ -19,13 +20,18 @@ def main():
     args = parser.parse_args()
 
     # Read the DEF with the platform's layer map
-    # The LEF paths are given whole, because the technology file's own paths
-    # count from the DEF's folder and a missing LEF drops the vias silently.
+    # The LEF paths are made absolute, because the reader counts a relative
+    # path from the DEF's folder and, not finding the file, places a dummy
+    # macro of no size: a mirrored group then lands one group width off.
+    lefs = [os.path.abspath(path) for path in args.lefs.split()]
+    missing = [path for path in lefs if not os.path.isfile(path)]
+    if missing:
+        sys.exit(f"stream: missing LEF files: {' '.join(missing)}")
     technology = db.Technology()
     technology.load(args.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = args.lefs.split()
+    config.lef_files = lefs
     config.read_lef_with_def = False
     options.lefdef_config = config
     layout = db.Layout()
@@ -34,6 +40,20 @@ def main():
     top = layout.cell(args.top)
     if top is None:
         sys.exit(f"stream: no cell {args.top} in {args.def_file}")
+
+    # Stop on a master that no LEF defines
+    # The reader then makes a dummy macro of no size and only warns.
+    macros = set()
+    for path in lefs:
+        with open(path) as lef:
+            macros.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.MULTILINE))
+    with open(args.def_file) as def_file:
+        text = def_file.read()
+    components = text[text.find("\nCOMPONENTS"):text.find("\nEND COMPONENTS")]
+    masters = set(re.findall(r"^\s*-\s+\S+\s+(\S+)", components, re.MULTILINE))
+    undefined = sorted(masters - macros)
+    if undefined:
+        sys.exit(f"stream: no LEF view for {' '.join(undefined[:20])}")
 
     # Empty the cells made from LEF views
     # Ghost cells take the content of the first layout that defines them, and
