@@ -1,5 +1,15 @@
 # Match resolve clock trunk
 
+# Buffer the long wires of the spine's own tree
+# The tree builder drove six configuration master registers from a buffer
+# 116 um south of them in the narrow spine, and sign-off read 204 ps of clock
+# slew at TT against 60 ps (run match_resolve_11b). Repeaters on every clock
+# wire over 60 um took the worst clock slew on the placement estimate from
+# 154 ps to 47 ps. They go in before the delay chain below, which then
+# balances the spine to the groups with them in place.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
+
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set trunk_step 60.0
