@@ -262,9 +262,9 @@ signoff_runs := $(BUILD)/signoff
 own_checks := four-state scan-shift check-faults-own \
   $(if $(wildcard flow/flat_timing.mk),flat-timing check-targets check-faults-flat)
 signoff-table_group: table_group-final views table_group-report
-	$(SIGNOFF) run signoff/table_group.toml --out $(signoff_runs)/table_group_full -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/table_group.toml --out $(signoff_runs)/table_group -j $(SIGNOFF_JOBS)
 signoff-match_resolve: match_resolve-final match_resolve-report
-	$(SIGNOFF) run signoff/match_resolve.toml --out $(signoff_runs)/match_resolve_full -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/match_resolve.toml --out $(signoff_runs)/match_resolve -j $(SIGNOFF_JOBS)
 signoff:
 	@status=0; \
 	for target in signoff-table_group signoff-match_resolve $(own_checks); do \
