@@ -74,7 +74,15 @@ Diagnosis and fixes
   stream now makes every LEF path absolute and stops on a missing LEF or a
   master that no LEF defines (commit 80bb95a); both stops were
   seen on a bad input. The re-streamed layout of this run puts the mirrored
-  copies at 146.448 to 243.216 um.
+  copies at 146.448 to 243.216 um, and ``signoff run --only drc,lvs`` on it
+  (out folder signoff_top_03_restream) passes both; only their stale pending
+  rows failed::
+
+      FAIL  lvs          7 of 8 items passed, 190 s
+              fail pending/*: nothing fails under the pending row match_resolve:lvs: remove the row
+      FAIL  drc          3 of 4 items passed, 622 s
+              fail pending/*: nothing fails under the pending row match_resolve:drc: remove the row
+              note: 85792 markers lie in 17 rules that stock blocks break too, and are not judged
 - The clock slew: the tree builder drove six configuration master registers
   from a buffer 116 um south of them in the narrow spine. The top's trunk
   script now buffers clock wires over 60 um before its delay chain
