@@ -65,7 +65,7 @@ Resets
 
 The three resets are asynchronous inputs, synchronized inside the block. Hold
 each low for at least four cycles of its own clock. The interface
-specification (doc/interface.rst, section Resets) gives the exact cycle from
+specification (Match resolve interface, section Resets) gives the exact cycle from
 which each port accepts a transfer after its reset ends. The block needs no
 reset sequencing between the domains.
 

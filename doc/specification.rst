@@ -13,7 +13,7 @@ writes to the indirection memory, is over APB.
 The block is implemented in ASAP7 at 1.125 GHz (889 ps) as a top level,
 ``match_resolve``, with four copies of one hardened partition,
 ``table_group``. The ports, registers and the behaviour that you can observe
-are specified in the interface document (doc/interface.rst). This document
+are specified in the document Match resolve interface. This document
 gives the plan: the pipeline, the hierarchy and its sizes, the floorplan, the
 clocking, the power grid, the timing budgets and the test approach.
 
@@ -232,9 +232,14 @@ output and about 1 ps per um of buffered wire at the slow corner, that takes
 about 260 ps, so the group's ``slot_*`` inputs are given 0.45 of the period
 (400 ps) as input delay. A record bit of an upper group leaves the group's
 output register at its pin and crosses about 180 um of spine to the merge
-crossbar, which adds about 150 ps of logic, so ``record_*`` outputs are given
-0.55 of the period (489 ps) as output delay. The ``cfg_*`` ports and the
-remaining ports get 0.5. No multicycle or false path is planned inside one
+crossbar, which adds about 150 ps of logic, so the record fields are given
+0.60 of the period (533 ps) as output delay. The valid flag also passes the
+merge's request, priority and grant logic and fans out to every field bit of
+a bus: on the top's first route that path took 551 ps at SS from the group
+pin (run match_resolve_10), so ``record_valid`` gets 0.75 of the period
+(667 ps). A scan output crosses up to about 120 um of the top's repeaters to
+the die edge (194 ps at SS in the same run), and ``scan_out`` gets 0.75 too.
+The ``cfg_*`` ports and the remaining ports get 0.5. No multicycle or false path is planned inside one
 clock. Crossings are bounded by ``set_max_delay -ignore_clock_latency`` with
 the hold check removed, each with a written reason in the constraints.
 
