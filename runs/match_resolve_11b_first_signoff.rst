@@ -100,3 +100,40 @@ Diagnosis and fixes
 
 Figures rest on the SRAM's typical-only view and the views of the group's
 first route, so they are estimates, and the top is not signed off.
+
+Flat timing and targets on the final databases
+----------------------------------------------
+
+``make flat-timing`` was run on this run's final netlist and SPEF and on the
+final netlist and SPEF of the group that its views came from (the group's
+first route), each mode and corner in a session of its own::
+
+    flat_timing: setup WNS -98.9 ps, TNS -14851.6 ps        (func SS)
+    flat_timing: hold WNS 32.5 ps, TNS 0.0 ps
+    flat_timing: insertion at most 490.4 ps at u_config_master.waiting_q/CLK (limit 600.0 ps)
+    flat_timing: spine to group setup, 828 endpoints, worst slack -98.9 ps from scan_in[6] to u_group3/g_table[1].u_entry_select.word[94]/SI
+    flat_timing: group to spine setup, 596 endpoints, worst slack -76.5 ps from u_group0/g_table[3].u_extractor.record_valid/QN to result_meter[41]_reg/D
+    flat_timing: spine to group skew, capture minus launch, over 820 register pairs: mean -4.1 ps, largest -40.0 ps
+    flat_timing: group to spine skew, capture minus launch, over 579 register pairs: mean -6.7 ps, largest 45.8 ps
+    flat_timing: func FF PASS  (setup +36.9 ps, hold +5.6 ps, insertion 336.5 ps)
+    flat_timing: shift SS PASS, shift FF PASS
+    flat-timing: FAIL
+
+The scan input path is the one traced above: the top's wire reaches the
+lower group's scan pin with 533 ps of slew, which the view's scalar setup
+does not see; the group's views now carry a 100 ps slew limit on every data
+input. ``scripts/check_targets.tcl`` on the same pair, with this run's IR
+files and the SRAM power of the run table_group_10 sign-off (the group of
+this pair had no power run of its own), passed all nine targets::
+
+    check_targets: group utilization                    53.45%                     53.0% +-1.0            PASS
+    check_targets: top channels                         10.800 um (u_group0 south) at most 12.0 um        PASS
+    check_targets: SLVT share, all (4 groups)           10.7% of 107324            at most 35.0%          PASS
+    check_targets: clock insertion                      490.4 ps (func_ss)         at most 600.0 ps       PASS
+    check_targets: sensor supply drop, VDD              0.156% (1.09 mV, 1 nodes)  at most 1.0%           PASS
+    check_targets: sensor supply drop, VSS              0.179% (1.25 mV, 1 nodes)  at most 1.0%           PASS
+    check_targets: SRAM power                           3.18 mW mean, 3.19 max, 4  reported, spec 2.0 mW  PASS
+    check_targets: PASS (9 targets)
+
+The drop at the sensor leaves out the groups' current, as sign-off's power
+run did, so it is low.
