@@ -124,7 +124,9 @@ lower group's scan pin with 533 ps of slew, which the view's scalar setup
 does not see; the group's views now carry a 100 ps slew limit on every data
 input. ``scripts/check_targets.tcl`` on the same pair, with this run's IR
 files and the SRAM power of the run table_group_10 sign-off (the group of
-this pair had no power run of its own), passed all nine targets::
+this pair had no power run of its own), passed all nine targets; the SRAM
+power is reported rather than judged, and its note says the view's 3.18 mW
+per macro lies 1.18 mW above the specification's 2.0 mW::
 
     check_targets: group utilization                    53.45%                     53.0% +-1.0            PASS
     check_targets: top channels                         10.800 um (u_group0 south) at most 12.0 um        PASS
