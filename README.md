@@ -39,35 +39,41 @@ them setup and hold at every corner, parasitics, slew, power, DRC, LVS,
 equivalence, gate-level simulation, coverage and mutants. It fails on two
 figures: five of 510 port registers arrive up to 49.0 ps from their mean
 clock arrival (limit 44.45 ps), and the static drop is 0.70% (budget 0.5%).
-Both have fixes in the flow, a denser M5 grid and a port register balance in
-the routed repair, whose rebuilt group has not yet been judged.
+The group is being built again (record table_group_12) with a denser M5
+grid, a port register balance in the routed repair, a deeper register
+tree, resistance-aware global routing, and tighter output budgets for
+`record_valid` and `scan_out`, which the top's record and scan paths need.
+Its global route estimate met setup by 14.0 ps and hold by 13.2 ps.
 
-The top (`match_resolve`) has its clock tree, global route and a detailed
-route with no violations (record match_resolve_10), built on the views of
-the group's first route rather than those of run table_group_10. On the extracted wires it
-misses setup at SS by 49.8 ps on 383 record endpoints, which cross the merge
-crossbar after the group's record outputs, and 49 pins miss the slew limit.
-Its routed repair reached -17.4 ps but its second route did not run, so the
-top has no final database, GDS or whole sign-off run yet. A rebuild of the
-group with both fixes and the top's routed repair were still running when
-this status was written.
+The top (`match_resolve`) is routed to GDS and has had its first whole
+sign-off run (record match_resolve_11b), on the views of the group's first
+route. Gate-level simulation, equivalence, RTL comparison, placement,
+macros, grid, routing, antennas, power, IR drop, corners, parasitics and the
+SDC checks pass. DRC and LVS pass on the layout streamed again after a fix
+to the stream, which had placed the mirrored groups one group width off.
+Open: setup at SS misses by 66.4 ps on record paths from a group's
+`record_valid` and by 17.6 ps at `scan_out[1]`, which the group's new
+budgets address; 3 to 4 pins are up to 6 ps over the slew limit; six clock
+pins reach 204 ps of slew at TT against 60 ps, which the top's flow now
+repairs; the crossings and unread inputs are now listed and pass. The top
+has not yet been built on the rebuilt group.
 
 Every open item stands in [signoff/pending](signoff/pending) with its
 figure.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group +9.1 ps; top -49.8 ps (routed, extracted, before its routed repair) | table_group_10 sign-off, match_resolve_10 |
-| Hold at FF | >= 0 | group +4.2 ps; top +9.4 ps | table_group_10 sign-off, match_resolve_10 |
-| Hit input delay, result output delay | 356 ps, 445 ps | constrained at the top; the record paths that reach `result_*` miss setup at SS | match_resolve_10 |
+| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group +9.1 ps; top -66.4 ps; flat across both levels -98.9 ps | table_group_10 sign-off, match_resolve_11b sign-off and flat timing |
+| Hold at FF | >= 0 | group +4.2 ps; top +5.6 ps; flat +5.6 ps | table_group_10 sign-off, match_resolve_11b sign-off and flat timing |
+| Hit input delay, result output delay | 356 ps, 445 ps | constrained at the top; the record paths that reach `result_*` miss setup at SS | match_resolve_11b sign-off |
 | Latency | at most 10 cycles | 10 | sign-off bench, workload run |
 | Throughput | 1.0 lookup per cycle per table | 1.0 | sign-off bench, workload run |
-| Clock insertion, both levels | at most 600 ps | group 252 ps from its clock pin to its port registers at SS; 484.9 ps at SS and 331.1 ps at FF from the block pin, flat across both routed levels | table_group_10 sign-off, match_resolve_10 |
-| Port register skew | within 5% of the period of the mean | group 49.0 ps (limit 44.45 ps) | table_group_10 sign-off |
+| Clock insertion, both levels | at most 600 ps | 490.4 ps at SS and 336.5 ps at FF from the block pin, flat across both final levels | match_resolve_11b flat timing |
+| Port register skew | within 5% of the period of the mean | group 49.0 ps (limit 44.45 ps); top 14.8 ps | table_group_10 sign-off, match_resolve_11b sign-off |
 | Partition utilization | 53% | 53.6% | table_group_10 sign-off |
-| Top channels | at most 12 um | 10.8 um | match_resolve_04 |
-| SLVT share | at most 35% of cells | group 8.2%, top 4.8% (placed databases of the first pass) | check_targets |
-| Static IR drop | 0.5% group, 1.5% top, 1% at the sensor | group 0.70% VDD, 0.65% VSS; top not yet measured | table_group_10 sign-off, match_resolve_10 |
+| Top channels | at most 12 um | 10.8 um | check_targets on match_resolve_11b |
+| SLVT share | at most 35% of cells | group 8.2%, top 21.3%, 10.7% of all cells | check_targets on match_resolve_11b |
+| Static IR drop | 0.5% group, 1.5% top, 1% at the sensor | group 0.70% VDD, 0.65% VSS; top 1.09% and sensor 0.16% VDD, 0.18% VSS, both without the groups' current | table_group_10 sign-off, match_resolve_11b sign-off and check_targets |
 | SRAM power | 2.0 mW each | 3.18 mW each from the SRAM's typical view (estimate), which charges every clock edge | table_group_10 sign-off |
 | RTL coverage | 90% lines and branches | 100%, 100% | sign-off coverage, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (default draw) | sign-off mutants, in CI |
