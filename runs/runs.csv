@@ -34,3 +34,5 @@ match_resolve_11b,match_resolve,routed repair and final on the first route (old 
 table_group_12,table_group,global route with tighter record and scan budgets (stopped: late leaf among the SRAMs),-146.4,-723.9,-6.0,0,,8883,54,f4b90b7
 table_group_12b,table_group,global route with the deeper register tree (stopped: staircase route),-303.3,,-37.6,0,,,,b3b4777
 table_group_12c,table_group,global route with resistance-aware layer assignment,14.0,0.0,13.2,0,,8848,54,028baf5
+table_group_12c,table_group,detailed route (47 iterations),-22.4,,8.5,0,0,,,028baf5
+table_group_12c,table_group,routed repair: 30 cells and 7 port registers (second route running at landing),,,,,,,,028baf5

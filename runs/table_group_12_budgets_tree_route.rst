@@ -105,3 +105,51 @@ Its global route stage, before detailed routing::
 
 against +1.8 ps and -9.7 ps in table group 11 with the old budgets, tree
 and router.
+
+Its detailed route took 47 iterations and 180 minutes on 8 threads (table
+group 11 took 14 and 99), and ended with no violations. From iteration 10 on
+the violations sat in one patch of about 10 by 15 um at the east edge
+(x 88 to 96 um, y 112 to 125 um), beside the pins, as M2 and M3 spacing and
+end-of-line rules against the supply via stacks, which stand every 2.7 um
+along each rail under the denser M5 grid::
+
+    [INFO DRT-0199]   Number of violations = 16803.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 272.     (iteration 13)
+    [INFO DRT-0199]   Number of violations = 759.     (iteration 17)
+    [INFO DRT-0199]   Number of violations = 9.       (iteration 32)
+    [INFO DRT-0199]   Number of violations = 0.       (iteration 46)
+    route: 0 violations in build/table_group/reports/5_2_drc.rpt
+
+The patch holds some 1,100 BUFx2, most of them hold buffers on the input
+ports there, and is 70 to 72% full against 53% for the block; the hold
+buffer count (2,362) is that of table group 10 (2,433), so the denser grid,
+not the buffers, is new.
+
+On the extracted wires the routed repair read, and did::
+
+    worst slack max -22.40
+    worst slack min 8.50
+    clock: clk reaches 509 port registers at 272.5 ps on average
+    clock: 7 port registers moved to another clock net
+    [INFO RSZ-0038] Inserted 9 buffers in 9 nets.
+    [INFO RSZ-0051] Resized 5 instances: 1 up, 0 up match, 0 down, 4 VT
+    [INFO RSZ-0032] Inserted 9 hold buffers.
+    eco: 30 cells changed, 47 nets changed
+
+against -31.7 ps and -9.8 ps on the route of table group 11. The seven moved
+registers are ``g_macro[0].u_macro.write_data[21..27]``, about 30 ps late on
+a leaf among the SRAMs, now on a leaf 8 to 9 um away. The routed repair's
+second detailed route, fill, the final database, the views and sign-off were
+still running when this record was written.
+
+Early views for the top
+-----------------------
+
+Timing views were written from this run's first detailed route (before its
+routed repair), each corner in a session of its own, so that the top could
+be built on the new budgets while the group finished (match resolve 12)::
+
+    views: register latency 188.6 ps at SS
+    views: register latency 146.9 ps at TT
+    views: register latency 125.8 ps at FF
+    views: 216 data inputs limited to 100.0 ps of slew
