@@ -36,3 +36,5 @@ table_group_12b,table_group,global route with the deeper register tree (stopped:
 table_group_12c,table_group,global route with resistance-aware layer assignment,14.0,0.0,13.2,0,,8848,54,028baf5
 table_group_12c,table_group,detailed route (47 iterations),-22.4,,8.5,0,0,,,028baf5
 table_group_12c,table_group,routed repair: 30 cells and 7 port registers (second route running at landing),,,,,,,,028baf5
+match_resolve_12,match_resolve,clock tree (early views of table_group_12c),-13.3,,8.8,,,68976,81,ed3db63
+match_resolve_12,match_resolve,global route (early views of table_group_12c),20.1,0.0,15.0,0,,68988,81,ed3db63
