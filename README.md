@@ -27,6 +27,13 @@ The routed group of run table_group_10, drawn from its GDS: the four SRAMs
 in two columns at the west edge, the logic beside the spine edge on the
 east, and the M5 and M6 straps of the power grid.
 
+![Routed top](doc/images/match_resolve_routed.png)
+
+The routed top of run match_resolve_11b, drawn from its layout streamed
+again with the fixed stream: the four groups as two mirrored pairs with
+their SRAMs at the outer edges, the spine between them with its M7 routing,
+and the top's M7 straps.
+
 ## Status
 
 The design is **not signed off**. The RTL is frozen, with the outline of
@@ -43,7 +50,10 @@ The group is being built again (record table_group_12) with a denser M5
 grid, a port register balance in the routed repair, a deeper register
 tree, resistance-aware global routing, and tighter output budgets for
 `record_valid` and `scan_out`, which the top's record and scan paths need.
-Its global route estimate met setup by 14.0 ps and hold by 13.2 ps.
+Its first detailed route has no violations, and on the extracted wires it
+missed setup by 22.4 ps and met hold by 8.5 ps; its routed repair changed 30
+cells and moved 7 late port registers, and its second detailed route,
+final database, views and sign-off were still running at landing.
 
 The top (`match_resolve`) is routed to GDS and has had its first whole
 sign-off run (record match_resolve_11b), on the views of the group's first
@@ -55,8 +65,11 @@ Open: setup at SS misses by 66.4 ps on record paths from a group's
 `record_valid` and by 17.6 ps at `scan_out[1]`, which the group's new
 budgets address; 3 to 4 pins are up to 6 ps over the slew limit; six clock
 pins reach 204 ps of slew at TT against 60 ps, which the top's flow now
-repairs; the crossings and unread inputs are now listed and pass. The top
-has not yet been built on the rebuilt group.
+repairs; the crossings and unread inputs are now listed, and both checks
+pass when run alone on its netlist. Built
+again on views of the rebuilt group's first route (record match_resolve_12),
+the top's global route meets setup at SS by 20.1 ps and hold by 15.0 ps; its
+detailed route was running at landing.
 
 Every open item stands in [signoff/pending](signoff/pending) with its
 figure.
