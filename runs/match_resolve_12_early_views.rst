@@ -42,6 +42,33 @@ now with 20 ps to spare::
     result_meter[69]/D (SDFHx1_ASAP7_75t_L) 1213.34 1192.83   20.51 (MET)
     u_merge.g_bus[1].u_record_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1115.06 1093.47   21.59 (MET)
 
-Its detailed route was running when this record was written. The figures
-rest on the SRAM's typical-only view and on views of a group that was still
-being repaired, so they are estimates.
+Detailed route and routed repair
+--------------------------------
+
+Detailed route ended with no violations after 8 iterations (322,891 vias),
+as in match resolve 10. On the extracted wires the routed repair read::
+
+    worst slack max -20.94
+    worst slack min 3.90
+    clock: clk reaches 697 port registers at 433.8 ps on average
+    clock: 1 port registers moved to another clock net
+    u_group2/scan_in[0]                   100.00  100.42   -0.42 (VIOLATED)
+    [INFO RSZ-0038] Inserted 5 buffers in 6 nets.
+    [INFO RSZ-0051] Resized 26 instances: 4 up, 0 up match, 0 down, 22 VT
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    eco: 30 cells changed, 90 nets changed
+
+================================ ========== =========== ==================
+Top, routed and extracted         Setup (ps) Hold (ps)   Slew misses
+================================ ========== =========== ==================
+Match resolve 10 (old views)      -49.8      +9.4        49 pins
+This run                          -20.9      +3.9        1 (a group input)
+================================ ========== =========== ==================
+
+The one slew miss is a group scan input, 0.42 ps over the view's new
+100 ps limit; before the limit a scan input of a lower group arrived at
+533 ps. The balance step found the slot crossbar's index registers about
+35 ps before the mean with no leaf near the mean behind their gate, and
+left them. The second detailed route of the routed repair was running at
+landing. The figures rest on the SRAM's typical-only view and on views of a
+group that was still being repaired, so they are estimates.

@@ -38,3 +38,5 @@ table_group_12c,table_group,detailed route (47 iterations),-22.4,,8.5,0,0,,,028b
 table_group_12c,table_group,routed repair: 30 cells and 7 port registers (second route running at landing),,,,,,,,028baf5
 match_resolve_12,match_resolve,clock tree (early views of table_group_12c),-13.3,,8.8,,,68976,81,ed3db63
 match_resolve_12,match_resolve,global route (early views of table_group_12c),20.1,0.0,15.0,0,,68988,81,ed3db63
+match_resolve_12,match_resolve,detailed route (early views of table_group_12c),-20.9,,3.9,0,0,68988,81,ed3db63
+match_resolve_12,match_resolve,routed repair: 30 cells (second route running at landing),,,,,,,,ed3db63

@@ -68,8 +68,9 @@ pins reach 204 ps of slew at TT against 60 ps, which the top's flow now
 repairs; the crossings and unread inputs are now listed, and both checks
 pass when run alone on its netlist. Built
 again on views of the rebuilt group's first route (record match_resolve_12),
-the top's global route meets setup at SS by 20.1 ps and hold by 15.0 ps; its
-detailed route was running at landing.
+the top routes with no violations and, on its extracted wires, misses setup
+at SS by 20.9 ps (66.4 ps before) with hold at +3.9 ps and one slew miss of
+0.4 ps; its routed repair was running at landing.
 
 Every open item stands in [signoff/pending](signoff/pending) with its
 figure.
