@@ -36,6 +36,7 @@ module tg_macro
   logic                                        access_pending;
   logic                                        access_issue;
   logic                                        ram_chip_enable;
+  logic                                        ram_clk;
   logic                                        ram_write_enable;
   logic [ROW_BITS-1:0]                         ram_row;
   logic                                        read_issued;
@@ -145,10 +146,21 @@ module tg_macro
     ram_row <= selected_row | (access_row & {ROW_BITS{~lookup}});
   end
 
+  // Gate the SRAM clock with its chip enable
+  // The SRAM's view charges every clock edge whatever its chip enable, so an
+  // idle macro burnt a read's power in every cycle. The gate passes exactly
+  // the edges at which the chip enable is sampled high.
+  clock_gate u_ram_gate (
+    .clk         (clk),
+    .enable      (ram_chip_enable),
+    .test_enable (scan_en),
+    .gated_clk   (ram_clk)
+  );
+
   // Write data comes straight from the access registers, which cannot change
   // while the access is busy
   indirection_ram u_ram (
-    .clk          (clk),
+    .clk          (ram_clk),
     .chip_enable  (ram_chip_enable),
     .write_enable (ram_write_enable),
     .row          (ram_row),
