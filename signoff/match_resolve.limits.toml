@@ -81,3 +81,18 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: four groups, the spine and the channel between the pairs
+[[goal]]
+figure = "die_area_um2"
+max = 85631.5
+
+[[goal]]
+figure = "die_width_um"
+min = 243.216
+max = 243.216
+
+[[goal]]
+figure = "die_height_um"
+min = 352.08
+max = 352.08

@@ -24,3 +24,18 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze: two stacked SRAM columns and 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16512.5
+
+[[goal]]
+figure = "die_width_um"
+min = 96.768
+max = 96.768
+
+[[goal]]
+figure = "die_height_um"
+min = 170.64
+max = 170.64
