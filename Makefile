@@ -154,7 +154,7 @@ $$($(1)_build)/reports/3_4_placed_figures_func.txt: $$($(1)_build)/3_4_placed_ti
 # Clock tree with setup and hold repair
 $$($(1)_build)/4_1_cts.stamp: $$($(1)_build)/3_3_detail_place.odb FORCE
 	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
-	  flow/cts.tcl flow/$(1)/clock_trunk.tcl $$(call sdc,$(1),func)
+	  flow/cts.tcl flow/scan_restitch.tcl flow/$(1)/clock_trunk.tcl $$(call sdc,$(1),func)
 $$($(1)_build)/4_1_cts.odb: $$($(1)_build)/4_1_cts.stamp
 	$$(call openroad,$(1),4_1_cts,cts)
 

@@ -13,8 +13,12 @@ set block [ord::get_db_block]
 # The tree builder puts macros on a tree of their own that ran 150 ps ahead
 # of the registers. The level's trunk script hangs them back on below.
 set trunk_pins {}
+set trunk_filter [expr {[info exists clock_trunk_instances] ? $clock_trunk_instances : "*"}]
 foreach master $clock_trunk_masters {
   foreach inst [instances_of $master] {
+    if {![string match $trunk_filter [$inst getName]]} {
+      continue
+    }
     set iterm [$inst findITerm $clock_trunk_pin]
     lappend trunk_pins $iterm [$iterm getNet]
     $iterm disconnect
@@ -32,6 +36,9 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_
 
 # Hang the macros on the trunk
 source flow/$level/clock_trunk.tcl
+
+# Stitch the chains again by clock leaf
+source flow/scan_restitch.tcl
 
 # Time the built tree
 # The constraints are read again, so the port delays take their reference

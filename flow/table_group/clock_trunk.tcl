@@ -1,12 +1,12 @@
 # Table group SRAM clocks
 
-# Put the SRAM clock pins back on the clock port
+# Put the SRAM clock gates back on the clock port
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
-set ram_pins {}
+set gate_pins {}
 foreach {iterm net} $trunk_pins {
   $iterm connect $clock_net
-  lappend ram_pins [sta::find_pin [[$iterm getInst] getName]/$clock_trunk_pin]
+  lappend gate_pins [sta::find_pin [[$iterm getInst] getName]/$clock_trunk_pin]
 }
 
 # Branch off at the port
@@ -17,18 +17,32 @@ set port_box [$clock_port getBBox]
 set branch_x [expr {[ord::dbu_to_microns [$port_box xMin]] - 3.0}]
 set branch_y [ord::dbu_to_microns [$port_box yMin]]
 insert_buffer -buffer_cell $clock_root_buffer -net [get_nets [$clock_net getName]] \
-  -load_pins $ram_pins -location [list $branch_x $branch_y] \
+  -load_pins $gate_pins -location [list $branch_x $branch_y] \
   -buffer_name ram_clock_branch -net_name ram_clock
 
-# Drive each SRAM from a buffer beside its clock pin
+# Put each gate beside its SRAM's clock pin, driven from a buffer of its own
+# The gate drives the 25 fF pin directly, so it takes the stronger size.
+set gate_master [[ord::get_db] findMaster [vt_cell ICGx4 SLVT]]
 foreach {iterm net} $trunk_pins {
-  set box [$iterm getBBox]
+  set gate [$iterm getInst]
+  set ram_pin ""
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] getName] eq $ram_master} {
+      set ram_pin $load
+    }
+  }
+  if {$ram_pin eq ""} {
+    utl::error FLW 50 "clock gate [$gate getName] drives no SRAM"
+  }
+  $gate swapMaster $gate_master
+  set box [$ram_pin getBBox]
   set pin_x [expr {[ord::dbu_to_microns [$box xMax]] + 2.0}]
   set pin_y [ord::dbu_to_microns [$box yMin]]
-  set pin [sta::find_pin [[$iterm getInst] getName]/$clock_trunk_pin]
-  set name [string map {. _ [ _ ] _ \\ {}} [[$iterm getInst] getName]]
+  $gate setLocation [ord::microns_to_dbu $pin_x] [ord::microns_to_dbu $pin_y]
+  set name [string map {. _ [ _ ] _ \\ {}} [$gate getName]]
+  set pin [sta::find_pin [$gate getName]/$clock_trunk_pin]
   insert_buffer -buffer_cell [vt_cell BUFx8 SLVT] -net [get_nets [[$iterm getNet] getName]] \
-    -load_pins [list $pin] -location [list $pin_x $pin_y] \
+    -load_pins [list $pin] -location [list [expr {$pin_x + 2.0}] $pin_y] \
     -buffer_name ${name}_clock -net_name ${name}_clock
 }
-puts "clock: [expr {[llength $trunk_pins] / 2}] SRAMs hung on the trunk at the clock port"
+puts "clock: [expr {[llength $trunk_pins] / 2}] SRAM clock gates hung on the trunk at the clock port"

@@ -32,9 +32,10 @@ set max_routing_layer M6
 set place_density 0.60
 
 # Clock tree
-# Macro clock pins are hung on the trunk and not on the leaf clusters.
-set clock_trunk_masters [list $ram_master]
-set clock_trunk_pin clk
+# The SRAMs' clock gates are hung on the trunk and not on the leaf clusters.
+set clock_trunk_masters {ICG*}
+set clock_trunk_instances {*u_ram_gate*}
+set clock_trunk_pin CLK
 set clock_root_buffer [vt_cell BUFx16f SLVT]
 set clock_buffers [list [vt_cell BUFx4 SLVT] [vt_cell BUFx8 SLVT] [vt_cell BUFx12f SLVT] [vt_cell BUFx16f SLVT]]
 # The stock tree drove 16 leaf buffers from one net, and the leaves among the
