@@ -42,10 +42,12 @@ source flow/scan_restitch.tcl
 
 # Time the built tree
 # The constraints are read again, so the port delays take their reference
-# pins from the registers' mean arrival.
+# pins from the registers' mean arrival. The wires are estimated first,
+# because the reference register is picked once, as the SDC is read, and
+# sign-off picks it with its parasitics loaded.
 set ::clock_tree_built 1
-read_constraints func
 estimate_parasitics -placement
+read_constraints func
 report_clock_latency -clocks [all_clocks]
 report_worst_slack -max
 report_worst_slack -min

@@ -5,8 +5,6 @@ read_db $build_dir/6_final.odb
 set corner $::env(CORNER)
 set mode $::env(MODE)
 read_timing_views $corner
-set ::clock_tree_built 1
-read_constraints $mode
 
 # Extract the routed parasitics
 set spef $build_dir/6_final_[string tolower $corner].spef
@@ -14,6 +12,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
+
+# Read the constraints on the extracted wires
+# The port budgets' reference register is picked as the SDC is read, and
+# sign-off picks it with its parasitics loaded.
+set ::clock_tree_built 1
+read_constraints $mode
 
 set name 6_report_${mode}_[string tolower $corner]
 set report $build_dir/reports/$name.rpt

@@ -3,11 +3,15 @@
 source flow/setup.tcl
 read_db $build_dir/4_1_cts.odb
 read_repair_views
-set ::clock_tree_built 1
-read_constraints func
 set_cell_dont_use
 set_wire_parasitics
 set_routing_limits
+
+# Read the constraints on estimated wires
+# The port budgets' reference register is picked as the SDC is read.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints func
 rename_output_nets
 
 # Route
