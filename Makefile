@@ -222,8 +222,17 @@ $(1)-final: $$($(1)_build)/6_final.gds
 $(1)-report: $$($(1)_build)/reports/6_figures.txt
 $(1)-clean:
 	rm -rf $$($(1)_build)
+
+# Supply drop estimate on the global route, before detailed routing
+$(1)-grid-drop: $$($(1)_build)/5_1_grt.odb
+	$$(call openroad,$(1),5_1_grid_drop,grid_drop,STAGE=5_1_grt)
+	@for net in VDD VSS; do \
+	  $$(PYTHON) scripts/drop_map.py $$($(1)_build)/reports/5_1_grt_$$$${net}_voltage.csv --supply 0.7 \
+	    $$$$([ $$$$net = VSS ] && echo --ground) | sed "s/^/$$$$net /"; \
+	done | tee $$($(1)_build)/reports/5_1_grid_drop.txt
+
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global-place $(1)-stitch $(1)-place \
-  $(1)-cts $(1)-grt $(1)-drt $(1)-eco $(1)-fill $(1)-final $(1)-report $(1)-clean
+  $(1)-cts $(1)-grt $(1)-drt $(1)-eco $(1)-fill $(1)-final $(1)-report $(1)-clean $(1)-grid-drop
 endef
 
 $(foreach level,table_group match_resolve,$(eval $(call level_rules,$(level))))

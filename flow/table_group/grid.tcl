@@ -16,6 +16,16 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+
+# Rows east of each SRAM column
+# The strap beside each SRAM column falls inside its halo, so the rails there
+# ran 2.2 to 2.4 um to their first strap, and the clock buffers at those row
+# ends took the worst drop of the grid estimate on table_group_12c (0.50% on
+# VSS). A strap pair right at each row start feeds them.
+foreach row_start {17.82 52.704} {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 \
+    -offset [expr {$row_start + 0.1}] -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
