@@ -78,3 +78,8 @@ set scan_chains {clk {8 9} pclk {10} sens_clk {11}}
 # The scan outputs sit on the south edge, so the chains of a clock split
 # west and east and each runs north to south.
 set scan_split_axis x
+
+# Spare cells
+# About 1% of the top's own 15,000 cells, for a metal-only ECO
+set spare_cells {inverter 32 buffer 24 nand2 32 nor2 32 mux2 20 flop 10}
+set spare_clock clk

@@ -55,3 +55,8 @@ set scan_chains {clk {0 1}}
 # The scan ports sit at the middle of the east edge, so the chains split
 # north and south and each ends near them.
 set scan_split_axis y
+
+# Spare cells
+# About 1% of the group's 19,000 placed cells, for a metal-only ECO
+set spare_cells {inverter 40 buffer 32 nand2 40 nor2 40 mux2 24 flop 12}
+set spare_clock clk
