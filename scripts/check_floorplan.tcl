@@ -574,6 +574,84 @@ if {$chained != $scan_flops} {
   fault "[expr {$scan_flops - $chained}] scan flip-flops lie on no chain"
 }
 
+# Count the spare cells
+# The spares are placed at detailed placement, so they are counted only
+# with SPARES=1 and left out for the stitched database.
+set spare_minimum [dict create \
+  table_group {inverter 40 buffer 32 nand2 40 nor2 40 mux2 24 flop 12} \
+  match_resolve {inverter 32 buffer 24 nand2 32 nor2 32 mux2 20 flop 10}]
+set spare_families {INV inverter BUF buffer NAND2 nand2 NOR2 nor2 AO22 mux2 DFFHQN flop TIELO tie}
+set count_spares 0
+if {[info exists ::env(SPARES)] && $::env(SPARES) ne ""} {
+  set count_spares $::env(SPARES)
+}
+if {$count_spares ni {0 1}} {
+  abandon "SPARES is '$count_spares', not 0 or 1"
+}
+if {!$count_spares} {
+  puts "check: spare cells not counted (SPARES=1 counts them after detailed placement)"
+} else {
+  set spare_count [dict create]
+  set spare_used [dict create]
+  foreach type [dict keys [dict get $spare_minimum $level]] {
+    dict set spare_count $type 0
+    dict set spare_used $type 0
+  }
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocked [$inst getBBox] [$inst getName]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend blocked [$blockage getBBox] "a placement blockage"
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^([A-Z0-9]+?)(x|xp)[0-9p]+_ASAP7} $master -> family]
+        || ![dict exists $spare_families $family]} {
+      fault "$name is a $master, which is no spare type"
+      continue
+    }
+    set type [dict get $spare_families $family]
+    if {![$inst isPlaced]} {
+      fault "$name is not placed"
+      continue
+    }
+    set box [$inst getBBox]
+    foreach {other other_name} $blocked {
+      if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
+          && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+        fault "$name lies over $other_name"
+      }
+    }
+    if {$type eq "tie"} {
+      continue
+    }
+    if {$type eq "flop" && [clock_port [$inst findITerm CLK]] eq ""} {
+      fault "$name is clocked from no clock port"
+    }
+    dict incr spare_count $type
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict incr spare_used $type
+        break
+      }
+    }
+  }
+  dict for {type minimum} [dict get $spare_minimum $level] {
+    set count [dict get $spare_count $type]
+    puts "check: spare $type $count placed, [dict get $spare_used $type] in use (at least $minimum)"
+    if {$count < $minimum} {
+      fault "the level holds $count spare $type cells, fewer than $minimum"
+    }
+  }
+}
+
 # Report the verdict
 if {$faults} {
   puts "floorplan: $faults faults"
