@@ -295,3 +295,39 @@ document against an untimed reference model (tb/match_resolve_ref.sv). Its
 sustained workload run prints ``FIGURE lookups_per_cycle`` (1.0 required)
 and ``FIGURE latency_cycles`` (10 required) and gives the activity for power.
 The groups are tested where they stand, by the top's testbench.
+
+Spare cells
+-----------
+
+Each level carries spare cells, so that a change after release can be made
+in metal only. They are added at detailed placement, after scan stitching
+and before legalization, and are spread over tiles of 20 x 20 um in
+proportion to the logic cells that each tile holds. No spare is placed over
+a macro, the sensor halo or another blockage, so in the group the spares lie
+in the logic beside the spine edge and in the channel between the SRAM
+columns, and at the top they lie in the spine, most of them at its north
+and south ends beside the slot crossbar and the merge crossbar.
+
+================ ==================== ===================== =================
+Type             Cell                 ``table_group`` each  ``match_resolve``
+================ ==================== ===================== =================
+inverter         ``INVx2``            40                    32
+buffer           ``BUFx2``            32                    24
+nand2            ``NAND2x1``          40                    32
+nor2             ``NOR2x1``           40                    32
+mux2             ``AO22x1``           24                    20
+flop             ``DFFHQNx1``         12                    10
+total                                 188                   150
+================ ==================== ===================== =================
+
+The counts are about 1% of each level's logic cells and are the minimum
+that a placed level must hold. Every cell is of the first flavour in the
+flow's threshold list (LVT). The kit has no 2:1 multiplexer, so an AO22
+serves as one, with a spare inverter on the select. A spare is named
+``spare_<type>_<n>``. Its inputs are tied low by a ``TIELOx1`` of its own
+tile (``spare_tie_<n>``, at most 16 pins each) and its output is left open.
+The gates, the tie cells and their nets are set dont_touch, so that repair
+keeps them. The flip-flops are left free, because the clock tree builder
+stops on a dont_touch flop, and each is clocked from ``clk`` and gets a leaf
+of the tree. They are plain flops with their data tied, so they never become
+scan flops and lie on no chain.
