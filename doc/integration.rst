@@ -96,7 +96,7 @@ them by name (``spare_<type>_<n>``) near the logic of their tile, cut the
 inputs that you need from their tie net, and wire the inputs and the open
 output into the changed logic. The spare gates, their tie cells and the tie
 nets are dont_touch, and the database refuses to connect or disconnect their
-pins (ODB-0369, ODB-0370), so you clear that flag on what you rewire first.
+pins (ODB-0369 to ODB-0372), so you clear that flag on what you rewire first.
 A spare flip-flop already sits on a leaf of the ``clk`` tree, so it needs
 only its data and output wired, and it is not scanned. Only the changed nets
 are routed again, so the base layers, the outline and the pins stay as
