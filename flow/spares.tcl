@@ -28,7 +28,7 @@ if {$clock_bterm eq "NULL" || [$clock_bterm getNet] eq "NULL"} {
 }
 set clock_net [$clock_bterm getNet]
 
-# Collect the macros and blockages with a margin
+# Collect the macros and blockages with the floorplan's macro halo
 set margin [expr {round(1.08 * $dbu)}]
 set keep_out {}
 foreach inst [$block getInsts] {
