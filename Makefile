@@ -137,7 +137,7 @@ $$($(1)_build)/3_2_scan_stitch.odb: $$($(1)_build)/3_2_scan_stitch.stamp
 # Repair and detailed placement
 $$($(1)_build)/3_3_detail_place.stamp: $$($(1)_build)/3_2_scan_stitch.odb FORCE
 	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
-	  flow/detail_place.tcl $$(call sdc,$(1),func)
+	  flow/detail_place.tcl flow/spares.tcl $$(call sdc,$(1),func)
 $$($(1)_build)/3_3_detail_place.odb: $$($(1)_build)/3_3_detail_place.stamp
 	$$(call openroad,$(1),3_3_detail_place,detail_place)
 
@@ -268,7 +268,7 @@ doc/images/%_routed.png: $(BUILD)/%/6_final.gds doc/images/routed.py
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
 signoff_runs := $(BUILD)/signoff
-own_checks := four-state scan-shift check-faults-own \
+own_checks := four-state scan-shift check-faults-own check-spares \
   $(if $(wildcard flow/flat_timing.mk),flat-timing check-targets check-faults-flat)
 signoff-table_group: table_group-final views table_group-report
 	$(SIGNOFF) run signoff/table_group.toml --out $(signoff_runs)/table_group -j $(SIGNOFF_JOBS)

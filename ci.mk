@@ -26,8 +26,19 @@ ci-floorplan: table_group-stitch
 	  $(floorplan_check) || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "ci-floorplan: planted faults gave exit $$status, not 1"; exit 1; fi; \
 	echo "ci-floorplan: the planted faults failed the check, as they must"
+	@echo "ci-floorplan: the planted spare faults must fail the spare count"
+	@status=0; DATABASE=tests/cases/spares_missing.def SPARES=1 $(floorplan_check) > $(BUILD)/spares_missing.txt 2>&1 || status=$$?; \
+	grep -E '^(check: spare|FAULT|floorplan)' $(BUILD)/spares_missing.txt; \
+	if [ $$status -ne 1 ] || [ $$(grep -c -E '^FAULT: (spare_|the level holds .* spare)' $(BUILD)/spares_missing.txt) -ne 10 ]; then \
+	  echo "ci-floorplan: the planted spare faults gave exit $$status, or fewer than ten spare faults"; exit 1; fi; \
+	echo "ci-floorplan: the planted spare faults failed the check, as they must"
+
+# Count the spares of each finished level
+check-spares: table_group-final match_resolve-final
+	DATABASE=$(BUILD)/table_group/6_final.odb SPARES=1 $(floorplan_check)
+	DATABASE=$(BUILD)/match_resolve/6_final.odb SPARES=1 $(floorplan_check)
 
 ci: ci-function ci-place ci-early ci-floorplan
 	@echo "ci: 4 passed, 0 failed"
 
-.PHONY: ci ci-function ci-early ci-floorplan
+.PHONY: ci ci-function ci-early ci-floorplan check-spares

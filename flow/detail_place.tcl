@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 read_db $build_dir/3_2_scan_stitch.odb
+source flow/spares.tcl
 read_timing_views SS
 read_constraints func
 set_cell_dont_use
