@@ -44,6 +44,23 @@ foreach blockage [$block getBlockages] {
     [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
 
+# Keep the spares out of the pin patches
+# The cells at the pins are the densest to route: the group's detailed route
+# spent its last 30 iterations in the patch beside its slot inputs (run
+# table_group_12c).
+set pin_clearance [expr {round(10.0 * $dbu)}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend keep_out [list [expr {[$box xMin] - $pin_clearance}] [expr {[$box yMin] - $pin_clearance}] \
+        [expr {[$box xMax] + $pin_clearance}] [expr {[$box yMax] + $pin_clearance}]]
+    }
+  }
+}
+
 proc in_keep_out {x y keep_out} {
   foreach box $keep_out {
     lassign $box left bottom right top
