@@ -5,7 +5,9 @@ The plan was reviewed before design work by reading it against the
 requirements, hunting three kinds of failure: ordinary operation, limits,
 errors and mode changes, and budgets. A second reading of the plan added the
 cases R8 to R10, and the reset handshake analysis during the interface
-specification added R11. Each finding below was worked through as a concrete
+specification added R11. A review of the changes that the first full pass
+brought to the plan (the SRAM clock gate, the grid and the clock reference of
+the two levels) added R12 to R14. Each finding below was worked through as a concrete
 case, and the plan was fixed without easing a requirement. The last column
 names the test or run that covers it. Where that test has not yet passed, the
 open item is listed in ``signoff/pending``.
@@ -138,3 +140,52 @@ open item is listed in ``signoff/pending``.
        acknowledge for each request) gives a consistent response without one.
      - Testbench run ``test=core_reset``: back-to-back minimum-width core
        resets during APB writes. Passes.
+   * - R12
+     - High
+     - The worst drop of run table_group_10 (4.9 mV, 0.70%) sits at a clock
+       entry buffer 0.81 um inside the spine edge, beside the clock pin. A
+       pin-access strip without via stacks would make the rails under the
+       clock entry buffers, port registers and input hold buffers run the
+       width of the strip to a strap, about six times the run that the 2.7 um
+       pitch allows, at the node that already misses 0.5%.
+     - No via-free strip. The strap density stays or grows where the drop map
+       puts the current, and the crowding at the pin patch is removed by
+       fewer hold buffers (R13). The drop is estimated on each new grid at
+       global route, before detailed routing.
+     - ``make table_group-grid-drop`` on the global route of each rebuild,
+       recorded in runs/ (table_group_13), and the group's sign-off IR.
+   * - R13
+     - Medium
+     - The group's budgets count from its mean port-register arrival, 272.5 ps
+       after its pin in the routed repair of table_group_12c, while the top
+       balances its registers to the group pin plus the view's register
+       latency (224.3 + 188.6 ps in match_resolve_12). The slot registers
+       would then clock about 85 ps before the group's port registers, and a
+       positive input -min would be optimistic.
+     - Measured first. The group's own SDC drives its clock port from a
+       BUFx2, which adds 62 ps at SS (27 ps at FF) to every register's
+       arrival on the clock tree of table_group_13a, and the view is written
+       without that driver, so the two
+       figures differ by the driver and the levels share one reference. At FF
+       on match_resolve_12 the earliest slot or configuration bit reaches a
+       group 13.6 to 27.9 ps before the group's reference, so the input -min
+       stays 0 and the top's hold repair covers the difference through the
+       view's hold arcs.
+     - Flat timing at SS and FF on the final pair: level skew between spine
+       and group registers, and hold on the slot and configuration paths.
+       Hold buffers by class at each rebuild (runs table_group_13).
+   * - R14
+     - Medium
+     - Bus exclusivity limits valid records per bus, not reads of one macro.
+       Table 0 alone on macro 0, hitting every cycle, keeps its gate open
+       every cycle (3.18 mW). A group whose four tables sit on four buses
+       reads all four macros every cycle, 12.7 mW in one group's grid, and the
+       gate meets 2.0 mW only below about 61% duty.
+     - SRAM power is judged on the sustained workload, the source of activity
+       for power. The specification states the worst legal case and the bound
+       on the average. The grid is not thinned on the strength of the gate,
+       and the group's grid meets its IR share with all four macros read in
+       every cycle.
+     - check_targets on the group sign-off's SRAM instances, and a sign-off IR
+       run of the group on a bench run that reads its four macros in every
+       cycle.
