@@ -223,6 +223,11 @@ $(1)-report: $$($(1)_build)/reports/6_figures.txt
 $(1)-clean:
 	rm -rf $$($(1)_build)
 
+# Hold buffers by endpoint class, on the global route or a stage named by STAGE
+$(1)-hold-buffers:
+	@DATABASE=$$($(1)_build)/$$(or $$(STAGE),5_1_grt).odb $$(OPENROAD) -exit -no_init -no_splash \
+	  scripts/hold_buffers.tcl | grep hold_buffers
+
 # Supply drop estimate on the global route, before detailed routing
 $(1)-grid-drop: $$($(1)_build)/5_1_grt.odb
 	$$(call openroad,$(1),5_1_grid_drop,grid_drop,STAGE=5_1_grt)
@@ -232,7 +237,7 @@ $(1)-grid-drop: $$($(1)_build)/5_1_grt.odb
 	done | tee $$($(1)_build)/reports/5_1_grid_drop.txt
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global-place $(1)-stitch $(1)-place \
-  $(1)-cts $(1)-grt $(1)-drt $(1)-eco $(1)-fill $(1)-final $(1)-report $(1)-clean $(1)-grid-drop
+  $(1)-cts $(1)-grt $(1)-drt $(1)-eco $(1)-fill $(1)-final $(1)-report $(1)-clean $(1)-grid-drop $(1)-hold-buffers
 endef
 
 $(foreach level,table_group match_resolve,$(eval $(call level_rules,$(level))))
