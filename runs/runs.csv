@@ -40,3 +40,6 @@ match_resolve_12,match_resolve,clock tree (early views of table_group_12c),-13.3
 match_resolve_12,match_resolve,global route (early views of table_group_12c),20.1,0.0,15.0,0,,68988,81,ed3db63
 match_resolve_12,match_resolve,detailed route (early views of table_group_12c),-20.9,,3.9,0,0,68988,81,ed3db63
 match_resolve_12,match_resolve,routed repair: 30 cells (second route running at landing),,,,,,,,ed3db63
+table_group_13a,table_group,global route (buffer ahead of each SRAM gate; stopped),11.4,0.0,7.9,0,,8809,53,93ba84e
+table_group_13b,table_group,clock tree,-1.3,,12.6,,,8740,53,5a9ac87
+table_group_13b,table_group,global route,20.0,0.0,15.0,0,,8797,53,5a9ac87

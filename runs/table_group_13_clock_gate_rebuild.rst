@@ -1,0 +1,122 @@
+Table group 13: SRAM clock gates, chains by clock leaf and the grid beside the SRAMs
+===================================================================================
+
+Why the group was built again
+-----------------------------
+
+The sign-off power of table group 10 charged each SRAM 3.18 mW, 12.7 of the
+group's 19.1 mW, because the SRAM's view charges every clock edge whatever
+its chip enable. Each macro wrapper now gates its SRAM's clock with the chip
+enable (commit 3262289), so the group was built again from synthesis. The
+same rebuild takes the fixes that the first full pass called for:
+
+- The SRAM clock gates stand where the SRAM clock pins stood on the trunk:
+  the branch at the clock port drives each gate, and each gate (ICGx4) sits
+  beside its SRAM's clock pin.
+- Once the tree is built, each scan chain is walked again leaf by leaf
+  (``flow/scan_restitch.tcl``).
+- The flow picks the port budgets' reference register on estimated wires,
+  as sign-off picks it on extracted ones. Before, it was picked on bare
+  wires, and on the clock tree of table group 12c it lay 10 ps before the
+  mean at both corners.
+- A strap pair feeds the rows beside each SRAM column (below).
+- 188 spare cells and 34 tie cells, kept 10 um clear of the pins.
+
+Two runs were stopped at global route to judge them: 13a without spares and
+with a buffer ahead of each SRAM clock gate, and 13b with everything above.
+
+Hold buffers
+------------
+
+Table group 12c had 2,362 hold buffers after global route. Counting them by
+what each chain feeds (``make table_group-hold-buffers``) showed where they
+went. Of 2,839 scan links, 998 joined two flip-flops on one clock leaf and 3
+of those needed a buffer. 771 of the 1,839 links across leaves needed one.
+The chains now cross leaves 340 times in place of 1,840::
+
+    scan: chain 0 holds 1419 flip-flops, links across clock leaves 961 before and 181 after
+    scan: chain 1 holds 1420 flip-flops, links across clock leaves 879 before and 159 after
+
+In 13a each SRAM gate took the branch through a buffer of its own (43.9 ps
+at FF), and the SRAM inputs took hold buffers where 12c had none: 93 fed
+SRAM pins directly and 188 chains ended at the inverters ahead of them. 13b
+drives the gates straight from the branch.
+
+==================== ======================= =======================
+Class                table_group_12c (GRT)   table_group_13b (GRT)
+==================== ======================= =======================
+Scan inputs          1,098                   177
+Slot inputs          492                     480
+Configuration inputs 173                     129
+Other inputs         6                       5
+SRAM inputs          0                       63
+Other                593                     570
+All                  2,362                   1,424
+==================== ======================= =======================
+
+13a had 1,795. The slot inputs still take a third of the buffers, and they
+sit in the pin patch where table group 12c's detailed route spent its last
+30 iterations. Their 160 port registers clock 14.5 ps (SS) and 16.4 ps (FF)
+after the mean of all registers, against which the input -min of 0 counts,
+and with the uncertainty, the hold time and the 15 ps margin each needs about
+three buffers.
+
+The group's reference and the top's
+------------------------------------
+
+Measured on the clock tree of 13a, the BUFx2 that the group's own SDC puts on
+its clock port adds 62 ps at SS and 27 ps at FF to every register's arrival
+(mean 240.3 ps with it, 178.4 ps without it, at SS). The view is written
+without the driver, so the top and the group count from the same registers.
+At FF on the top of match resolve 12, the earliest slot or configuration bit
+reaches a group 13.6 to 27.9 ps before the group's reference, so the group
+has no room for a positive input -min. The top's hold repair meets that
+difference through the view's hold arcs.
+
+Grid
+----
+
+``make table_group-grid-drop`` solves both rails on the global route, with
+every SRAM clock at the full rate (each macro read in every cycle) and data
+at a tenth of the clock. On table group 12c the worst node sat at the row
+ends east of an SRAM column: the strap nearest that edge lies in the SRAM's
+halo and meets no rail, so the rails ran 2.2 to 2.4 um to their first
+strap, where the 2.7 um pitch otherwise feeds a rail from both sides at most
+1.35 um away. A strap pair now starts at each of those row ends.
+
+=========== ======== ================ ================ ================
+Run         Power    VDD worst drop   VSS worst drop   Worst node
+=========== ======== ================ ================ ================
+12c         27.8 mW  0.38%            0.50%            row end east of SRAM column
+13a         27.8 mW  0.33%            0.30%            row end east of SRAM column
+13b         27.7 mW  0.23%            0.23%            clock buffers mid block
+=========== ======== ================ ================ ================
+
+These are estimates on placement parasitics at the typical corner, with a
+flat activity, and not the sign-off figure.
+
+Global route
+------------
+
+=================================== ========== =========== =============
+Figure                              12c        13a         13b
+=================================== ========== =========== =============
+Setup before repair (ps)            -21.1      -44.6       -30.2
+Hold before repair (ps)             +11.6      -26.5       +8.5
+Setup after repair (ps)             +14.0      +11.4       +20.0
+Hold after repair (ps)              +13.2      +7.9        +15.0
+Usage (%)                           28.4       28.2        28.1
+Overflow                            0          0           0
+=================================== ========== =========== =============
+
+Detailed route of 13b started at 02:01 UTC.
+
+The top on the old views
+------------------------
+
+To try the flow's changes at the top before the group's final views exist,
+the top was built to global route on the views of table group 12c's first
+detailed route (build folder build_top13, 4 threads). The chains crossed
+leaves 256 times in place of 956, and the top's hold buffers fell from 1,747
+(match resolve 12) to 1,093, of which the scan inputs took 195 in place of
+856. Its global route repair ended at +20.8 ps setup and +15.0 ps hold.
