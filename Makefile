@@ -273,7 +273,7 @@ doc/images/%_routed.png: $(BUILD)/%/6_final.gds doc/images/routed.py
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
 signoff_runs := $(BUILD)/signoff
-own_checks := four-state scan-shift check-faults-own check-spares \
+own_checks := four-state scan-shift check-faults-own check-faults-targets check-spares \
   $(if $(wildcard flow/flat_timing.mk),flat-timing check-targets check-faults-flat)
 signoff-table_group: table_group-final views table_group-report
 	$(SIGNOFF) run signoff/table_group.toml --out $(signoff_runs)/table_group -j $(SIGNOFF_JOBS)

@@ -30,6 +30,8 @@ set sensor_drop_limit_pct 1.0
 set supply_volts 0.70
 set sram_budget_mw 2.0
 set sram_master fakeram_256x128
+set sram_count 4
+set sram_workload test=workload,seed=1
 set sensor_master vt_monitor
 set group_master table_group
 set flat_runs {func_ss func_ff shift_ss shift_ff}
@@ -373,10 +375,11 @@ foreach {net rail} [list VDD $supply_volts VSS 0.0] {
   }
 }
 
-# Report the SRAM power that the IR runs read
-# The platform view charges every clock edge, so about 3.2 mW per macro is
-# expected against the 2.0 mW of the specification (design review, R7).
+# Check the power of each SRAM on the sustained workload
+# A group run on another workload, such as the stress run for IR, is refused,
+# because the budget holds for the average of the sustained workload only.
 set target "SRAM power"
+set limit "at most $sram_budget_mw mW"
 if {$group_signoff_dir ne ""} {
   set file [newest $group_signoff_dir/power/instances.tsv]
 } else {
@@ -385,30 +388,46 @@ if {$group_signoff_dir ne ""} {
 if {$file eq ""} {
   unjudged $target "no power/instances.tsv"
 } else {
+  set report [file join [file dirname [file dirname $file]] report.json]
+  set workload ""
+  if {[file readable $report]} {
+    set channel [open $report]
+    regexp {on the run ([^\s"]+), mode} [read $channel] -> workload
+    close $channel
+  }
   puts "check_targets: reading $file"
-  if {[catch {read_table $file \t} table]} {
+  if {$workload eq ""} {
+    unjudged $target "no workload named in $report"
+  } elseif {$workload ne $sram_workload} {
+    unjudged $target "run on $workload, not $sram_workload"
+  } elseif {[catch {read_table $file \t} table]} {
     puts "check_targets: $table"
     unjudged $target "unreadable"
   } else {
     lassign $table header rows
-    set powers {}
-    if {"cell" in $header && "total_w" in $header} {
+    set powers [dict create]
+    set unreadable 0
+    if {"instance" in $header && "cell" in $header && "total_w" in $header} {
       foreach row $rows {
-        if {[dict get $row cell] eq $sram_master && [string is double -strict [dict get $row total_w]]} {
-          lappend powers [expr {1e3 * [dict get $row total_w]}]
+        if {[dict get $row cell] ne $sram_master} {
+          continue
+        }
+        if {[string is double -strict [dict get $row total_w]]} {
+          dict set powers [dict get $row instance] [expr {1e3 * [dict get $row total_w]}]
+        } else {
+          incr unreadable
         }
       }
     }
-    if {![llength $powers]} {
-      unjudged $target "no $sram_master rows"
+    if {$unreadable} {
+      unjudged $target "$unreadable $sram_master rows without a power"
+    } elseif {[dict size $powers] != $sram_count} {
+      unjudged $target "[dict size $powers] $sram_master rows, not $sram_count"
     } else {
-      set mean [expr {[tcl::mathop::+ {*}$powers] / [llength $powers]}]
-      set most [tcl::mathfunc::max {*}$powers]
-      judge $target [format "%.2f mW mean, %.2f max, %d" $mean $most [llength $powers]] \
-        "reported, spec $sram_budget_mw mW" 1
-      if {$mean > $sram_budget_mw} {
-        puts [format "note: the SRAMs draw %.2f mW each in the view that sign-off reads, %.2f mW above the specification's %.1f mW" \
-          $mean [expr {$mean - $sram_budget_mw}] $sram_budget_mw]
+      puts "check_targets: SRAM power on $workload"
+      dict for {instance power} $powers {
+        judge "SRAM power, [lindex [split $instance .] 0]" [format "%.2f mW" $power] $limit \
+          [expr {$power <= $sram_budget_mw}]
       }
     }
   }

@@ -2,6 +2,7 @@
 
 BUILD ?= build
 PYTHON ?= python3
+OPENROAD ?= openroad
 checks_build := $(BUILD)/checks
 
 # Final netlist and chain report of a level
@@ -71,4 +72,13 @@ check-faults-own: four-state table_group-scan-shift
 	$(call expect_failure,scan_shift_fault,$(scan_shift_fault),chain 1: FAIL. [0-9]+ of [0-9]+ bits wrong)
 	@echo "check-faults-own: PASS"
 
-.PHONY: four-state scan-shift table_group-scan-shift match_resolve-scan-shift check-faults-own
+# Group runs for the SRAM power target: one macro over its budget, and a run
+# on the stress workload, which the target refuses
+check_targets = GROUP_SIGNOFF_DIR=tests/cases/$(1)/table_group $(OPENROAD) -exit -no_init -no_splash scripts/check_targets.tcl
+
+check-faults-targets:
+	$(call expect_failure,sram_power_fault,$(call check_targets,check_targets_sram),SRAM power. g_macro\[2\] +2\.41 mW +at most 2\.0 mW +FAIL)
+	$(call expect_failure,sram_workload_fault,$(call check_targets,check_targets_sram_stress),SRAM power +- +run on test=stress.seed=12. not test=workload.seed=1 FAIL)
+	@echo "check-faults-targets: PASS"
+
+.PHONY: four-state scan-shift table_group-scan-shift match_resolve-scan-shift check-faults-own check-faults-targets
