@@ -995,6 +995,108 @@ module match_resolve_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Run: stress, every macro of group 0 read in every cycle
+  // ---------------------------------------------------------------------
+
+  localparam int STRESS_WINDOW = 2000;
+
+  task automatic configure_stress();
+    int map [NUM_SLOTS];
+    int macros [MACROS_PER_GROUP];
+    int buses [B];
+
+    // Permute the slot crossbar
+    for (int s = 0; s < NUM_SLOTS; s++)
+      map[s] = s;
+    map.shuffle();
+    set_slot_map(map);
+
+    // Give each table of group 0 its own macro, slot and bus, with the block
+    // on its slot hitting in every cycle
+    for (int m = 0; m < MACROS_PER_GROUP; m++)
+      macros[m] = m;
+    macros.shuffle();
+    for (int b = 0; b < B; b++)
+      buses[b] = b;
+    buses.shuffle();
+    for (int t = 0; t < TABLES_PER_GROUP; t++) begin
+      bench_ctrl[t] = (macros[t] << 8) | ($urandom_range(3, 0) << 4);
+      write_register(ctrl_address(t), bench_ctrl[t]);
+      write_register(owner_address(macros[t]), 32'h100 | t);
+      table_first[t] = t;
+      table_last[t] = t;
+      write_register(slots_address(t), (t << 8) | t);
+      write_register(table_bus_address(t), 32'h100 | buses[t]);
+      set_fields(t, 0);
+      block_rate[map[t]] = 100;
+    end
+
+    // Write the rows that the index pools reach
+    for (int t = 0; t < NUM_TABLES; t++)
+      row_tables[t] = (t < TABLES_PER_GROUP);
+    set_pools(8);
+    write_reachable_rows(256);
+    note($sformatf("stress: %0d transfers so far, indirection rows written", transfers));
+
+    for (int t = 0; t < TABLES_PER_GROUP; t++)
+      enable_table(t, 1);
+    enabled_tables = TABLES_PER_GROUP;
+  endtask
+
+  // A table of group 0 that delivers a valid record for every lookup of the
+  // window has had its macro read in every cycle, because it owns that macro
+  // alone and each hit is in range.
+  task automatic run_stress();
+    longint reads;
+    longint others;
+    logic [31:0] data;
+    configure_stress();
+    traffic = TRAFFIC_RANDOM;
+    repeat (20) @(posedge clk);
+    model.window_start = clk_edge + 1;
+    window_start_time = $time;
+    note($sformatf("stress: window of %0d cycles from edge %0d", STRESS_WINDOW, model.window_start));
+    repeat (STRESS_WINDOW) @(posedge clk);
+    model.window_end = clk_edge + 1;
+    window_end_time = $time;
+    repeat (14) @(posedge clk);
+    traffic = TRAFFIC_OFF;
+    repeat (14) @(posedge clk);
+
+    // Check that each macro of group 0 was read in every cycle of the window
+    reads = 0;
+    others = 0;
+    for (int t = 0; t < NUM_TABLES; t++)
+      if (t < TABLES_PER_GROUP)
+        reads += model.table_records[t];
+      else
+        others += model.table_records[t];
+    for (int t = 0; t < TABLES_PER_GROUP; t++)
+      if (model.table_records[t] != STRESS_WINDOW)
+        fail($sformatf("stress: table %0d delivered %0d valid records in %0d cycles", t, model.table_records[t],
+                       STRESS_WINDOW));
+    if (others != 0)
+      fail($sformatf("stress: the disabled tables delivered %0d valid records", others));
+    note($sformatf("stress: valid records of group 0 in %0d cycles: %0d, %0d, %0d, %0d", STRESS_WINDOW,
+                   model.table_records[0], model.table_records[1], model.table_records[2], model.table_records[3]));
+    $display("FIGURE window_start_ns %0d", window_start_time / 1000);
+    $display("FIGURE window_end_ns %0d", window_end_time / 1000);
+    $display("FIGURE macro_reads_per_cycle %0.3f", real'(reads) / real'(STRESS_WINDOW));
+    if (model.unchecked_fields > 0)
+      fail($sformatf("stress: %0d records read rows that were never written", model.unchecked_fields));
+
+    // Check that no configuration fault was flagged
+    read_register(BUS_COLLISION, data);
+    if (data != 0)
+      fail($sformatf("stress: BUS_COLLISION %08h", data));
+    for (int t = 0; t < TABLES_PER_GROUP; t++) begin
+      read_register(status_address(t), data);
+      if (data != 0)
+        fail($sformatf("stress: table %0d RANGE_ERROR", t));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
   // Run: entry sizes, field extremes, misses
   // ---------------------------------------------------------------------
 
@@ -2428,6 +2530,7 @@ module match_resolve_tb;
       "errors": run_errors();
       "test_mode": run_test_mode();
       "slow_core": run_slow_core();
+      "stress": run_stress();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1,0 +1,72 @@
+# Table group under the stress activity for IR
+# The group's own configuration is repeated here because an included [power]
+# cannot be overridden. Keep the two files alike outside [power].
+
+include = "signoff/table_group.limits.toml"
+design = "designs/table_group.json"
+
+[files]
+synth = "build/table_group/1_synth.v"
+odb = "build/table_group/6_final.odb"
+gds = "build/table_group/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/table_group.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/table_group.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+# The group is tested where it stands, so the top's monitor needs its model
+[[macro]]
+name = "vt_monitor"
+lef = "ip/vt_monitor/vt_monitor.lef"
+lib = { slow = "ip/vt_monitor/vt_monitor_ss.lib", typical = "ip/vt_monitor/vt_monitor_tt.lib", fast = "ip/vt_monitor/vt_monitor_ff.lib" }
+model = ["models/vt_monitor.sv"]
+
+# Port budgets of the partition, derived from the top level's wires
+[[timing.port]]
+name = "slot_*"
+modes = ["func"]
+input_pct = [0.0, 45.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "record_*"
+modes = ["func"]
+output_pct = [0.0, 55.0]
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched into chains after synthesis"
+
+# Activity of the stress run's measured window, taken at u_group0, where all
+# four macros are read in every cycle
+[power]
+workload = "+test=stress +seed=12"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
