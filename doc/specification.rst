@@ -212,10 +212,38 @@ and M8 and M9 straps fed at the chip's bump points. The static IR drop limit of
 2% per rail is shared as 0.5% inside a group and 1.5% at the top, because the
 drops of the two levels add. The sensor's supply pins get at most 1%.
 
-The specification gives 2.0 mW per SRAM, but the platform's SRAM view charges
-1.345 pJ on every clock edge whatever the chip enable, about 3.2 mW per macro
-at 1.125 GHz with leakage. Sign-off reads that view, so both grids are sized
-for 3.2 mW per macro, which is conservative against 2.0 mW.
+SRAM power
+~~~~~~~~~~
+
+The platform's SRAM view charges 1.345 pJ on every clock edge whatever the
+chip enable, so each macro's clock passes through its own clock gate
+(``u_ram_gate`` in ``tg_macro``). The gate is enabled by the registered chip
+enable and passes only the edges at which the macro is read or written. Its
+test enable takes ``scan_en``, so the macro is clocked on every edge during
+shift.
+
+Each SRAM instance may draw at most 2.0 mW. The figure is judged on the
+sustained workload, which is the run of the testbench that gives the activity
+for power, and is read from each macro's row of the group's power report. You
+judge it with ``make check-targets``, which fails any instance above the
+budget and refuses a report that was made on another workload.
+
+The budget holds on average and not for every traffic pattern. The worst legal
+case is one macro read in every cycle, which draws what every macro drew
+before the gate, 3.18 mW on the SRAM's typical view (run table_group_10). That
+figure is an estimate, because the macro has a typical view only. On average,
+at most 8 records leave the block per cycle, one per result bus, and they are
+read from 16 macros, so a macro is read in at most half of the cycles. That
+gives about 1.66 mW per macro on the same view (half of the 3.05 mW dynamic
+power plus 0.13 mW of leakage).
+
+The group's grid is not thinned on the strength of the gate. Both grids
+stay sized for every macro read in every cycle. The group's IR drop is also
+judged on a stress run of the testbench (``+test=stress``), in which all four
+macros of ``u_group0`` are read in every cycle of the measured window, with
+its own sign-off configuration of the group for power and IR. That run needs
+the group's final database built from the gated RTL and has not been made
+yet.
 
 Timing budgets
 --------------
