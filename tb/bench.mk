@@ -14,7 +14,7 @@ BENCH_FILES := tb/match_resolve_ref.sv tb/match_resolve_tb.sv
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
-	-Wno-TIMESCALEMOD -Wno-SPECIFYIGN -j $(BENCH_JOBS) --top-module $(BENCH_TOP)
+	-Wno-TIMESCALEMOD -Wno-SPECIFYIGN -j $(BENCH_JOBS)
 
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
@@ -32,13 +32,18 @@ BENCH_ARGS_test_mode := +test=test_mode +seed=10
 BENCH_ARGS_slow_core := +test=slow_core +seed=11 +clk_ps=20011
 BENCH_ARGS_stress := +test=stress +seed=12
 
-.PHONY: bench bench-build $(addprefix bench-,$(BENCH_TESTS))
+# Group testbench at the group's own ports, from random power-up states
+GROUP_BENCH_TOP := table_group_tb
+GROUP_BENCH_RUNS := 1 2 3
+GROUP_BENCH_BINARY := $(BENCH_DIR)/group_obj/V$(GROUP_BENCH_TOP)
+
+.PHONY: bench bench-build bench-group $(addprefix bench-,$(BENCH_TESTS)) $(addprefix bench-group-,$(GROUP_BENCH_RUNS))
 
 bench-build: $(BENCH_BINARY)
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/bench.mk
 	mkdir -p $(BENCH_DIR)
-	verilator $(BENCH_FLAGS) --Mdir $(BENCH_DIR)/obj $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) \
+	verilator $(BENCH_FLAGS) --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) \
 		> $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 # Run one entry; the log keeps every error, and the verdict is its last line
@@ -47,4 +52,17 @@ $(addprefix bench-,$(BENCH_TESTS)): bench-%: $(BENCH_BINARY)
 	@$(BENCH_BINARY) $(BENCH_ARGS_$*) +period_ns=0.889 +verilator+error+limit+50 > $(BENCH_DIR)/$*.log 2>&1; \
 		grep -E "^(FIGURE|BENCH)" $(BENCH_DIR)/$*.log; grep -q "^BENCH PASS" $(BENCH_DIR)/$*.log
 
-bench: $(addprefix bench-,$(BENCH_TESTS))
+bench: $(addprefix bench-,$(BENCH_TESTS)) bench-group
+
+$(GROUP_BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) tb/table_group_tb.sv tb/bench.mk
+	mkdir -p $(BENCH_DIR)
+	verilator $(BENCH_FLAGS) --top-module $(GROUP_BENCH_TOP) --Mdir $(BENCH_DIR)/group_obj $(BENCH_CELLS) \
+		$(BENCH_RTL) $(BENCH_MODELS) tb/table_group_tb.sv > $(BENCH_DIR)/group_build.log 2>&1 \
+		|| (tail -40 $(BENCH_DIR)/group_build.log; exit 1)
+
+$(addprefix bench-group-,$(GROUP_BENCH_RUNS)): bench-group-%: $(GROUP_BENCH_BINARY)
+	@echo "bench: group run $* (+seed=$* +verilator+rand+reset+2 +verilator+seed+$*)"
+	@$(GROUP_BENCH_BINARY) +seed=$* +verilator+rand+reset+2 +verilator+seed+$* +period_ns=0.889 \
+		> $(BENCH_DIR)/group_$*.log 2>&1; grep -E "^BENCH" $(BENCH_DIR)/group_$*.log; grep -q "^BENCH PASS" $(BENCH_DIR)/group_$*.log
+
+bench-group: $(addprefix bench-group-,$(GROUP_BENCH_RUNS))
