@@ -1,4 +1,4 @@
-# Group views for the top
+# Level views for the level above
 
 source flow/setup.tcl
 read_db $build_dir/6_final.odb
@@ -12,7 +12,35 @@ set ::clock_tree_built 1
 set ::writing_timing_view 1
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
+
+# Keep the port delays aside
+# They count from the mean register arrival and do not change the model. Each
+# port's clock is kept, so that its setup and hold can be timed from the
+# clock edge below.
+set port_clocks [dict create]
+proc record_port_delay {args} {
+  set clock ""
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    if {[lindex $args $index] eq "-clock"} {
+      set clock [lindex $args [incr index]]
+    }
+  }
+  foreach port [get_ports [lindex $args end]] {
+    set name [get_full_name $port]
+    if {$clock ne "" && ![dict exists $::port_clocks $name]} {
+      dict set ::port_clocks $name $clock
+    }
+  }
+}
+rename set_input_delay sdc_set_input_delay
+rename set_output_delay sdc_set_output_delay
+proc set_input_delay {args} { record_port_delay {*}$args }
+proc set_output_delay {args} { record_port_delay {*}$args }
 read_constraints func
+rename set_input_delay {}
+rename set_output_delay {}
+rename sdc_set_input_delay set_input_delay
+rename sdc_set_output_delay set_output_delay
 
 # Free the scan enable, so the scan arcs stay in the view for the top's shift
 # mode. The reset bypass stays off: in test mode it feeds every reset flop
@@ -30,6 +58,14 @@ puts "views: writing $spef"
 write_spef $spef
 read_spef $spef
 
+# Write the timing view of this corner
+# The model is written before anything times the design. After a timing
+# update, write_timing_model gave every clock-to-output of the final group
+# of run table_group_10 27.5 ps more at SS than the nominal figure.
+set liberty $build_dir/views/${design_name}_$suffix.lib
+puts "views: writing $liberty"
+write_timing_model -library_name ${design_name}_$suffix -cell_name $design_name $liberty
+
 # Write the registers' mean clock latency for the top's trunk
 # The view's clock tree paths run from the SRAM clocks to the latest
 # register, so they do not give the registers' own latency.
@@ -39,28 +75,111 @@ puts $channel [format %.1f [mean_clock_arrival clk]]
 close $channel
 puts "views: register latency [format %.1f [mean_clock_arrival clk]] ps at $corner"
 
-# Write the timing view of this corner
-set liberty $build_dir/views/${design_name}_$suffix.lib
-puts "views: writing $liberty"
-write_timing_model -library_name ${design_name}_$suffix -cell_name $design_name $liberty
+# Time each data input from its clock edge at several slews
+# write_timing_model leaves out the derates, so its setup and hold are
+# nominal, about 20 ps below the derated figures on the final group of run
+# table_group_10 at SS, and it takes them at an ideal input slew. The level
+# above derates the view's delay arcs but never its checks, so each check is
+# replaced by a table of its derated figures over the input slew.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+set data_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} {
+    continue
+  }
+  if {![dict exists $port_clocks $name]} {
+    utl::error FLW 60 "input $name has no input delay, so its view checks cannot be timed"
+  }
+  set_input_delay 0 -clock [dict get $port_clocks $name] $port
+  lappend data_inputs $port
+}
 
-# Bound the slew at the data inputs
-# write_timing_model gives each input's setup and hold as one number, taken
-# at an ideal input slew, and no slew limit. On the top's first route a scan
-# input arrived at 533 ps of slew, and flat timing read that path 90 ps worse
-# than the view (run match_resolve_10). The limit keeps the top's drivers
-# near the view's own slew, and sign-off checks it.
-set input_slew_limit 100.0
+proc derated_check {port check edge} {
+  set side [dict get {setup max hold min} $check]
+  set slack [get_property $port slack_${side}_$edge]
+  if {$slack eq "INF" || $slack eq "-INF" || abs($slack) > 1e6} {
+    return ""
+  }
+  if {$check eq "setup"} {
+    set period [get_property [get_clocks [dict get $::port_clocks [get_full_name $port]]] period]
+    return [format %.5f [expr {$period - $slack}]]
+  }
+  return [format %.5f [expr {-$slack}]]
+}
+
+set check_slews {5.0 20.0 50.0 100.0}
+set checks [dict create]
+foreach slew $check_slews {
+  set_input_transition $slew $data_inputs
+  foreach port $data_inputs {
+    set name [get_full_name $port]
+    foreach check {setup hold} {
+      foreach edge {rise fall} {
+        dict lappend checks "$name $check $edge" [derated_check $port $check $edge]
+      }
+    }
+  }
+}
+puts "views: [llength $data_inputs] data inputs timed at [join $check_slews {, }] ps of slew"
+
+# Rewrite the view's checks and bound the slew at its data inputs
+# The slew limit is the last slew of the check tables. On the top's first
+# route a scan input arrived at 533 ps of slew, and flat timing read that
+# path 90 ps worse than the view (run match_resolve_10).
+set input_slew_limit [lindex $check_slews end]
 set channel [open $liberty]
 set text [read $channel]
 close $channel
 set limited 0
+set replaced 0
+set kept 0
+set shifts {}
 set lines {}
 set pin ""
+set check ""
 foreach line [split $text \n] {
-  regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+  if {[regexp {^\s*lu_table_template\(template_1\)} $line]} {
+    lappend lines "  lu_table_template(check_slew) \{"
+    lappend lines "    variable_1 : constrained_pin_transition;"
+    lappend lines "    index_1(\"[join $check_slews {, }]\");"
+    lappend lines "  \}"
+  }
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set check ""
+  } elseif {[regexp {^\s*bus\(} $line]} {
+    set pin ""
+  } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set check ""
+  } elseif {$check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent edge]} {
+    set constraint_edge $edge
+    set constraint_line [llength $lines]
+  } elseif {$check ne "" && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent value]} {
+    set derated {}
+    set key "$pin $check $constraint_edge"
+    if {[dict exists $checks $key] && "" ni [dict get $checks $key]} {
+      set derated [dict get $checks $key]
+    }
+    if {![llength $derated]} {
+      incr kept
+    } else {
+      lappend shifts [expr {[lindex $derated 0] - $value}]
+      lset lines $constraint_line [string map {(scalar) (check_slew)} [lindex $lines $constraint_line]]
+      lappend lines "${indent}index_1(\"[join $check_slews {, }]\");"
+      set line "${indent}values(\"[join $derated {, }]\");"
+      incr replaced
+    }
+  }
   lappend lines $line
-  if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ne "clk"} {
+  if {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent] && $pin ni $clock_ports} {
     lappend lines "${indent}max_transition : $input_slew_limit;"
     incr limited
   }
@@ -68,11 +187,88 @@ foreach line [split $text \n] {
 set channel [open $liberty w]
 puts -nonewline $channel [join $lines \n]
 close $channel
+if {![llength $shifts]} {
+  utl::error FLW 61 "no setup or hold value of $liberty was replaced"
+}
+set mean_shift [expr {[tcl::mathop::+ {*}$shifts] / [llength $shifts]}]
+puts [format "views: %d setup and hold values made derated tables, which at %.0f ps of slew lie %+.1f ps above the nominal value on average and %+.1f ps at most, %d kept nominal for want of a path" \
+  $replaced [lindex $check_slews 0] $mean_shift [tcl::mathfunc::max {*}$shifts] $kept]
 puts "views: $limited data inputs limited to $input_slew_limit ps of slew"
 report_clock_latency -clocks [all_clocks]
 
-# Write the abstract once
+# Write the abstract once and check its pins
+# Signal pins must lie on the level's edges and layers, and every supply on
+# the layers that the level above joins.
 if {$corner eq "SS"} {
-  puts "views: writing $build_dir/views/$design_name.lef"
-  write_abstract_lef -bloat_occupied_layers $build_dir/views/$design_name.lef
+  set abstract $build_dir/views/$design_name.lef
+  puts "views: writing $abstract"
+  write_abstract_lef -bloat_occupied_layers $abstract
+
+  set pin_plan {
+    table_group {edges {east} layers {M4} supplies {M6}}
+    match_resolve {edges {north south} layers {M5 M7} supplies {M8 M9}}
+  }
+  set plan [dict get $pin_plan $level]
+  set channel [open $abstract]
+  set text [read $channel]
+  close $channel
+  if {![regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $text -> width height]} {
+    utl::error FLW 62 "$abstract gives no size"
+  }
+  set misplaced {}
+  set signal_pins 0
+  set supply_layers [dict create VDD {} VSS {}]
+  set name ""
+  foreach line [split $text \n] {
+    if {[regexp {^  PIN (\S+)} $line -> name]} {
+      set use SIGNAL
+      set layer ""
+      continue
+    }
+    if {$name eq ""} {
+      continue
+    }
+    if {[regexp {^  END } $line]} {
+      if {$use eq "SIGNAL"} {
+        incr signal_pins
+      }
+      set name ""
+    } elseif {[regexp {USE (\S+) ;} $line -> use]} {
+    } elseif {[regexp {LAYER (\S+) ;} $line -> layer]} {
+      if {$use in {POWER GROUND} && [dict exists $supply_layers $name] && $layer ni [dict get $supply_layers $name]} {
+        dict lappend supply_layers $name $layer
+      }
+    } elseif {$use eq "SIGNAL" && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+      set touched {}
+      if {$x1 <= 0} { lappend touched west }
+      if {$x2 >= $width} { lappend touched east }
+      if {$y1 <= 0} { lappend touched south }
+      if {$y2 >= $height} { lappend touched north }
+      set on_edge 0
+      foreach edge $touched {
+        if {$edge in [dict get $plan edges]} {
+          set on_edge 1
+        }
+      }
+      if {!$on_edge || $layer ni [dict get $plan layers]} {
+        lappend misplaced "$name ($layer at $x1 $y1)"
+      }
+    }
+  }
+  puts "views: $signal_pins signal pins in the abstract, [llength $misplaced] off the [join [dict get $plan edges] { and }] edges or off [join [dict get $plan layers] { and }]"
+  if {[llength $misplaced]} {
+    utl::error FLW 63 "[llength $misplaced] abstract pins lie off the plan, for example [lrange $misplaced 0 2]"
+  }
+  dict for {supply layers} $supply_layers {
+    set missing {}
+    foreach layer [dict get $plan supplies] {
+      if {$layer ni $layers} {
+        lappend missing $layer
+      }
+    }
+    puts "views: supply $supply on [join [lsort $layers] {, }]"
+    if {[llength $missing]} {
+      utl::error FLW 64 "the abstract's $supply pin has no shape on [join $missing { and }]"
+    }
+  }
 }
