@@ -82,13 +82,31 @@ puts "views: register latency [format %.1f [mean_clock_arrival clk]] ps at $corn
 # above derates the view's delay arcs but never its checks, so each check is
 # replaced by a table of its derated figures over the input slew.
 set clock_ports {}
+set clock_port_of [dict create]
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_ports [get_full_name $source]
+    dict set clock_port_of [get_name $clock] [get_full_name $source]
   }
 }
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
+
+# Drop the crossings while the checks are timed
+# Each check belongs to its port's own clock, and the bound of a crossing
+# would otherwise set it.
+set clock_names {}
+foreach clock [all_clocks] {
+  lappend clock_names [get_name $clock]
+}
+foreach launch $clock_names {
+  foreach capture $clock_names {
+    if {$launch ne $capture} {
+      set_false_path -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+  }
+}
+
 set data_inputs {}
 foreach port [all_inputs] {
   set name [get_full_name $port]
@@ -141,7 +159,9 @@ close $channel
 set limited 0
 set replaced 0
 set kept 0
+set foreign 0
 set shifts {}
+set related ""
 set lines {}
 set pin ""
 set check ""
@@ -156,9 +176,15 @@ foreach line [split $text \n] {
     set check ""
   } elseif {[regexp {^\s*bus\(} $line]} {
     set pin ""
+  } elseif {[regexp {related_pin : "([^"]+)";} $line -> related]} {
   } elseif {[regexp {timing_type : (setup|hold)_rising;} $line -> check]} {
+    if {![dict exists $port_clocks $pin] || [dict get $clock_port_of [dict get $port_clocks $pin]] ne $related} {
+      set check ""
+      incr foreign
+    }
   } elseif {[regexp {^\s*timing\(\)} $line]} {
     set check ""
+    set related ""
   } elseif {$check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent edge]} {
     set constraint_edge $edge
     set constraint_line [llength $lines]
@@ -171,7 +197,7 @@ foreach line [split $text \n] {
     if {![llength $derated]} {
       incr kept
     } else {
-      lappend shifts [expr {[lindex $derated 0] - $value}]
+      lappend shifts [list [expr {[lindex $derated 0] - $value}] "$check of $pin, data $constraint_edge"]
       lset lines $constraint_line [string map {(scalar) (check_slew)} [lindex $lines $constraint_line]]
       lappend lines "${indent}index_1(\"[join $check_slews {, }]\");"
       set line "${indent}values(\"[join $derated {, }]\");"
@@ -190,9 +216,14 @@ close $channel
 if {![llength $shifts]} {
   utl::error FLW 61 "no setup or hold value of $liberty was replaced"
 }
-set mean_shift [expr {[tcl::mathop::+ {*}$shifts] / [llength $shifts]}]
-puts [format "views: %d setup and hold values made derated tables, which at %.0f ps of slew lie %+.1f ps above the nominal value on average and %+.1f ps at most, %d kept nominal for want of a path" \
-  $replaced [lindex $check_slews 0] $mean_shift [tcl::mathfunc::max {*}$shifts] $kept]
+set sorted [lsort -real -decreasing -index 0 $shifts]
+set mean_shift [expr {[tcl::mathop::+ {*}[lmap shift $shifts {lindex $shift 0}]] / [llength $shifts]}]
+puts [format "views: %d setup and hold values made derated tables, which at %.0f ps of slew lie %+.1f ps above the nominal value on average" \
+  $replaced [lindex $check_slews 0] $mean_shift]
+foreach shift [lrange $sorted 0 2] {
+  puts [format "views: %+.1f ps at the %s" {*}$shift]
+}
+puts "views: $kept checks kept nominal for want of a path, $foreign checks on another clock than their port's kept nominal"
 puts "views: $limited data inputs limited to $input_slew_limit ps of slew"
 report_clock_latency -clocks [all_clocks]
 

@@ -315,6 +315,20 @@ unset_case_analysis [get_ports scan_en]
 set_clock_uncertainty -setup 0 [all_clocks]
 set_clock_uncertainty -hold 0 [all_clocks]
 
+# Drop the crossings
+# The view's checks belong to each port's own clock, as the flow writes them.
+set clock_names {}
+foreach clock [all_clocks] {
+  lappend clock_names [get_name $clock]
+}
+foreach launch $clock_names {
+  foreach capture $clock_names {
+    if {$launch ne $capture} {
+      set_false_path -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+  }
+}
+
 # Time every port from its clock edge
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -381,6 +395,23 @@ proc figure {value} {
   return [format %.2f $value]
 }
 
+proc drives_a_load {port} {
+  set net [get_nets -quiet [get_full_name $port]]
+  if {$net eq ""} {
+    return 1
+  }
+  set found 0
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_load] && [$pin is_leaf]} {
+      set found 1
+    }
+  }
+  $pins finish
+  return $found
+}
+
 set channel [open $out_dir/$side.txt w]
 foreach entry $timed {
   lassign $entry direction name port
@@ -388,6 +419,12 @@ foreach entry $timed {
   set period [dict get $periods $clock]
   set setup_slack [figure [get_property $port slack_max]]
   set hold_slack [figure [get_property $port slack_min]]
+
+  # Take an input that drives nothing as untimed, where the timer gives a slack of zero
+  if {$direction eq "input" && ![drives_a_load $port]} {
+    set setup_slack none
+    set hold_slack none
+  }
   if {$direction eq "input"} {
     set setup [expr {$setup_slack eq "none" ? "none" : [format %.2f [expr {$period - $setup_slack}]]}]
     set hold [expr {$hold_slack eq "none" ? "none" : [format %.2f [expr {-$hold_slack}]]}]
