@@ -23,7 +23,7 @@ flat-timing:
 	      TOP_NETLIST=$(call flat_netlist,match_resolve) GROUP_NETLIST=$(call flat_netlist,table_group) \
 	      TOP_SPEF=$(call flat_spef,match_resolve,$$corner) GROUP_SPEF=$(call flat_spef,table_group,$$corner) \
 	      $(STA) -no_splash -exit scripts/flat_timing.tcl 2>&1 | tee $(flat_build)/logs/$${mode}_$$corner.log \
-	      | grep -E '^(flat_timing|FAIL|note|level|spine|u_group)' || status=1; \
+	      | grep -E '^(flat_timing|FAIL|note|level|spine|u_group|copy)' || status=1; \
 	  done; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "flat-timing: FAIL"; exit 1; fi; \
@@ -105,6 +105,10 @@ check-faults-flat: $(flat_fault_inputs)
 	  $(call flat_fault_run,flat_spef_holes),1,FAIL: [0-9]+ driven nets have no parasitics)
 	$(call expect_flat_failure,flat_spef_missing,GROUP_SPEF=tests/cases/no_such_group.spef \
 	  $(call flat_fault_run,flat_spef_missing),2,FAIL: missing tests/cases/no_such_group.spef)
+	$(PYTHON) tests/cases/sdc_tight_budget.py constraints/table_group.func.sdc slot_inputs 0.05 \
+	  $(flat_build)/faults/table_group_tight_slots.sdc
+	$(call expect_flat_failure,flat_slot_budget,GROUP_SDC=$(flat_build)/faults/table_group_tight_slots.sdc \
+	  GROUP_SPEF=$(call flat_fault_spef,table_group) $(call flat_fault_run,flat_slot_budget),1,u_group[0-3] +inp +slot_flag +max +[0-9.]+ +44.5 +-[0-9.]+)
 	$(call expect_flat_failure,targets_sensor_drop,SIGNOFF_DIR=tests/cases/check_targets_signoff \
 	  $(OPENROAD) -exit -no_init -no_splash scripts/check_targets.tcl,1,sensor supply drop. VDD +1.357% .* FAIL)
 	$(call expect_flat_failure,targets_tight,SETTINGS=tests/cases/check_targets_tight.tcl \

@@ -587,6 +587,9 @@ proc nominal {name} {
   return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
 }
 
+set port_registers [dict create]
+set spine_registers [dict create]
+set pair_skews [dict create]
 foreach {direction through} [list "spine to group" $into_groups "group to spine" $out_of_groups] {
   foreach {check delay} {setup max hold min} {
     set ends [find_timing_paths -path_delay $delay -through $through -group_path_count $path_limit \
@@ -622,6 +625,18 @@ foreach {direction through} [list "spine to group" $into_groups "group to spine"
       set capture [dict get $clock_pin_of $capture_instance]
       set skew [expr {[nominal $capture] - [nominal $launch]}]
       lappend skews $skew
+      if {$direction eq "spine to group"} {
+        set copy [level_of $capture]
+        dict set port_registers $copy $capture 1
+        dict set spine_registers $copy $launch 1
+        set level_skew [expr {-$skew}]
+      } else {
+        set copy [level_of $launch]
+        dict set port_registers $copy $launch 1
+        dict set spine_registers $copy $capture 1
+        set level_skew $skew
+      }
+      dict lappend pair_skews $copy $level_skew
       if {abs($skew) > abs($worst_skew) || $worst_pair eq ""} {
         set worst_skew $skew
         set worst_pair "$launch to $capture"
@@ -639,6 +654,362 @@ foreach {direction through} [list "spine to group" $into_groups "group to spine"
       puts "note: $direction skew exceeds the planned balance of $balance_ps ps"
     }
   }
+}
+
+
+# Report the level skew of each copy
+# It is the copy's port registers against the spine registers that they
+# exchange data with, both taken from the hold path of every endpoint across
+# the copy's pins, and counted as spine minus group (positive when the spine
+# is clocked later).
+foreach instance $group_instances {
+  if {![dict exists $port_registers $instance]} {
+    fail "no register pair crosses the pins of $instance"
+    continue
+  }
+  set group_times [lmap name [dict keys [dict get $port_registers $instance]] {nominal $name}]
+  set spine_times [lmap name [dict keys [dict get $spine_registers $instance]] {nominal $name}]
+  set group_level [expr {[tcl::mathop::+ {*}$group_times] / [llength $group_times]}]
+  set spine_level [expr {[tcl::mathop::+ {*}$spine_times] / [llength $spine_times]}]
+  set pairs [dict get $pair_skews $instance]
+  set worst_signed 0
+  foreach skew $pairs {
+    if {abs($skew) > abs($worst_signed)} {
+      set worst_signed $skew
+    }
+  }
+  dict set figures ${instance}_level_skew_ps [picoseconds [expr {$spine_level - $group_level}]]
+  dict set figures ${instance}_worst_pair_skew_ps [picoseconds $worst_signed]
+  puts [format "flat_timing: %s level skew, spine minus group: %d port registers at %.1f ps, %d spine registers at %.1f ps, mean %+.1f ps, worst pair %+.1f ps over %d pairs" \
+    $instance [llength $group_times] [expr {$group_level * 1e12}] [llength $spine_times] [expr {$spine_level * 1e12}] \
+    [expr {($spine_level - $group_level) * 1e12}] [expr {$worst_signed * 1e12}] [llength $pairs]]
+}
+
+# Read the group's port budgets
+# The group's SDC of the mode runs in an interpreter of its own, which keeps
+# each port delay with the names of its ports and no design behind them.
+set group_sdc $root/constraints/table_group.$mode.sdc
+if {[info exists ::env(GROUP_SDC)] && $::env(GROUP_SDC) ne ""} {
+  set group_sdc $::env(GROUP_SDC)
+}
+if {![file readable $group_sdc]} {
+  abandon "cannot read the group constraints $group_sdc"
+}
+set group_ports [dict create]
+foreach pin [get_pins [lindex $group_instances 0]/*] {
+  dict set group_ports [$pin port_name] [get_property $pin direction]
+}
+set budget_clock_ports {}
+set budgets [dict create]
+set group_uncertainty [dict create setup 0.0 hold 0.0]
+
+proc sdc_ports {args} {
+  set names {}
+  foreach pattern [concat {*}$args] {
+    set glob [string map {[ \\[ ] \\]} $pattern]
+    dict for {name direction} $::group_ports {
+      if {[string match $glob $name]} {
+        lappend names $name
+      }
+    }
+  }
+  if {![llength $names]} {
+    error "get_ports $args matches no group port"
+  }
+  return $names
+}
+
+proc sdc_create_clock {args} {
+  lappend ::budget_clock_ports {*}[lindex $args end]
+}
+
+proc sdc_uncertainty {args} {
+  set value [lindex $args end-1]
+  foreach check {setup hold} {
+    if {"-$check" in $args} {
+      dict set ::group_uncertainty $check $value
+    }
+  }
+}
+
+proc sdc_all_inputs {args} {
+  set names {}
+  dict for {name direction} $::group_ports {
+    if {$direction eq "input" && !("-no_clocks" in $args && $name in $::budget_clock_ports)} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+proc sdc_all_outputs {args} {
+  set names {}
+  dict for {name direction} $::group_ports {
+    if {$direction eq "output"} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+proc sdc_port_delay {direction args} {
+  set sides {}
+  set positional {}
+  for {set index 0} {$index < [llength $args]} {incr index} {
+    set word [lindex $args $index]
+    if {$word in {-clock -reference_pin}} {
+      incr index
+    } elseif {$word in {-max -min}} {
+      lappend sides [string range $word 1 end]
+    } elseif {[string match -* $word]} {
+      error "set_${direction}_delay $word is not read by the budget check"
+    } else {
+      lappend positional $word
+    }
+  }
+  if {![llength $sides]} {
+    set sides {max min}
+  }
+  lassign $positional value ports
+  foreach name $ports {
+    foreach side $sides {
+      dict set ::budgets $name $side [expr {double($value)}]
+    }
+  }
+}
+
+set reader [interp create -safe]
+foreach command {set_propagated_clock set_case_analysis set_timing_derate set_driving_cell set_load source} {
+  interp alias $reader $command {} list
+}
+interp alias $reader get_lib_cells {} list
+interp alias $reader get_clocks {} list
+interp alias $reader all_clocks {} list clk
+interp alias $reader at_mean_arrival {} list -clock
+interp alias $reader get_ports {} sdc_ports
+interp alias $reader create_clock {} sdc_create_clock
+interp alias $reader set_clock_uncertainty {} sdc_uncertainty
+interp alias $reader all_inputs {} sdc_all_inputs
+interp alias $reader all_outputs {} sdc_all_outputs
+interp alias $reader set_input_delay {} sdc_port_delay input
+interp alias $reader set_output_delay {} sdc_port_delay output
+set channel [open $group_sdc]
+set text [read $channel]
+close $channel
+if {[catch {interp eval $reader $text} message]} {
+  abandon "cannot read the budgets of $group_sdc: $message"
+}
+interp delete $reader
+set unbudgeted {}
+dict for {name direction} $group_ports {
+  if {$name ni $budget_clock_ports && (![dict exists $budgets $name max] || ![dict exists $budgets $name min])} {
+    lappend unbudgeted $name
+  }
+}
+if {[llength $unbudgeted]} {
+  abandon "[llength $unbudgeted] group ports have no budget in $group_sdc, for example [lrange $unbudgeted 0 2]"
+}
+puts "flat_timing: budgets of [dict size $budgets] group ports from $group_sdc"
+
+# Take each copy's mean register arrival, as at_mean_arrival does
+# The SRAMs are macros, which the mean leaves out.
+set sram_names {}
+foreach pin $sram_pins {
+  lappend sram_names [get_full_name $pin]
+}
+set group_mean [dict create]
+foreach instance $group_instances {
+  set times {}
+  dict for {name arrival} $latency {
+    if {[level_of $name] eq $instance && $name ni $sram_names} {
+      lappend times [nominal $name]
+    }
+  }
+  if {![llength $times]} {
+    abandon "$instance has no clocked registers"
+  }
+  dict set group_mean $instance [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Find the leaf pins on either side of a group pin
+proc pin_sides {pin instance} {
+  set inside {}
+  set outside {}
+  set net [$pin net]
+  if {$net eq "NULL" || $net eq ""} {
+    return [list {} {}]
+  }
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {![$other is_leaf]} {
+      continue
+    }
+    if {[string match $instance/* [get_full_name $other]]} {
+      lappend inside $other
+    } else {
+      lappend outside $other
+    }
+  }
+  $pins finish
+  return [list $inside $outside]
+}
+
+# Take the latest or earliest arrival of the clock's data at a pin, for one edge or both
+proc data_arrival {pin side {edges {rise fall}}} {
+  set vertex [lindex [$pin vertices] 0]
+  set found ""
+  foreach edge $edges {
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp "\\m$::clock_name \[\\^v\]" [$path tag]] || [regexp {\(clock} [$path tag]]} {
+        continue
+      }
+      set time [$path arrival]
+      if {abs($time) > 1e-6} {
+        continue
+      }
+      if {$found eq ""} {
+        set found $time
+      } else {
+        set found [expr {$side eq "max" ? max($found, $time) : min($found, $time)}]
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+# Take the tightest required time at a pin from its slack
+# The paths at a pin carry the tags of the crossing exceptions, whose
+# required times the iterator leaves unset, so each edge's required time is
+# its arrival and slack.
+proc data_required {pin side} {
+  set found ""
+  foreach edge {rise fall} {
+    set arrival [data_arrival $pin $side $edge]
+    set slack [get_property $pin slack_${side}_$edge]
+    if {$arrival eq "" || $slack eq "INF" || $slack eq "-INF" || abs($slack) > 1e6} {
+      continue
+    }
+    set slack [expr {$slack * 1e-12}]
+    if {$side eq "max"} {
+      set time [expr {$arrival + $slack}]
+      set found [expr {$found eq "" ? $time : min($found, $time)}]
+    } else {
+      set time [expr {$arrival - $slack}]
+      set found [expr {$found eq "" ? $time : max($found, $time)}]
+    }
+  }
+  return $found
+}
+
+# Hold every group port to its budget
+# A group pin is timed at its first cells inside the group, or at its driver
+# there, so the short wire from the pin counts as the top's share. Setup
+# counts from the mean register arrival with the uncertainty inside the
+# group, as the group's own constraints do.
+set period [expr {[get_property [get_clocks $clock_name] period] * 1e-12}]
+set setup_uncertainty [expr {[dict get $group_uncertainty setup] * 1e-12}]
+set hold_uncertainty [expr {[dict get $group_uncertainty hold] * 1e-12}]
+set budget_table [open $out_dir/budgets.rpt w]
+puts $budget_table [format "%-10s %-22s %-6s %10s %10s %10s %10s %s" copy pin side used_ps budget_ps spare_ps mean_ps result]
+set budget_misses 0
+set untimed {}
+set interface_figures [dict create]
+foreach instance $group_instances {
+  set mean [dict get $group_mean $instance]
+  foreach pin [get_pins $instance/*] {
+    set name [$pin port_name]
+    if {$name in $budget_clock_ports} {
+      continue
+    }
+    lassign [pin_sides $pin $instance] inside outside
+    set direction [get_property $pin direction]
+    set interface [regsub {\[\d+\]$} $name {}]
+    if {$direction eq "input"} {
+      set late {}
+      set early {}
+      foreach load $inside {
+        if {![$load is_load]} {
+          continue
+        }
+        set time [data_arrival $load max]
+        if {$time ne ""} { lappend late $time }
+        set time [data_arrival $load min]
+        if {$time ne ""} { lappend early $time }
+      }
+      if {![llength $late] || ![llength $early]} {
+        lappend untimed "$instance/$name"
+        continue
+      }
+      set share(max) [expr {[tcl::mathfunc::max {*}$late] - $mean}]
+      set share(min) [expr {[tcl::mathfunc::min {*}$early] - $mean}]
+      set spare(max) [expr {[dict get $budgets $name max] * 1e-12 - $share(max)}]
+      set spare(min) [expr {$share(min) - [dict get $budgets $name min] * 1e-12}]
+    } else {
+      set late {}
+      set early {}
+      foreach driver $inside {
+        if {![$driver is_driver]} {
+          continue
+        }
+        set time [data_required $driver max]
+        if {$time ne ""} { lappend late $time }
+        set time [data_required $driver min]
+        if {$time ne ""} { lappend early $time }
+      }
+      if {![llength $late] || ![llength $early]} {
+        lappend untimed "$instance/$name"
+        continue
+      }
+      set share(max) [expr {$period + $mean - $setup_uncertainty - [tcl::mathfunc::min {*}$late]}]
+      set share(min) [expr {[tcl::mathfunc::max {*}$early] - $hold_uncertainty - $mean}]
+      set spare(max) [expr {[dict get $budgets $name max] * 1e-12 - $share(max)}]
+      set spare(min) [expr {-[dict get $budgets $name min] * 1e-12 - $share(min)}]
+    }
+    foreach side {max min} {
+      set result pass
+      if {$spare($side) < 0} {
+        set result FAIL
+        incr budget_misses
+      }
+      puts $budget_table [format "%-10s %-22s %-6s %10.1f %10.1f %10.1f %10.1f %s" $instance $name $side \
+        [expr {$share($side) * 1e12}] [dict get $budgets $name $side] [expr {$spare($side) * 1e12}] [expr {$mean * 1e12}] $result]
+      set key [list $instance $direction $interface $side]
+      if {![dict exists $interface_figures $key] || $spare($side) < [lindex [dict get $interface_figures $key] 1]} {
+        dict set interface_figures $key [list $share($side) $spare($side) $name]
+      }
+    }
+  }
+}
+close $budget_table
+
+# Report each interface of each copy
+# For an input, used is the arrival after the copy's mean register arrival,
+# the latest against -max and the earliest against -min. For an output, it
+# is the time the top takes after the pin, which must stay within -max, and
+# for -min how long the top needs the old value after the mean arrival.
+puts [format "%-10s %-6s %-16s %-4s %9s %9s %9s  %s" copy dir interface side used_ps budget_ps spare_ps tightest]
+dict for {key entry} $interface_figures {
+  lassign $key instance direction interface side
+  lassign $entry share_time spare_time name
+  set budget [dict get $budgets $name $side]
+  puts [format "%-10s %-6s %-16s %-4s %9.1f %9.1f %9.1f  %s" $instance [string range $direction 0 2] $interface $side \
+    [expr {$share_time * 1e12}] $budget [expr {$spare_time * 1e12}] $name]
+  dict set figures budget_${instance}_${interface}_${side}_spare_ps [format %.1f [expr {$spare_time * 1e12}]]
+}
+foreach instance $group_instances {
+  puts [format "flat_timing: %s mean register arrival %.1f ps" $instance [expr {[dict get $group_mean $instance] * 1e12}]]
+}
+if {[llength $untimed]} {
+  puts "note: [llength $untimed] group pins carry no $clock_name data in this mode and are not held to a budget, for example [lrange $untimed 0 3]"
+}
+if {$budget_misses} {
+  fail "$budget_misses group port checks have less than their budget (budgets.rpt)"
+} else {
+  puts "flat_timing: every timed group port meets its budget (budgets.rpt)"
 }
 
 # Report the worst crossing paths
