@@ -1,88 +1,296 @@
 Integration notes
 =================
 
-``match_resolve`` is delivered as a hard block for one match-action stage. It
-abuts the stage's TCAM blocks on its north edge and faces the action unit
-across a channel on its south edge. Every port is registered inside the
-block, so the block's timing at its boundary is that of one flip-flop and its
-pin wiring.
+``match_resolve`` is a hard block for one match-action stage. You place 80
+copies of it, four pipelines of 20 stages, and run them in lockstep from one
+core clock. Each copy abuts its stage's TCAM blocks on its north edge and
+faces the action unit across a channel on its south edge. Every port is
+registered inside the block, so the timing at the block's boundary is that
+of one flip-flop and its pin wiring, counted from the mean clock arrival at
+the block's registers.
 
-Views
------
+The block is not signed off. Where a figure below comes from a run, the run
+is named, and the runs are listed in the table of runs. Every timing figure
+rests on the SRAM's typical-only timing view with a 10% derate, so it is an
+estimate.
 
-``make signoff`` builds the views of both levels from a clean checkout. The
-top's views are written in the same way as the group's.
-
-================= ================================================ ==========================
-View              File                                             Level
-================= ================================================ ==========================
-Layout            ``build/<level>/6_final.gds``                    both
-Abstract          ``build/<level>/views/<level>.lef``              both
-Timing            ``build/<level>/views/<level>_{ss,tt,ff}.lib``   both
-Netlist           ``build/<level>/6_final.v``                      both
-Parasitics        ``build/<level>/views/<level>_{ss,ff}.spef``     both
-Constraints       ``constraints/<level>.{func,shift}.sdc``         both
-Monitor           ``ip/vt_monitor/vt_monitor.{lef,lib}``           top
-================= ================================================ ==========================
-
-Each Liberty view is written in a session with only its own corner loaded and
-from constraints without a driving cell on the clock, because the timer
-otherwise gives every corner the slow clock-to-output and counts the clock
-driver into every arc. The SRAM has a typical timing view only, so every
-timing figure that crosses it is an estimate with a 10% derate.
-
-Clocks and modes
+Outline and pins
 ----------------
 
-You must drive ``clk`` at 889 ps, and ``pclk`` and ``sens_clk`` at 10 ns,
-with no phase relation between them. In scan shift (``scan_en`` and
-``test_mode`` at 1) every clock runs at 10 ns. The block's own clock tree
-keeps the insertion from the ``clk`` pin to every flip-flop and SRAM at most
-600 ps, to match the neighbouring stages, so you should balance the stage
-clock to the ``clk`` pin and not into the block.
+The block is 243.216 um wide and 352.08 um high. Its 813 signal pins lie
+within the spine, between 97.8 um and 145.4 um from the west edge, on the
+vertical layers M5 and M7, and clear of the M5 and M7 supply straps. No pin
+lies on the east or west edge, where the groups stand flush with the block's
+outline.
 
-Port timing
------------
+============ ================================================== ======= ================
+Edge         Ports                                              Pins    Layers
+============ ================================================== ======= ================
+North        ``clk``, ``hit_*``, ``apb_*``, ``pclk``,           265     M5 and M7, ``clk``
+             ``sens_clk``, the three resets, ``scan_en``,               on M5 at the
+             ``test_mode``, ``scan_in``                                 middle of the edge
+South        ``result_*``, ``scan_out``                         548     M5 and M7
+============ ================================================== ======= ================
 
-The block meets these budgets at its pins, counted from the mean clock
-arrival at its port registers.
+The abstract of the final database of run match_resolve_11b was checked
+against this plan when its views were written: every signal pin is on the
+north or south edge and on M5 or M7 (430 on M5, 383 on M7).
 
-============== ============ ============== ====================================
-Ports          Clock        Budget         Source or load
-============== ============ ============== ====================================
-``hit_*``      clk          356 ps input   abutting TCAM, BUFx2 drive
-``result_*``   clk          445 ps output  action unit across a channel, 10 fF
-``apb_*``      pclk         5 ns           APB fabric
-scan ports     their clock  5 ns           test controller
-============== ============ ============== ====================================
+Clocks
+------
 
-A result is on the result ports from edge n+9 after the hit vector was
-sampled at edge n, so the action unit samples it at edge n+10. All stages run
-in lockstep, so this latency must not change.
+The three clocks have no phase relation to each other. You must balance the
+stage clock to each block's ``clk`` pin and not into the block, because the
+block's own tree sets the insertion from the pin to every flip-flop and
+SRAM.
+
+============ ======== ======== ===================== ===================== ===========================
+Clock        func     shift    Insertion at SS (ps)  Insertion at FF (ps)  Run
+============ ======== ======== ===================== ===================== ===========================
+``clk``      889 ps   10 ns    270.3 to 490.4        189.1 to 336.5        match_resolve_11b, flat
+``pclk``     10 ns    10 ns    153.2 to 192.9        90.6 to 115.4         match_resolve_11b, final
+``sens_clk`` 10 ns    10 ns    196.4 to 241.0        116.3 to 147.7        match_resolve_11b, final
+============ ======== ======== ===================== ===================== ===========================
+
+The ``clk`` figures are the earliest and latest arrivals at every flip-flop
+and SRAM of both levels, from flat timing across the top and its four
+groups, and stay within the 600 ps that the neighbouring stages allow. The
+``pclk`` and ``sens_clk`` figures are the top's own final reports, since no
+group register runs on those clocks. The port budgets count from the mean
+arrival at the top's ``clk`` registers, which was 364.4 ps at SS, 283.7 ps at
+TT and 240.3 ps at FF when the views of run match_resolve_11b were written.
+
+Modes
+-----
+
+The block is signed off in two modes. In the functional mode ``func``,
+``scan_en`` and ``test_mode`` are held at 0. In the scan shift mode
+``shift``, both are held at 1 and every clock runs at 10 ns. Capture with
+``test_mode`` at 1 and ``scan_en`` at 0 is not timed. The constraints of both
+modes are delivered with the views.
+
+Latency
+-------
+
+A hit vector sampled at edge n is in the result register from edge n+9, so
+you sample the result ports at edge n+10. The latency is exactly 10 cycles
+at one hit vector per cycle, measured by the sustained workload of the
+testbench (10 cycles, 1.0 lookup per cycle per table). The pipelines run in
+lockstep, so no copy may be given extra cycles at its boundary.
 
 Resets
 ------
 
-The three resets are asynchronous inputs, synchronized inside the block. Hold
-each low for at least four cycles of its own clock. The interface
-specification (Match resolve interface, section Resets) gives the exact cycle from
-which each port accepts a transfer after its reset ends. The block needs no
-reset sequencing between the domains.
+Each reset is an asynchronous input, synchronized by two flip-flops inside
+the block, and must be held low for at least four cycles of its own clock.
+The block needs no sequencing between the three resets, and each can be
+asserted alone. The interface specification (Match resolve interface,
+section Resets) gives the exact cycle from which each port accepts a
+transfer.
 
-Power
------
+=============== ============ ===========================================================
+Reset           Clock        What it does alone
+=============== ============ ===========================================================
+``rst_n``       ``clk``      Clears every spine and group register that has a reset value,
+                             so every table is disabled and ``result_valid`` stays low. The
+                             indirection memory keeps its contents. A register transfer
+                             that meets it completes with PSLVERR.
+``presetn``     ``pclk``     Clears the APB slave and the pclk side of both handshakes,
+                             and turns the monitor off. ``apb_pready`` is low while it is
+                             held.
+``sens_rst_n``  ``sens_clk`` Turns the monitor off and drops a waiting sample. Sensor
+                             register accesses complete with PSLVERR while the pclk side
+                             sees it.
+=============== ============ ===========================================================
 
-The block's supplies are ``VDD`` and ``VSS``. Its grid ends in M8 and M9
-straps, which you feed from the bumps above the block. The static IR drop
-target of 2% per rail is shared as 0.5% inside each group and 1.5% in the
-top, so the chip's grid above M9 must add nothing measurable. The monitor's
-supply pins are held to 1%.
+In test mode each reset pin bypasses its synchronizer and drives the
+domain's reset directly.
 
 Test
 ----
 
-The block has 12 scan chains, each within one clock domain. Chains 0 to 7
-run through the four groups, chains 8 and 9 hold the spine's clk registers,
-chain 10 its pclk registers and chain 11 its sens_clk registers. Clock gates
-take ``scan_en`` on their test enable, and ``test_mode`` bypasses the reset
-synchronizers so that the resets are controllable from the pins.
+Scan is full, and the block has 12 chains, each within one clock domain, so
+no chain needs a lockup latch. You shift every chain at 10 ns with
+``scan_en`` and ``test_mode`` at 1. The longest chain holds 1,420
+flip-flops, so a load takes 14.2 us.
+
+========= ============ ===================== ========================================
+Chain     Clock        Flip-flops            Contents
+========= ============ ===================== ========================================
+0 to 7    ``clk``      1,419 or 1,420 each   Chains 2g and 2g+1 run through group g
+8, 9      ``clk``      611 each              The spine's core registers
+10        ``pclk``     113                   The APB slave and sensor registers
+11        ``sens_clk`` 29                    The sensor control logic
+========= ============ ===================== ========================================
+
+The lengths are those of the final netlists of runs table_group_10 and
+match_resolve_11b. The chains invert, because the ASAP7 scan flip-flop has only an
+inverted output, so the pattern generator must follow the chain order of
+the delivered netlists.
+
+Power
+-----
+
+The block's supplies are ``VDD`` and ``VSS``. Its supply pins are the M8 and
+M9 straps of its grid, 1.6 um wide at a pitch of 21.6 um on each layer, and
+the abstract also shows the rails and straps where they meet the outline on
+M1, M2 and M6. You feed the block from bumps on its M9 straps only.
+
+The IR drop figures assume a bump plan over the block, because the chip's
+bump map was not given. Each rail has 16 um bumps on a 43.2 um grid, two M9
+strap pitches, so that every bump stands over an M9 strap of its own rail.
+
+====== ================= ================================= ===========
+Rail   Bumps             First bump centre (um)            Grid
+====== ================= ================================= ===========
+VDD    54 (6 by 9)       x 7.2, y 3.24                     43.2 um
+VSS    48 (6 by 8)       x 25.6, y 24.84                   43.2 um
+====== ================= ================================= ===========
+
+The static drop budget of 2% per rail is shared as 0.5% inside each group
+and 1.5% in the top, so the chip's grid must deliver the supply at every
+bump with no drop of its own.
+
+================================ ===================== ===========================================
+Figure                           Value                 Run
+================================ ===================== ===========================================
+Static drop, group               0.70% VDD, 0.65% VSS  table_group_10 sign-off
+Static drop, top                 1.09%                 match_resolve_11b sign-off, without the
+                                                       groups' current
+Static drop at the monitor       0.156% VDD, 0.179%    match_resolve_11b targets check, without
+                                 VSS                   the groups' current
+Power of one group               19.1 mW               table_group_10 sign-off, workload
+Power of the top's own logic     9.99 mW               match_resolve_11b sign-off, workload
+================================ ===================== ===========================================
+
+The group's drop misses its 0.5% budget, and the top's figures leave out
+the groups' current, so the block's own drop is not yet known. The
+power of one block is about 86 mW on the workload (the top's own logic and
+four groups), 12.7 mW of each group's share in the SRAMs' typical view,
+which charges every clock edge, so the figure is an estimate.
+
+Views
+-----
+
+``make handoff`` collects the views of both levels from their final
+databases into ``build/release``, with a manifest of every file's checksum
+and the commit.
+
+================ ============================================ ====================================
+View             File                                         Corners
+================ ============================================ ====================================
+Layout           ``<level>/<level>.gds``                      none
+Abstract         ``<level>/<level>.lef``                      none
+Timing           ``<level>/<level>_{ss,tt,ff}.lib``           SS, TT, FF
+Netlist          ``<level>/<level>.v``                        none
+Parasitics       ``<level>/<level>_{ss,tt,ff}.spef``          one extraction, written for each
+Constraints      ``<level>/<level>.{func,shift}.sdc``         every corner
+Monitor          ``vt_monitor/`` LEF, Liberty, model and its  SS, TT, FF
+                 generator
+================ ============================================ ====================================
+
+The block's GDS holds the four groups. The SRAM and the monitor have no
+layout, and the SRAM's views are the ASAP7 platform's own, which the set
+leaves out. ASAP7 has one extraction rule set, so the three SPEF files are
+the same.
+
+Each Liberty view is written in a session with only its own corner loaded,
+from constraints without a driving cell, because the timer otherwise gives
+every corner the slow clock-to-output and counts the clock's driver into
+every arc. Its delay arcs are nominal, so that the chip's derates act on
+them. Its setup and hold checks carry the block's own derates, as tables over
+5 to 100 ps of input slew, and each data input is limited to 100 ps of slew.
+
+The project's view check times each level's netlist with its parasitics and
+then its Liberty view, at the drivers and loads of its constraints, and
+compares setup and hold at every input and the late and early
+clock-to-output at every output. On the views written from the final
+database of run match_resolve_11b, setup and late clock-to-output agree
+within 2.4 ps at every corner, and hold within 3.2 ps, with two scan inputs
+just over the 3 ps tolerance at SS. The early
+clock-to-output does not: the view has one arc for each output edge, and the
+block's early paths at SS run up to 26 ps faster than that arc with a 5%
+early derate. The check found that an early derate of 0.893 on the block's
+cell covers every output at SS, 0.899 at TT and 0.903 at FF, so you should
+give the block's cell an early cell derate of 0.89 in the chip's
+constraints, or hold paths from the block are timed up to 26 ps too kindly.
+The check does not compare the crossings between clocks, the clock pin's
+slew, or the shift mode.
+
+The constraints source the sign-off tool's port budget procedures
+(``at_mean_arrival``), which place every port delay at the register nearest
+the mean clock arrival. Outside that tool you must supply the same procedure
+or replace its result by ``-clock`` with a clock latency from the table
+above.
+
+The SRAM has a typical timing view only. Every figure of a path through an
+SRAM, its clock pin included, is an estimate with a 10% derate, in every
+view of both levels.
+
+Partition port budgets
+----------------------
+
+Each group is timed alone with these budgets, counted from its mean
+register arrival, and the top is built on the group's views. The input and
+output delays below are the group's constraints in the functional mode. The
+constraints drive every input with a BUFx2 and load every output with 10 fF,
+and the group's views limit each data input to 100 ps of slew. In shift mode
+every port has half the 10 ns period.
+
+Flat timing across the top and its four groups measures each group pin
+against its budget in every copy. For an input, it takes the arrival at the
+group's first cells after the copy's mean register arrival, the latest at SS
+against ``-max`` and the earliest at FF against ``-min``. For an output, it
+takes the time that the top uses after the pin, at SS against ``-max``, and
+at FF how long after the copy's mean arrival the top needs the old value,
+which ``-min`` 0 allows to be no later than the mean. The figures below are
+from flat timing of run match_resolve_11b, whose group is the group's first
+route, built to earlier output budgets, so they are held to the present
+budgets only to show where the budgets stand. The worst copy is given.
+
+================= ====== ======== ============================================= ======== ========
+Interface         Dir    -max     Derived from                                  Used at  At FF
+                         (ps)                                                   SS (ps)  (ps)
+================= ====== ======== ============================================= ======== ========
+``slot_flag``     in     400.1    stage 2 register in the north spine, up to    367.0    +15.7
+                                  200 um of buffered wire, 0.45 of the period
+``slot_index``    in     400.1    as ``slot_flag``                              459.7    +2.1
+``cfg_req``       in     444.5    configuration master, registered at both      217.7    +10.1
+                                  ends, 0.5 of the period
+``cfg_write``     in     444.5    as ``cfg_req``                                166.7    -4.3
+``cfg_addr``      in     444.5    as ``cfg_req``                                145.0    -8.9
+``cfg_wdata``     in     444.5    as ``cfg_req``                                178.2    -8.8
+``rst_n``         in     444.5    the spine's synchronized core reset, 0.5      550.0    +77.2
+``scan_in``       in     444.5    the top's scan input pins, 0.5                686.0    +1.0
+``cfg_ack``,      out    444.5    configuration master, 0.5                     557.6    +36.2
+``cfg_err``,
+``cfg_rdata``
+``record_valid``  out    666.8    merge request, priority and grant logic,      670.5    -65.8
+                                  551 ps at SS in run match_resolve_10, 0.75
+record fields     out    533.4    180 um of spine and the AND-OR select, 0.60   545.5    -29.8
+``scan_out``      out    666.8    up to 120 um of repeaters to the die edge,    652.9    -65.3
+                                  194 ps at SS in run match_resolve_10, 0.75
+================= ====== ======== ============================================= ======== ========
+
+The figure at FF is, for an input, its earliest arrival after the copy's
+mean register arrival, and for an output, the latest time after that mean
+at which the top still needs the old value. Every ``-min`` budget is 0, so
+a negative figure at an input misses its budget, as does a positive one at
+an output, or a used figure above ``-max``. At FF the configuration inputs of three
+copies arrive up to 8.9 ps before the copy's mean register arrival, and the
+slot inputs 2.1 ps after it at the earliest, while the copy's port registers
+sit 5.4 to 7.4 ps after its mean. The configuration master needs ``cfg_ack``
+held 36.2 ps after the mean at FF. The flat hold slack stays positive (+5.6 ps
+at FF in the same run), because the group's own margins cover these misses,
+but the group's ``-min`` budgets must come from these figures before the
+group is timed alone again. ``scan_in`` cannot meet a budget of half the
+period in func mode, because the top's own scan inputs already take half the
+period from the chip.
+
+The level skew of the same run, spine registers minus the group port
+registers that they exchange data with, is -2.1 to +3.6 ps on average at SS
+and -24.1 to -27.1 ps at FF, with the worst register pair at 45.8 ps at SS
+and 50.4 ps at FF, against a planned balance of 30 ps.
+
+Spare cells
+-----------
