@@ -289,8 +289,32 @@ period from the chip.
 
 The level skew of the same run, spine registers minus the group port
 registers that they exchange data with, is -2.1 to +3.6 ps on average at SS
-and -24.1 to -27.1 ps at FF, with the worst register pair at 45.8 ps at SS
+and -27.1 to -24.1 ps at FF, with the worst register pair at 45.8 ps at SS
 and 50.4 ps at FF, against a planned balance of 30 ps.
+
+The rebuilt group and the top built on its early views are routed to the
+present budgets but not yet final. On their detailed routes (runs
+table_group_12c and match_resolve_12, before either routed repair), flat
+timing gives these figures against the same budgets:
+
+================================================ ================= =================
+Figure                                           SS                FF
+================================================ ================= =================
+Latest ``slot_index`` arrival, used of 400.1 ps  464.3 ps          not a miss
+Earliest ``slot_*`` arrival after the mean       not a miss        +11.0 ps
+Earliest ``cfg_*`` input arrival after the mean  not a miss        -6.3 ps
+``cfg_ack`` used of 444.5 ps                     544.1 ps          not a miss
+``rst_n`` used of 444.5 ps                       544.9 ps          not a miss
+``record_valid`` used of 666.8 ps                681.5 ps          not a miss
+Level skew, mean over the copies                 -4.1 to +8.8 ps   -32.5 to -21.2 ps
+Worst register pair across a group pin           59.3 ps           66.0 ps
+Flat setup and hold slack                        -22.4 ps, +30.7   +144.7, +3.9 ps
+================================================ ================= =================
+
+In both pairs the configuration inputs of two or three copies arrive
+before the copy's mean register arrival at FF, so the group's ``-min``
+budget on ``cfg_*`` must allow at least 9 ps before the mean, unless the top
+delays those inputs.
 
 Spare cells
 -----------

@@ -35,23 +35,13 @@ check-views: $(if $(filter table_group,$(view_levels)),$(group_hand_off) table_g
   $(if $(filter match_resolve,$(view_levels)),$(top_view_files) match_resolve-report)
 	@mkdir -p $(view_build)
 	@status=0; \
-	for level in $(view_levels); do \
-	  for corner in $(view_corners); do \
-	    $(MAKE) --no-print-directory check-view-$$level-$$corner || status=1; \
-	  done; \
-	done; \
+	$(foreach level,$(view_levels),$(foreach corner,$(view_corners), \
+	  echo "check-views: $(level) $(corner)"; \
+	  $(call view_check,$(level),$(corner),$(BUILD)/$(level)/views/$(level)_$(corner).lib,$(level)_$(corner)) \
+	    > $(view_build)/$(level)_$(corner).log 2>&1 || status=1; \
+	  grep -E '^(check_views|FAIL|note)' $(view_build)/$(level)_$(corner).log || true;)) \
 	if [ $$status -ne 0 ]; then echo "check-views: FAIL"; exit 1; fi; \
 	echo "check-views: PASS"
-
-define view_check_rule
-check-view-$(1)-$(2):
-	@echo "check-views: $(1) $(2)"
-	@$(call view_check,$(1),$(2),$(BUILD)/$(1)/views/$(1)_$(2).lib,$(1)_$(2)) \
-	  | tee $(view_build)/$(1)_$(2).log | grep -E '^(check_views|FAIL|note)'
-	@tail -1 $(view_build)/$(1)_$(2).log | grep -q -E 'check_views: $(1) [A-Z]+ PASS'
-.PHONY: check-view-$(1)-$(2)
-endef
-$(foreach level,table_group match_resolve,$(foreach corner,$(view_corners),$(eval $(call view_check_rule,$(level),$(corner)))))
 
 # Move one setup arc of the group's slow view and require the check to fail there
 view_fault_pin := slot_flag[3]
