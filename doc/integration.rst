@@ -32,9 +32,9 @@ North        ``clk``, ``hit_*``, ``apb_*``, ``pclk``,           265     M5 and M
 South        ``result_*``, ``scan_out``                         548     M5 and M7
 ============ ================================================== ======= ================
 
-The abstract of the final database of run match_resolve_11b was checked
-against this plan when its views were written: every signal pin is on the
-north or south edge and on M5 or M7 (430 on M5, 383 on M7).
+The abstract written from the final database of run match_resolve_11b was
+checked against this plan: every signal pin is on the north or south edge
+and on M5 or M7 (430 on M5, 383 on M7).
 
 Clocks
 ------
@@ -63,7 +63,7 @@ TT and 240.3 ps at FF when the views of run match_resolve_11b were written.
 Modes
 -----
 
-The block is signed off in two modes. In the functional mode ``func``,
+Two modes are timed for sign-off. In the functional mode ``func``,
 ``scan_en`` and ``test_mode`` are held at 0. In the scan shift mode
 ``shift``, both are held at 1 and every clock runs at 10 ns. Capture with
 ``test_mode`` at 1 and ``scan_en`` at 0 is not timed. The constraints of both
