@@ -274,7 +274,8 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
 signoff_runs := $(BUILD)/signoff
 own_checks := four-state scan-shift check-faults-own check-faults-targets check-spares \
-  $(if $(wildcard flow/flat_timing.mk),flat-timing check-targets check-faults-flat)
+  $(if $(wildcard flow/flat_timing.mk),flat-timing check-targets check-faults-flat) \
+  $(if $(wildcard flow/views.mk),check-views check-faults-views)
 signoff-table_group: table_group-final views table_group-report
 	$(SIGNOFF) run signoff/table_group.toml --out $(signoff_runs)/table_group -j $(SIGNOFF_JOBS)
 signoff-match_resolve: match_resolve-final match_resolve-report
@@ -300,3 +301,4 @@ FORCE:
 include ci.mk
 include tests/checks.mk
 -include flow/flat_timing.mk
+-include flow/views.mk

@@ -42,44 +42,65 @@ if {![info exists ::writing_timing_view] || !$::writing_timing_view} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Budgets measured by flat timing
+# Each budget covers the top's share of the path, measured by flat timing on
+# the detailed routes of table_group_12c and match_resolve_12 and on the
+# final pair of match_resolve_11b, with margin. The figures are in the
+# integration notes.
+
 # Slot vector
-# The spine's stage 2 register reaches the farthest group pin over about 200 um
+# The spine's stage 2 register reaches the farthest group pin over about
+# 200 um, up to 464 ps after the group's mean at SS. At FF the earliest bit
+# arrives 2 ps after the mean.
 set slot_inputs [get_ports {slot_flag[*] slot_index[*]}]
-set_input_delay {*}$outside -max [expr {0.45 * $clk_period}] $slot_inputs
+set_input_delay {*}$outside -max [expr {0.56 * $clk_period}] $slot_inputs
 set_input_delay {*}$outside -min 0 $slot_inputs
 
 # Records
-# An upper group's record crosses about 180 um of spine and the merge crossbar.
-# The valid flag also passes the merge's request, priority and grant logic and
-# a fanout to every field bit of a bus: on the top's first route (run
-# match_resolve_10) that took 551 ps at SS from the group pin, and the result
-# registers missed by 50 ps with the flag 497 ps after the group's clock pin.
-# The flag therefore leaves the group within a quarter of the period after its
-# mean clock arrival. The fields pass only the AND-OR select and get 40%.
+# The valid flag passes the merge's request, priority and grant logic and a
+# fanout to every field bit of a bus, and the top needs up to 682 ps of the
+# period after the group pin for it at SS. The fields pass only the AND-OR
+# select, up to 546 ps.
 set record_valid_outputs [get_ports {record_valid[*]}]
 set record_outputs [get_ports {record_action[*] record_instr[*] record_meter[*] record_stateful[*] record_next[*]}]
-set_output_delay {*}$outside -max [expr {0.75 * $clk_period}] $record_valid_outputs
+set_output_delay {*}$outside -max [expr {0.78 * $clk_period}] $record_valid_outputs
 set_output_delay {*}$outside -min 0 $record_valid_outputs
-set_output_delay {*}$outside -max [expr {0.60 * $clk_period}] $record_outputs
+set_output_delay {*}$outside -max [expr {0.64 * $clk_period}] $record_outputs
 set_output_delay {*}$outside -min 0 $record_outputs
 
 # Configuration bus
-# The configuration master in the middle of the spine is registered at both ends
+# The configuration master sits in the middle of the spine, registered at
+# both ends. Its bits reach the nearer groups up to 9 ps before the group's
+# mean at FF, and its register takes the answer up to 558 ps after the group
+# pin at SS. The acknowledge also runs to a register that clocks late, which
+# needs it held 40 ps after the mean.
 set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set cfg_outputs [get_ports {cfg_ack cfg_err cfg_rdata[*]}]
+set cfg_acknowledge [get_ports cfg_ack]
+set cfg_outputs [get_ports {cfg_err cfg_rdata[*]}]
 set_input_delay {*}$outside -max [expr {0.5 * $clk_period}] $cfg_inputs
-set_input_delay {*}$outside -min 0 $cfg_inputs
-set_output_delay {*}$outside -max [expr {0.5 * $clk_period}] $cfg_outputs
+set_input_delay {*}$outside -min -10 $cfg_inputs
+set_output_delay {*}$outside -max [expr {0.65 * $clk_period}] $cfg_acknowledge
+set_output_delay {*}$outside -min -45 $cfg_acknowledge
+set_output_delay {*}$outside -max [expr {0.65 * $clk_period}] $cfg_outputs
 set_output_delay {*}$outside -min 0 $cfg_outputs
 
-# Reset, test and scan ports
-# The spine's synchronized core reset and the scan inputs split the period
-# evenly. A scan output crosses up to about 120 um of the top's repeaters to
-# the die edge (194 ps at SS in run match_resolve_10), so it leaves the group
-# within a quarter of the period after its mean clock arrival.
-set other_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
-set other_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max [expr {0.5 * $clk_period}] $other_inputs
-set_input_delay {*}$outside -min 0 $other_inputs
-set_output_delay {*}$outside -max [expr {0.75 * $clk_period}] $other_outputs
-set_output_delay {*}$outside -min 0 $other_outputs
+# Reset
+# The spine's synchronized core reset reaches the farthest group 550 ps after
+# its mean at SS.
+set reset_inputs [get_ports rst_n]
+set_input_delay {*}$outside -max [expr {0.65 * $clk_period}] $reset_inputs
+set_input_delay {*}$outside -min 0 $reset_inputs
+
+# Test and scan ports
+# The scan ports cross up to about 120 um of the top's repeaters to the die
+# edge, which took up to 619 ps of the period into a group and 653 ps out of
+# one at SS, so the group keeps a quarter of the period for either.
+set test_inputs [get_ports {scan_en test_mode}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max [expr {0.5 * $clk_period}] $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_input_delay {*}$outside -max [expr {0.75 * $clk_period}] $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max [expr {0.75 * $clk_period}] $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs

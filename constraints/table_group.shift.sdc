@@ -42,11 +42,30 @@ if {![info exists ::writing_timing_view] || !$::writing_timing_view} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Every port
-# The tester and the neighbouring scan segments take half the shift period
-set inputs [all_inputs -no_clocks]
-set outputs [all_outputs]
-set_input_delay {*}$outside -max [expr {0.5 * $clk_period}] $inputs
-set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max [expr {0.5 * $clk_period}] $outputs
-set_output_delay {*}$outside -min 0 $outputs
+# Scan ports
+# A scan bit crosses the top's repeaters between the die edge and the group
+# in up to 5.24 ns of the 10 ns shift period, so the scan ports take 60% of
+# it and leave the group 40%.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max [expr {0.6 * $clk_period}] $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max [expr {0.6 * $clk_period}] $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
+
+# Other ports
+# The configuration bits reach the nearer groups up to 9 ps before the mean
+# at FF, and the acknowledge must be held 40 ps after it, as in the
+# functional mode.
+set cfg_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set cfg_acknowledge [get_ports cfg_ack]
+set other_inputs [get_ports {slot_flag[*] slot_index[*] rst_n scan_en test_mode}]
+set other_outputs [get_ports {cfg_err cfg_rdata[*] record_*}]
+set_input_delay {*}$outside -max [expr {0.5 * $clk_period}] $cfg_inputs
+set_input_delay {*}$outside -min -10 $cfg_inputs
+set_input_delay {*}$outside -max [expr {0.5 * $clk_period}] $other_inputs
+set_input_delay {*}$outside -min 0 $other_inputs
+set_output_delay {*}$outside -max [expr {0.5 * $clk_period}] $cfg_acknowledge
+set_output_delay {*}$outside -min -45 $cfg_acknowledge
+set_output_delay {*}$outside -max [expr {0.5 * $clk_period}] $other_outputs
+set_output_delay {*}$outside -min 0 $other_outputs

@@ -54,6 +54,13 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
+# The group's own testbench reaches the record gate's enable, which the top's
+# merge never passes through
+[[extra_bench]]
+top = "table_group_tb"
+files = ["tb/table_group_tb.sv"]
+plusargs = ["+seed=1 +verilator+rand+reset+2 +verilator+seed+1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+2", "+seed=3 +verilator+rand+reset+2 +verilator+seed+3"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
