@@ -231,90 +231,63 @@ Partition port budgets
 ----------------------
 
 Each group is timed alone with these budgets, counted from its mean
-register arrival, and the top is built on the group's views. The input and
-output delays below are the group's constraints in the functional mode. The
+register arrival, and the top is built on the group's views. The
 constraints drive every input with a BUFx2 and load every output with 10 fF,
-and the group's views limit each data input to 100 ps of slew. In shift mode
-every port has half the 10 ns period.
+and the group's views limit each data input to 100 ps of slew.
 
 Flat timing across the top and its four groups measures each group pin
 against its budget in every copy. For an input, it takes the arrival at the
 group's first cells after the copy's mean register arrival, the latest at SS
 against ``-max`` and the earliest at FF against ``-min``. For an output, it
-takes the time that the top uses after the pin, at SS against ``-max``, and
-at FF how long after the copy's mean arrival the top needs the old value,
-which ``-min`` 0 allows to be no later than the mean. The figures below are
-from flat timing of run match_resolve_11b, whose group is the group's first
-route, built to earlier output budgets, so they are held to the present
-budgets only to show where the budgets stand. The worst copy is given.
+takes the time that the top uses after the pin at SS against ``-max``, and at
+FF how long after the copy's mean the top still needs the old value against
+``-min`` (a ``-min`` of -45 ps allows the top to need it up to 45 ps after
+the mean). The budgets below were set from two pairs: the final databases of
+run match_resolve_11b with the group it was built on, and the detailed
+routes of runs table_group_12c and match_resolve_12. The worst figure of
+either pair and any copy is given.
 
-================= ====== ======== ============================================= ======== ========
-Interface         Dir    -max     Derived from                                  Used at  At FF
-                         (ps)                                                   SS (ps)  (ps)
-================= ====== ======== ============================================= ======== ========
-``slot_flag``     in     400.1    stage 2 register in the north spine, up to    367.0    +15.7
-                                  200 um of buffered wire, 0.45 of the period
-``slot_index``    in     400.1    as ``slot_flag``                              459.7    +2.1
-``cfg_req``       in     444.5    configuration master, registered at both      217.7    +10.1
-                                  ends, 0.5 of the period
-``cfg_write``     in     444.5    as ``cfg_req``                                166.7    -4.3
-``cfg_addr``      in     444.5    as ``cfg_req``                                145.0    -8.9
-``cfg_wdata``     in     444.5    as ``cfg_req``                                178.2    -8.8
-``rst_n``         in     444.5    the spine's synchronized core reset, 0.5      550.0    +77.2
-``scan_in``       in     444.5    the top's scan input pins, 0.5                686.0    +1.0
-``cfg_ack``,      out    444.5    configuration master, 0.5                     557.6    +36.2
-``cfg_err``,
+================= ====== ========== ======== ======================================= ========== ==========
+Interface         Dir    -max       -min     Derived from                            Used at    At FF
+                         (period)   (ps)                                             SS (ps)    (ps)
+================= ====== ========== ======== ======================================= ========== ==========
+``slot_flag``     in     0.56       0        stage 2 register in the north spine,    435.1      +15.3
+                                             up to 200 um of buffered wire
+``slot_index``    in     0.56       0        as ``slot_flag``                        464.3      +2.1
+``cfg_req``,      in     0.50       -10      configuration master, registered at     276.6      -8.9
+``cfg_write``,                               both ends
+``cfg_addr``,
+``cfg_wdata``
+``rst_n``         in     0.65       0        the spine's synchronized core reset     550.0      +77.2
+``scan_in``       in     0.75       0        the top's scan input pins and           686.0      +1.0
+                                             repeaters
+``cfg_ack``       out    0.65       -45      configuration master                    557.6      +36.2
+``cfg_err``,      out    0.65       0        configuration master                    459.4      -27.1
 ``cfg_rdata``
-``record_valid``  out    666.8    merge request, priority and grant logic,      670.5    -65.8
-                                  551 ps at SS in run match_resolve_10, 0.75
-record fields     out    533.4    180 um of spine and the AND-OR select, 0.60   545.5    -29.8
-``scan_out``      out    666.8    up to 120 um of repeaters to the die edge,    652.9    -65.3
-                                  194 ps at SS in run match_resolve_10, 0.75
-================= ====== ======== ============================================= ======== ========
+``record_valid``  out    0.78       0        merge request, priority and grant       681.5      -65.8
+                                             logic and the field fanout
+record fields     out    0.64       0        180 um of spine and the AND-OR select   545.5      -22.1
+``scan_out``      out    0.75       0        up to 120 um of repeaters to the die    652.9      -50.4
+                                             edge
+================= ====== ========== ======== ======================================= ========== ==========
 
-The figure at FF is, for an input, its earliest arrival after the copy's
-mean register arrival, and for an output, the latest time after that mean
-at which the top still needs the old value. Every ``-min`` budget is 0, so
-a negative figure at an input misses its budget, as does a positive one at
-an output, or a used figure above ``-max``. At FF the configuration inputs of three
-copies arrive up to 8.9 ps before the copy's mean register arrival, and the
-slot inputs 2.1 ps after it at the earliest, while the copy's port registers
-sit 5.4 to 7.4 ps after its mean. The configuration master needs ``cfg_ack``
-held 36.2 ps after the mean at FF. The flat hold slack stays positive (+5.6 ps
-at FF in the same run), because the group's own margins cover these misses,
-but the group's ``-min`` budgets must come from these figures before the
-group is timed alone again. ``scan_in`` cannot meet a budget of half the
-period in func mode, because the top's own scan inputs already take half the
-period from the chip.
+In shift mode the scan ports take 0.6 of the 10 ns period (the top used up
+to 5.24 ns for a scan input) and every other port half of it, with the same
+``-min`` budgets as in the functional mode. The 686.0 ps at ``scan_in`` is
+from run match_resolve_11b, where a group scan input arrived with 533 ps of
+slew before the view limited it, and the newer pair used 618.6 ps. The
+configuration master needs ``cfg_ack`` held 40.2 ps after the mean at SS as
+well (run match_resolve_11b), which the -45 ps covers.
 
-The level skew of the same run, spine registers minus the group port
-registers that they exchange data with, is -2.1 to +3.6 ps on average at SS
-and -27.1 to -24.1 ps at FF, with the worst register pair at 45.8 ps at SS
-and 50.4 ps at FF, against a planned balance of 30 ps.
-
-The rebuilt group and the top built on its early views are routed to the
-present budgets but not yet final. On their detailed routes (runs
-table_group_12c and match_resolve_12, before either routed repair), flat
-timing gives these figures against the same budgets:
-
-================================================ ================= =================
-Figure                                           SS                FF
-================================================ ================= =================
-Latest ``slot_index`` arrival, used of 400.1 ps  464.3 ps          not a miss
-Earliest ``slot_*`` arrival after the mean       not a miss        +11.0 ps
-Earliest ``cfg_*`` input arrival after the mean  not a miss        -6.3 ps
-``cfg_ack`` used of 444.5 ps                     544.1 ps          not a miss
-``rst_n`` used of 444.5 ps                       544.9 ps          not a miss
-``record_valid`` used of 666.8 ps                681.5 ps          not a miss
-Level skew, mean over the copies                 -4.1 to +8.8 ps   -32.5 to -21.2 ps
-Worst register pair across a group pin           59.3 ps           66.0 ps
-Flat setup and hold slack                        -22.4 ps, +30.7   +144.7, +3.9 ps
-================================================ ================= =================
-
-In both pairs the configuration inputs of two or three copies arrive
-before the copy's mean register arrival at FF, so the group's ``-min``
-budget on ``cfg_*`` must allow at least 9 ps before the mean, unless the top
-delays those inputs.
+The level skew, spine registers minus the group port registers that they
+exchange data with, was -2.1 to +3.6 ps on average at SS and -27.1 to
+-24.1 ps at FF in run match_resolve_11b, and -4.1 to +8.8 ps and -32.5 to
+-21.2 ps on the detailed routes of the newer pair, with the worst register
+pair at 59.3 ps (SS) and 66.0 ps (FF), against a planned balance of 30 ps.
+The spine is balanced at SS, and the top's clock scales less than the
+group's from SS to FF, so at FF the spine clocks about 25 ps early. The top's
+hold repair covers that through the view's hold arcs. Flat timing on the
+final pair checks the budgets again.
 
 Spare cells
 -----------
