@@ -43,3 +43,6 @@ match_resolve_12,match_resolve,routed repair: 30 cells (second route running at 
 table_group_13a,table_group,global route (buffer ahead of each SRAM gate; stopped),11.4,0.0,7.9,0,,8809,53,93ba84e
 table_group_13b,table_group,clock tree,-1.3,,12.6,,,8740,53,5a9ac87
 table_group_13b,table_group,global route,20.0,0.0,15.0,0,,8797,53,5a9ac87
+table_group_13b,table_group,detailed route (stopped after two iterations for new port budgets),,,,,5115,,,5a9ac87
+table_group_13c,table_group,clock tree,-1.3,,10.1,,,8754,53,f9278d2
+table_group_13c,table_group,global route,-0.1,,11.9,0,,8811,53,f9278d2

@@ -109,7 +109,32 @@ Usage (%)                           28.4       28.2        28.1
 Overflow                            0          0           0
 =================================== ========== =========== =============
 
-Detailed route of 13b started at 02:01 UTC.
+13b's detailed route was stopped after two iterations (15,724 and 5,115
+violations, against 16,803 and 5,876 for 12c), because flat timing had found
+the port budgets short of the top's paths (commit f9278d2 and the
+integration notes). 13c is 13b with the new budgets.
+
+13c: new port budgets
+---------------------
+
+The configuration inputs now allow arrival 10 ps before the mean and the
+acknowledge must be held 45 ps after it, so the configuration inputs took
+more hold buffers, and the tighter output budgets cost setup before repair:
+
+=================================== =============== ===============
+Figure at global route              13b             13c
+=================================== =============== ===============
+Setup before repair (ps)            -30.2           -26.2
+Hold before repair (ps)             +8.5            -6.6
+Setup after repair (ps)             +20.0           -0.1
+Hold after repair (ps)              +15.0           +11.9
+Hold buffers                        1,424           1,569
+Configuration input hold buffers    129             182
+Drop estimate VDD / VSS             0.23% / 0.23%   0.22% / 0.31%
+Usage (%)                           28.1            28.4
+=================================== =============== ===============
+
+The detailed route of 13c started at 02:51 UTC.
 
 The top on the old views
 ------------------------
