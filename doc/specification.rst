@@ -253,30 +253,29 @@ The top's port budgets are the specification's: 356 ps input delay on
 ``apb_*`` in func, and 5 ns on every port in shift. Port delays count from the
 mean clock arrival at the port registers.
 
-The group's budgets are the project's own and are derived from the top's
-wires. A slot bit leaves the stage 2 register in the north spine and travels
-up to about 200 um to the farthest group pin. With about 60 ps of clock to
-output and about 1 ps per um of buffered wire at the slow corner, that takes
-about 260 ps, so the group's ``slot_*`` inputs are given 0.45 of the period
-(400 ps) as input delay. A record bit of an upper group leaves the group's
-output register at its pin and crosses about 180 um of spine to the merge
-crossbar, which adds about 150 ps of logic, so the record fields are given
-0.60 of the period (533 ps) as output delay. The valid flag also passes the
-merge's request, priority and grant logic and fans out to every field bit of
-a bus: on the top's first route that path took 551 ps at SS from the group
-pin (run match_resolve_10), so ``record_valid`` gets 0.75 of the period
-(667 ps). A scan output crosses up to about 120 um of the top's repeaters to
-the die edge (194 ps at SS in the same run), and ``scan_out`` gets 0.75 too.
-The ``cfg_*`` ports and the remaining ports get 0.5. No multicycle or false path is planned inside one
-clock. Crossings are bounded by ``set_max_delay -ignore_clock_latency`` with
-the hold check removed, each with a written reason in the constraints.
+The group's budgets are the project's own. They were first derived from
+the top's wires (a slot bit crosses up to about 200 um of spine to the
+farthest group pin, a record bit about 180 um and the merge crossbar), and
+then set from flat timing, which measures the share that the top uses of
+each group pin in every copy. Inputs take ``slot_*`` 0.56 of the period,
+``cfg_*`` 0.5 and ``rst_n`` 0.65. Outputs take ``record_valid`` 0.78, the
+record fields 0.64 and ``cfg_*`` 0.65. The scan ports take 0.75 (0.6 of the
+shift period). The ``-min`` budgets are 0, except that the configuration
+inputs may arrive 10 ps before the mean and ``cfg_ack`` must be held 45 ps
+after it. The integration notes give the figures behind each budget.
+
+No multicycle or false path is planned inside one clock. Crossings are
+bounded by ``set_max_delay -ignore_clock_latency`` with the hold check
+removed, each with a written reason in the constraints.
 
 Outline and RTL freeze
 ----------------------
 
-The RTL is frozen at commit 49ed72c, the last change to rtl/. A later RTL
-change needs a reason from a report, a review finding or a failing test, and
-its commit message and run record give it. The outline of each level is
+The RTL was frozen at commit 49ed72c. A later RTL change needs a reason
+from a report, a review finding or a failing test, and its commit message
+and run record give it. The one change since is the SRAM clock gate (commit
+3262289), for the SRAM power of the group's sign-off (run table_group_10,
+record table_group_13). The outline of each level is
 fixed with the RTL.
 
 ============= ============ ============= ============== =============================
