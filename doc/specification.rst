@@ -98,6 +98,11 @@ five tables per group would come nearer 111,000, but only by adding tables
 that the 16 blocks cannot feed, so no logic is added to reach the planned
 size.
 
+The locked limits plan 48,000 cells for the group and 30,000 for the top,
+twice the estimates above. They are ceilings, not targets: synthesis
+settings alone move a level's count by about half, and sign-off allows up
+to 1.5 times the planned figure.
+
 Memories
 ~~~~~~~~
 
