@@ -37,6 +37,15 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */vt_monitor]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */vt_monitor]
 
+# Give the group views a deeper early derate
+# Each view carries only the latest clock-to-output of each edge, and the
+# group netlist's earliest came down to 0.891 of it at SS (run
+# views_early_derate), so hold through a group output needs 0.88 in place of
+# 0.95. Flat timing reads the groups as netlists, where the filter finds no
+# leaf instance and their own cells keep the group's derates.
+set group_macros [get_cells -filter {is_hierarchical == 0} {u_group0 u_group1 u_group2 u_group3}]
+set_timing_derate -early -cell_delay 0.88 $group_macros
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 10 [all_outputs]
