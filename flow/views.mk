@@ -27,9 +27,18 @@ view_corners := ss tt ff
 ram_liberty_file := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 table_group_view_macros = $(ram_liberty_file)
 match_resolve_view_macros = $(group_views)/table_group_$(1).lib ip/vt_monitor/vt_monitor_$(1).lib
+
+# Early derate of each view's instances in the level above
+# The group's is read from the top's constraints of both modes, and the
+# check refuses two figures. The top's is the one that the chip's
+# constraints must give each block, as the integration notes say.
+table_group_early_derate = $(sort $(foreach mode,func shift,$(shell sed -n \
+  's/^set_timing_derate -early -cell_delay \([0-9.]*\) $$group_macros$$/\1/p' constraints/match_resolve.$(mode).sdc)))
+match_resolve_early_derate = 0.88
+
 view_check = LEVEL=$(1) CORNER=$(2) NETLIST=$(BUILD)/$(1)/6_final.v SPEF=$(BUILD)/$(1)/6_final_$(2).spef \
-  LIBERTY=$(3) MACRO_LIBERTY="$(call $(1)_view_macros,$(2))" OUT_DIR=$(view_build)/$(4) STA=$(STA) \
-  $(STA) -no_splash -exit scripts/check_views.tcl
+  LIBERTY=$(3) MACRO_LIBERTY="$(call $(1)_view_macros,$(2))" EARLY_DERATE="$(or $(5),$($(1)_early_derate))" \
+  OUT_DIR=$(view_build)/$(4) STA=$(STA) $(STA) -no_splash -exit scripts/check_views.tcl
 
 check-views: $(if $(filter table_group,$(view_levels)),$(group_hand_off) table_group-report) \
   $(if $(filter match_resolve,$(view_levels)),$(top_view_files) match_resolve-report)
@@ -48,11 +57,16 @@ view_fault_pin := slot_flag[3]
 view_fault_liberty := $(view_build)/faults/table_group_ss_setup_moved.lib
 view_fault := $(call view_check,table_group,ss,$(view_fault_liberty),faults/table_group_ss)
 
+# Time the group's slow view with the top's global early derate of 0.95
+# The check must then find clock-to-output arcs later than the netlist's.
+view_weak_derate := $(call view_check,table_group,ss,$(group_views)/table_group_ss.lib,faults/table_group_ss_weak_derate,0.95)
+
 check-faults-views: $(group_hand_off) table_group-report
 	@mkdir -p $(view_build)/faults
 	$(PYTHON) tests/cases/liberty_shift_arc.py $(group_views)/table_group_ss.lib '$(view_fault_pin)' \
 	  setup_rising 20 $(view_fault_liberty)
 	$(call expect_failure,view_setup_moved,$(view_fault),FAIL: setup at slot_flag\[3\]: view .* off by \+[0-9.]+ ps)
+	$(call expect_failure,view_weak_derate,$(view_weak_derate),FAIL: early at [^:]+: view [0-9.]+ ps. netlist [0-9.]+ ps. off by \+[0-9.]+ ps)
 	@echo "check-faults-views: PASS"
 
 # Collect the release set of both levels

@@ -30,11 +30,19 @@ set root [file dirname [file dirname $script]]
 set tolerance_ps 3.0
 set tolerance_pct 2.0
 set view_instance u_view
-set early_derate 0.95
-foreach name {LEVEL CORNER NETLIST SPEF LIBERTY OUT_DIR FLOW_HOME} {
+foreach name {LEVEL CORNER NETLIST SPEF LIBERTY OUT_DIR FLOW_HOME EARLY_DERATE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     abandon "$name is not set"
   }
+}
+
+# Take the early derate that the level above puts on the view's instance
+# The group's is read from the top's constraints of both modes, which must
+# agree, so anything but a single number is refused.
+set early_derate [string trim $::env(EARLY_DERATE)]
+if {[llength $early_derate] != 1 || ![string is double -strict $early_derate]
+    || $early_derate <= 0.5 || $early_derate > 1.0} {
+  abandon "EARLY_DERATE is '$early_derate', not one derate between 0.5 and 1"
 }
 set level $::env(LEVEL)
 set corner [string toupper $::env(CORNER)]
@@ -69,6 +77,7 @@ set liberty_files [concat [cell_liberty $corner] $macro_liberty]
 if {$side eq ""} {
   puts "check_views: $level at $corner, view $::env(LIBERTY)"
   puts "check_views: netlist $::env(NETLIST), parasitics $::env(SPEF)"
+  puts "check_views: early cell derate $early_derate on the view's instance"
   set missing {}
   foreach file [concat $liberty_files [list $::env(NETLIST) $::env(SPEF) $::env(LIBERTY) $sdc_file]] {
     if {![file readable $file]} {
@@ -146,13 +155,29 @@ if {$side eq ""} {
     set difference [expr {$view_value - $netlist_value}]
     set allowed [expr {max($tolerance_ps, $tolerance_pct / 100.0 * abs($netlist_value))}]
     set result pass
-    if {abs($difference) > $allowed} {
+
+    # Judge the early clock-to-output on its optimistic side only
+    # The view's one arc per edge is also the late arc, which is held to the
+    # tolerance both ways, so an early figure below the netlist's is the
+    # derate's pessimism and not a fault of the view.
+    set outside [expr {abs($difference) > $allowed}]
+    if {$kind eq "early"} {
+      set outside [expr {$difference > $allowed}]
+    }
+    if {$outside} {
       set result FAIL
       fail [format "%s at %s: view %.1f ps, netlist %.1f ps, off by %+.1f ps (allowed %.1f ps)" \
         $kind $port $view_value $netlist_value $difference $allowed] $kind
     }
     dict incr counts "$kind $result"
-    if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
+    if {$kind eq "early"} {
+      if {![dict exists $worst early] || $difference > [lindex [dict get $worst early] 0]} {
+        dict set worst early [list $difference $port]
+      }
+      if {![dict exists $worst pessimism] || $difference < [lindex [dict get $worst pessimism] 0]} {
+        dict set worst pessimism [list $difference $port]
+      }
+    } elseif {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
       dict set worst $kind [list $difference $port]
     }
     puts $report [format "%-8s %-28s %-9s %10.1f %10.1f %+8.1f %8.1f  %s" $kind $port $clock \
@@ -174,14 +199,19 @@ if {$side eq ""} {
       continue
     }
     lassign [dict get $worst $kind] difference port
+    if {$kind eq "early"} {
+      lassign [dict get $worst pessimism] lowest lowest_port
+      puts [format "check_views: %-6s %4d pins within the tolerance, %4d outside, differences from %+.1f ps at %s to %+.1f ps at %s" \
+        $kind $passed $missed $lowest $lowest_port $difference $port]
+      continue
+    }
     puts [format "check_views: %-6s %4d pins within the tolerance, %4d outside, largest difference %+.1f ps at %s" \
       $kind $passed $missed $difference $port]
   }
-  # Give the early derate that would cover the view's clock-to-output
-  # The view holds one clock-to-output arc per edge, which the level above
-  # times with its own early derate. The ratio below is the largest early
-  # derate on the view's cell that would bring no output earlier than the
-  # netlist's early arrival.
+
+  # Give the early derate that would just cover the view's clock-to-output
+  # The ratio below is the largest early derate on the view's instance that
+  # would bring no output earlier than the netlist's early arrival.
   set ratios {}
   dict for {key entry} $table(netlist) {
     lassign $key kind port
@@ -277,8 +307,9 @@ puts "check_views: $side linked"
 # netlist has, so each port is timed from its clock edge instead. The clock
 # pins stay undriven, as when the view was written, because the view's checks
 # are scalars taken at an ideal clock slew. The view is then timed as the
-# level above times it: the SDC's derates act on its delay arcs, and its
-# setup and hold are taken as they stand.
+# level above times it: the SDC's derates act on its delay arcs, with the
+# early one of its instance replaced below, and its setup and hold are taken
+# as they stand.
 set ::clock_tree_built 1
 set ::writing_timing_view 1
 set port_clocks [dict create]
@@ -308,6 +339,11 @@ rename set_output_delay {}
 rename sdc_set_input_delay set_input_delay
 rename sdc_set_output_delay set_output_delay
 puts "check_views: constraints $sdc_file, [dict size $port_clocks] ports with a clock"
+
+# Derate the view's instance early as the level above does
+if {$side eq "view"} {
+  set_timing_derate -early -cell_delay $early_derate [get_cells $view_instance]
+}
 
 # Free the scan enable as the view does
 # The view keeps the scan arcs, so its check times the shift paths too.
