@@ -201,21 +201,45 @@ every arc. Its delay arcs are nominal, so that the chip's derates act on
 them. Its setup and hold checks carry the block's own derates, as tables over
 5 to 100 ps of input slew, and each data input is limited to 100 ps of slew.
 
+Each view carries one clock-to-output arc for each output edge, taken from
+the block's latest path, so its early arrival is later than the block's own
+earliest. You must therefore give every instance of the block an early cell
+derate of 0.88 in the chip's constraints, in place of the chip's own early
+cell derate, as the block's constraints do for its four groups::
+
+    set_timing_derate -early -cell_delay 0.88 [get_cells {<block instances>}]
+
+With the 5% early derate alone, hold paths from the block would be timed up
+to 41 ps too kindly at SS (``scan_out[1]``). The lowest ratio of the
+netlist's early clock-to-output to the view's arc, over every output, was as
+follows on the views of the final databases of runs match_resolve_11b and
+table_group_10 (run views_early_derate).
+
+============== ======= ======= =======
+Level          SS      TT      FF
+============== ======= ======= =======
+match_resolve  0.893   0.898   0.898
+table_group    0.891   0.897   0.900
+============== ======= ======= =======
+
+With 0.88, the view's early arrival at every output of either level lies
+3.4 ps or more before the netlist's, and on average 11.6 ps (SS) to 9.2 ps
+(FF) before it at the block's outputs. A single figure for all three
+corners costs 4 to 7 ps of pessimism on average beyond an exact figure for
+each corner.
+
 The project's view check times each level's netlist with its parasitics and
 then its Liberty view, at the drivers and loads of its constraints, and
 compares setup and hold at every input and the late and early
-clock-to-output at every output. On the views written from the final
-database of run match_resolve_11b, setup and late clock-to-output agree
-within 2.4 ps at every corner, and hold within 3.2 ps, with two scan inputs
-just over the 3 ps tolerance at SS. The early
-clock-to-output does not: the view has one arc for each output edge, and the
-block's early paths at SS run up to 26 ps faster than that arc with a 5%
-early derate. The check found that an early derate of 0.893 on the block's
-cell covers every output at SS, 0.899 at TT and 0.903 at FF, so you should
-give the block's cell an early cell derate of 0.89 in the chip's
-constraints, or hold paths from the block are timed up to 26 ps too kindly.
-The check does not compare the crossings between clocks, the clock pin's
-slew, or the shift mode.
+clock-to-output at every output. The view is timed with the early derate of
+its instances in the level above, and the early clock-to-output fails only
+where the view is later than the netlist, because the late comparison holds
+the same arc both ways. On the views written from the final database of run
+match_resolve_11b, setup and late clock-to-output agree within 2.4 ps at
+every corner, hold within 3.2 ps, with two scan inputs just over the 3 ps
+tolerance at SS, and every early clock-to-output is covered. The check does
+not compare the crossings between clocks, the clock pin's slew, or the shift
+mode.
 
 The constraints source the sign-off tool's port budget procedures
 (``at_mean_arrival``), which place every port delay at the register nearest
