@@ -95,12 +95,22 @@ with 0.95 fails it on the early clock-to-output::
     check-faults-own: view_weak_derate failed on its bad input, as it must
 
 Flat timing reads the groups as netlists, where the new line's filter finds
-no leaf instance. Flat timing of the pair of run match_resolve_11b at FF, in
-both modes, wrote the same reports with the new constraints as with those of
-commit 617a7c2 (setup +36.9 ps, hold +5.6 ps in the functional mode). The
-group's budgets for that comparison came from the constraints before commit
-f9278d2, because flat timing's budget reader stops on their ``-min -10``.
-The SS corner was not run.
+no leaf instance. Flat timing of the pair of run match_resolve_11b wrote the
+same reports with the new constraints as with those of commit 617a7c2, in
+both modes at FF and in the functional mode at SS.
+
+================ ============ ============
+Flat, both runs  Setup (ps)   Hold (ps)
+================ ============ ============
+func FF          +36.9        +5.6
+shift FF         +4592.4      +5.6
+func SS          -98.9        +32.5
+================ ============ ============
+
+The group's budgets for that comparison came from the constraints before
+commit f9278d2, because flat timing's budget reader stops on their
+``-min -10``, so both runs also report budget misses of the old budgets.
+The shift mode at SS was not run.
 
 Hold at the top
 ---------------
