@@ -761,7 +761,7 @@ proc sdc_port_delay {direction args} {
       incr index
     } elseif {$word in {-max -min}} {
       lappend sides [string range $word 1 end]
-    } elseif {[string match -* $word]} {
+    } elseif {[string match -* $word] && ![string is double -strict $word]} {
       error "set_${direction}_delay $word is not read by the budget check"
     } else {
       lappend positional $word
