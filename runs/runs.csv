@@ -46,3 +46,4 @@ table_group_13b,table_group,global route,20.0,0.0,15.0,0,,8797,53,5a9ac87
 table_group_13b,table_group,detailed route (stopped after two iterations for new port budgets),,,,,5115,,,5a9ac87
 table_group_13c,table_group,clock tree,-1.3,,10.1,,,8754,53,f9278d2
 table_group_13c,table_group,global route,-0.1,,11.9,0,,8811,53,f9278d2
+views_early_derate,table_group,view check of the table_group_10 views (early clock-to-output at 0.891 of the view at SS),,,,,,,,c285401
