@@ -187,10 +187,10 @@ cycle in which ``apb_pready`` is high, and are zero otherwise. A read that
 completes with ``apb_pslverr`` returns zero.
 
 A sensor register transfer completes in the second access cycle, unless it
-waits as described under Sensor. A core register transfer is carried to the clk
-domain by a four-phase handshake and completes in about 4 to 8 pclk cycles. The
-order of effects is the order of the transfers, because one transfer completes
-before the next one starts.
+waits as described under Sensor or after an APB reset (see Resets). A core
+register transfer is carried to the clk domain by a four-phase handshake and
+completes in about 4 to 8 pclk cycles. The order of effects is the order of
+the transfers, because one transfer completes before the next one starts.
 
 Register map
 ------------
@@ -305,6 +305,14 @@ first edge of the domain's clock at which its reset input is sampled high.
 The domain's logic runs from edge k+2. Inside ``table_group`` it runs from edge
 k+3, because the group registers its reset once more.
 
+If ``rst_n`` and ``presetn`` are low at the same time, as at power-up,
+``rst_n`` must stay low for at least 4 pclk cycles plus 4 clk cycles after the
+later of the two falls. Otherwise at least 4 pclk cycles plus 4 clk cycles
+must pass between the rise of one and the fall of the other. An APB reset
+drops a raised core request only while the pclk side sees the core reset, and
+these margins keep the clk side in reset until it has seen the dropped request
+low.
+
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -316,7 +324,8 @@ Core reset (``rst_n``)
   minimum width, and stay low until a table is enabled.
 * The hit vector sampled at edge k+2 is the first that is resolved.
 * A core register transfer that starts while the pclk side sees the core reset
-  completes at once with PSLVERR. The pclk side never withdraws a request
+  completes at once with PSLVERR, unless it waits for a transfer that an APB
+  reset has cut (see APB reset). The pclk side never withdraws a request
   that it has raised. A request that is high when the clk side leaves reset
   is answered with PSLVERR and not performed, and a request that rises after
   that is performed normally. A register write that was performed before the
@@ -333,15 +342,23 @@ Core reset (``rst_n``)
 APB reset (``presetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-* Clears the APB slave, the pclk side of both handshakes, ``SENS_CTRL`` and
-  ``SENS_DATA``. ``apb_pready`` is low while the slave is in reset.
+* Clears the APB slave, the pclk side of the sensor handshakes, ``SENS_CTRL``
+  and ``SENS_DATA``. ``apb_pready`` is low while the slave is in reset.
 * The sens_clk side sees the synchronized APB reset and then turns the monitor
   off (enable and channel 0) and drops any sample that is waiting, so that the
   sensor state agrees with ``SENS_CTRL``.
-* The clk side completes a core register transfer that was under way and
-  returns its handshake to idle. Whether such a transfer takes effect is not
-  defined. No transfer is performed that the APB master did not start after
-  the reset.
+* A core request that the slave has raised stays raised until the clk side
+  acknowledges it, and the slave holds its address and data until then. A core
+  register transfer that the reset cuts after its request has risen is
+  therefore performed with its own address and data, and one cut before that
+  is not performed. Which of the two applies is not defined, so you must read
+  the register back. No transfer is performed that the APB master did not
+  start.
+* The acknowledge of a cut transfer answers no transfer. Until it has arrived,
+  every transfer waits with ``apb_pready`` low, sensor transfers included. At
+  889 ps it arrives before edge k+2. With a slower core clock the first
+  transfer after the reset can take up to one core register transfer longer
+  than usual.
 * The first transfer is accepted at edge k+2: a transfer whose access phase
   covers edge k+2 completes with ``apb_pready`` high at edge k+3 at the
   earliest. Before that, ``apb_pready`` stays low and the transfer waits.

@@ -147,9 +147,10 @@ setup and 8 ps for hold on every clock. The functional mode ``func`` has
 at 1. Only these two modes are signed off.
 
 Each domain has its own reset input, held low for at least four cycles of its
-own clock. The ASAP7 scan flops have no asynchronous reset, so every reset is
-synchronized by two flops in its domain and used synchronously. In test mode
-the reset pin bypasses the synchronizer. Pipeline data flops have no reset,
+own clock, with margins between the core and APB resets. The ASAP7 scan flops
+have no asynchronous reset, so every reset is synchronized by two flops in its
+domain and used synchronously. In test mode the reset pin bypasses the
+synchronizer. Pipeline data flops have no reset,
 and valid and control flops do. A clock-gated register bank that has a reset
 value has its gate enable ORed with the synchronized reset, because a
 synchronous reset cannot act through a closed gate. The group registers the
@@ -157,9 +158,29 @@ spine's synchronized core reset once more.
 
 Crossings carry held words qualified by a synchronized request or
 acknowledge. The core path from pclk to clk and the sensor paths between pclk
-and sens_clk are four-phase handshakes. The pclk side never withdraws a
-request that it has raised, so every request gets exactly one acknowledge and
-its response always agrees with its effect (see the design review, R8).
+and sens_clk are four-phase handshakes. The pclk side never withdraws a core
+request that it has raised, in a core reset or in an APB reset, and its pin
+registers hold the transfer's address and data until the request falls. Every
+request therefore gets exactly one acknowledge, and its response agrees with
+its effect (see the design review, R8). The clk side loads the held word up
+to three of its own cycles after the request rises, and an APB reset could
+drop the request one pclk cycle after it rose, with the pin registers loading
+the bus one cycle later. With clk slower than two thirds of the pclk period
+(6.7 ns), a dropped request could therefore be performed with the address and
+data that the bus carried in reset.
+
+A request that an APB reset leaves raised belongs to no transfer. The APB
+slave marks the request of each transfer that it launches, and only a marked
+request completes a transfer, so the acknowledge of a cut transfer answers
+nothing and the next transfer waits for it. An APB reset drops a raised
+request only while the pclk side also sees the core reset, which gives the
+request a known value at power-up. The margins between the two resets in the
+document Match resolve interface, section Resets, keep the clk side in reset
+until it has seen such a dropped request low. The testbench run
+``test=slow_apb_reset`` runs clk at 20 ns and cuts a core write with an APB
+reset at 120 offsets 2 ns apart through the transfer. The bus carries another
+register's address and data in reset, so that a write taken from the bus shows
+in that register.
 
 Floorplan
 ---------

@@ -3,7 +3,7 @@
 BENCH_DIR ?= build/tb
 BENCH_JOBS ?= 4
 BENCH_TOP := match_resolve_tb
-BENCH_TESTS := workload fields ranges access core_reset apb_reset sensor_reset sensor errors test_mode slow_core stress
+BENCH_TESTS := workload fields ranges access core_reset apb_reset sensor_reset sensor errors test_mode slow_core stress slow_apb_reset
 
 # Sources: package first, then the rest of the RTL, the macro models and the bench
 BENCH_RTL := rtl/match_resolve_pkg.sv $(filter-out rtl/match_resolve_pkg.sv,$(wildcard rtl/*.sv))
@@ -31,6 +31,7 @@ BENCH_ARGS_errors := +test=errors +seed=9
 BENCH_ARGS_test_mode := +test=test_mode +seed=10
 BENCH_ARGS_slow_core := +test=slow_core +seed=11 +clk_ps=20011
 BENCH_ARGS_stress := +test=stress +seed=12
+BENCH_ARGS_slow_apb_reset := +test=slow_apb_reset +seed=12 +clk_ps=20011
 
 # Group testbench at the group's own ports, from random power-up states
 GROUP_BENCH_TOP := table_group_tb

@@ -2361,6 +2361,106 @@ module match_resolve_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Run: APB reset with the core clock slower than pclk
+  // ---------------------------------------------------------------------
+
+  // Cut a core write with an APB reset at offsets that step through the whole
+  // transfer. The master leaves another register's address and data on the bus
+  // in reset, so a write that the clk side takes from the bus after the request
+  // has fallen lands in that register, which no transfer ever writes.
+  task automatic run_slow_apb_reset();
+    logic [15:0] target;
+    logic [15:0] decoy;
+    logic [31:0] value;
+    logic [31:0] decoy_value;
+    logic [31:0] read_back;
+    logic [31:0] data;
+    longint offset;
+    string outcome;
+    bit cut;
+    int limit;
+    int steps;
+    int cuts;
+    int taken;
+    int lost;
+    int spurious;
+    int misanswered;
+    steps = 120;
+    cuts = 0;
+    taken = 0;
+    lost = 0;
+    spurious = 0;
+    misanswered = 0;
+    note($sformatf("slow apb reset: clk at %0d ps, %0d resets 2 ns apart", clk_period, steps));
+
+    // Give the bus registers values other than zero, which is the read data that
+    // the answer to a group write carries
+    for (int t = 4; t < 12; t++) begin
+      write_register(table_bus_address(t), 32'h100 | t);
+      write_register(base_address(t, 0), $urandom_range(21'h1F_FFFF, 1));
+    end
+
+    for (int i = 0; i < steps; i++) begin
+      // Pick the written register and the one left on the bus
+      target = slots_address(12 + i % 4);
+      decoy = (i % 2 == 1) ? table_bus_address(4 + i % 8) : base_address(4 + i % 8, 0);
+      value = model.config_read(model.config_old, decode(target)) ^ 32'h0F0F;
+      decoy_value = model.config_read(model.config_old, decode(decoy));
+
+      // Start at a random clk phase and reset at the step's offset
+      @(posedge clk);
+      #($urandom_range(int'(clk_period) - 1, 0));
+      @(posedge pclk);
+      offset = i * 2_000 + $urandom_range(1999, 0);
+      fork
+        write_register(target, value);
+        begin
+          #(offset);
+          apb_reset_to(4 * pclk_period + $urandom_range(3000, 0), decoy, ~decoy_value);
+        end
+      join
+      cut = last_aborted;
+      cuts += int'(cut);
+
+      // Read the bus register back, letting the first transfer wait for the cut one.
+      // Read it again after a wrong value, to tell a write from the bus from a read
+      // answered by the cut transfer's acknowledge.
+      limit = core_cycles_limit;
+      core_cycles_limit = 2 * limit;
+      read_register(decoy, read_back);
+      core_cycles_limit = limit;
+      if (read_back != decoy_value) begin
+        fail($sformatf("slow apb reset: %04h reads %08h, not %08h, after a reset %0d ps into a write of %04h",
+                       decoy, read_back, decoy_value, offset, target));
+        read_register(decoy, read_back);
+        if (read_back != decoy_value)
+          spurious++;
+        else
+          misanswered++;
+      end
+
+      // Read the written register back
+      read_register(target, data);
+      if (cut && data == value)
+        taken++;
+      if (!cut && data != value) begin
+        lost++;
+        fail($sformatf("slow apb reset: completed write of %04h reads %08h, not %08h", target, data, value));
+      end
+      outcome = cut ? "cut" : "completed";
+      if (data != value)
+        outcome = {outcome, ", not performed"};
+      note($sformatf("slow apb reset: reset %0d ps into the write, write %s", offset, outcome));
+
+      // Restore a changed bus register, so that each step is judged on its own
+      if (read_back != decoy_value)
+        write_register(decoy, decoy_value);
+    end
+    note($sformatf("slow apb reset: %0d writes cut, %0d of them performed, %0d completed, %0d of them lost, %0d writes never started, %0d reads answered by a cut write",
+                   cuts, taken, steps - cuts, lost, spurious, misanswered));
+  endtask
+
+  // ---------------------------------------------------------------------
   // Run: error responses
   // ---------------------------------------------------------------------
 
@@ -2531,6 +2631,7 @@ module match_resolve_tb;
       "test_mode": run_test_mode();
       "slow_core": run_slow_core();
       "stress": run_stress();
+      "slow_apb_reset": run_slow_apb_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
