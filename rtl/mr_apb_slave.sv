@@ -57,6 +57,7 @@ module mr_apb_slave
   logic                     error;
   logic                     read_ok;
   logic                     core_request_q;
+  logic                     core_launched_q;
   logic                     done_q;
   logic                     pready_q;
   logic                     pslverr_q;
@@ -111,9 +112,11 @@ module mr_apb_slave
 
   // Carry core transfers over the handshake.
   // A raised request is never withdrawn, not even while the core is in reset.
+  // Only a request launched since the last APB reset completes a transfer, and one left up by that reset holds the next transfer back.
+  // A refusal also waits for the acknowledge to fall, because the pin registers still hold the cut transfer's address until then.
   assign core_launch = pending & core_target & !core_request_q & core_running & !core_acknowledge_seen;
-  assign core_done = pending & core_target & core_request_q & core_acknowledge_seen;
-  assign core_reject = pending & core_target & !core_request_q & !core_running;
+  assign core_done = pending & core_target & core_launched_q & core_acknowledge_seen;
+  assign core_reject = pending & core_target & !core_request_q & !core_acknowledge_seen & !core_running;
 
   // Answer sensor transfers locally
   assign sensor_select = pending & sensor_target;
@@ -128,15 +131,22 @@ module mr_apb_slave
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      core_request_q <= 1'b0;
+      // Keep a raised request until it is acknowledged, because a slow clk side may load the held word long after the request rose.
+      // Drop it only while the core is seen in reset as well, which gives it a known value at power-up.
+      if (core_acknowledge_seen | !core_running) begin
+        core_request_q <= 1'b0;
+      end
+      core_launched_q <= 1'b0;
       done_q <= 1'b0;
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
     end else begin
       if (core_launch) begin
         core_request_q <= 1'b1;
+        core_launched_q <= 1'b1;
       end else if (core_acknowledge_seen) begin
         core_request_q <= 1'b0;
+        core_launched_q <= 1'b0;
       end
 
       done_q <= pready_q;
