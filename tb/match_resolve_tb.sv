@@ -83,6 +83,8 @@ module match_resolve_tb;
   int bench_errors;
 
   // Clocks
+  bit clk_stopped;
+
   initial begin
     clk = 0;
     forever begin
@@ -90,6 +92,7 @@ module match_resolve_tb;
       clk = 1;
       #(clk_period - clk_period / 2);
       clk = 0;
+      wait (!clk_stopped);
     end
   end
 
@@ -300,6 +303,8 @@ module match_resolve_tb;
   int core_cycles_limit;
   bit last_aborted;
   int last_cycles;
+  longint refuse_until;
+  int refusals;
 
   // Register addresses
   function automatic logic [15:0] table_address(int t, int offset);
@@ -456,12 +461,16 @@ module match_resolve_tb;
     apb_penable <= 0;
     transfers++;
 
-    // Drop a transfer cut by an APB reset
+    // Drop a transfer cut by an APB reset. Its request may stay up until the clk side
+    // acknowledges it, about 8 clk and 3 pclk cycles after it rose.
     if (last_aborted) begin
       if (core && write && expected != RESPONSE_ERROR)
         model.end_write(0, 1, clk_edge);
+      if (core)
+        refuse_until = $time + 10 * clk_period + 5 * pclk_period;
       return;
     end
+
 
     // Check the response and its timing
     core_reset_rules(setup_time, end_time, overlap, performed_before, must_error, stale);
@@ -493,6 +502,15 @@ module match_resolve_tb;
       expected = RESPONSE_ERROR;
       if (cycles > 8)
         fail($sformatf("unmapped transfer to %04h took %0d cycles", address, cycles));
+    end
+
+    // Take a refusal while a cut request may still be up, which has no effect. The
+    // first transfer after an APB reset completes one cycle later.
+    if (expected == RESPONSE_OKAY && error && cycles <= 4 && end_time <= refuse_until) begin
+      refusals++;
+      if (core && write)
+        model.end_write(1, 0, clk_edge);
+      expected = RESPONSE_ERROR;
     end
     if (expected == RESPONSE_OKAY && error)
       fail($sformatf("%s %04h: unexpected PSLVERR", write ? "write" : "read", address));
@@ -2378,13 +2396,13 @@ module match_resolve_tb;
     longint offset;
     string outcome;
     bit cut;
-    int limit;
     int steps;
     int cuts;
     int taken;
     int lost;
     int spurious;
     int misanswered;
+    int refused;
     steps = 120;
     cuts = 0;
     taken = 0;
@@ -2422,17 +2440,13 @@ module match_resolve_tb;
       cut = last_aborted;
       cuts += int'(cut);
 
-      // Read the bus register back, letting the first transfer wait for the cut one.
-      // Read it again after a wrong value, to tell a write from the bus from a read
-      // answered by the cut transfer's acknowledge.
-      limit = core_cycles_limit;
-      core_cycles_limit = 2 * limit;
-      read_register(decoy, read_back);
-      core_cycles_limit = limit;
+      // Read the bus register back. Read it again after a wrong value, to tell a write
+      // from the bus from a read answered by the cut transfer's acknowledge.
+      read_after_cut(decoy, read_back);
       if (read_back != decoy_value) begin
         fail($sformatf("slow apb reset: %04h reads %08h, not %08h, after a reset %0d ps into a write of %04h",
                        decoy, read_back, decoy_value, offset, target));
-        read_register(decoy, read_back);
+        read_after_cut(decoy, read_back);
         if (read_back != decoy_value)
           spurious++;
         else
@@ -2456,8 +2470,217 @@ module match_resolve_tb;
       if (read_back != decoy_value)
         write_register(decoy, decoy_value);
     end
-    note($sformatf("slow apb reset: %0d writes cut, %0d of them performed, %0d completed, %0d of them lost, %0d writes never started, %0d reads answered by a cut write",
-                   cuts, taken, steps - cuts, lost, spurious, misanswered));
+    note($sformatf("slow apb reset: %0d writes cut, %0d of them performed, %0d completed, %0d of them lost, %0d writes never started, %0d reads answered by a cut write, %0d transfers refused",
+                   cuts, taken, steps - cuts, lost, spurious, misanswered, refusals));
+
+    refused = refusals;
+    cut_with_both_resets(48);
+    note($sformatf("both resets: %0d transfers refused", refusals - refused));
+    refused = refusals;
+    cut_with_core_held(8);
+    note($sformatf("core held in reset: %0d transfers refused", refusals - refused));
+    refused = refusals;
+    cut_with_clk_stopped(4);
+    note($sformatf("clk stopped: %0d transfers refused", refusals - refused));
+  endtask
+
+  // Read a register, repeating transfers that are refused for a cut core write
+  // and letting a transfer wait for the acknowledge of the cut one to fall
+  task automatic read_after_cut(input logic [15:0] address, output logic [31:0] data);
+    bit error;
+    int limit;
+    limit = core_cycles_limit;
+    core_cycles_limit = 2 * limit;
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      apb_access(0, address, 0, data, error);
+      if (!error)
+        break;
+    end
+    core_cycles_limit = limit;
+    if (error)
+      fail($sformatf("read %04h refused 24 times after a cut write", address));
+  endtask
+
+  // Cut core writes with both resets, which fall within 4 ns of each other in either
+  // order, at offsets that step through the transfer. rst_n stays low for 4 pclk and
+  // 4 clk cycles after the later fall. The core reset clears the written register and
+  // the one left on the bus, so both must read zero afterwards.
+  task automatic cut_with_both_resets(input int steps);
+    logic [15:0] target;
+    logic [15:0] decoy;
+    logic [31:0] data;
+    longint span;
+    longint offset;
+    longint apb_skew;
+    longint core_skew;
+    longint core_low_time;
+    int spurious;
+    int late;
+    spurious = 0;
+    late = 0;
+    span = 6 * pclk_period + 10 * clk_period;
+    note($sformatf("both resets: %0d cuts %0d ps apart", steps, span / steps));
+    for (int i = 0; i < steps; i++) begin
+      target = slots_address(12 + i % 4);
+      decoy = (i % 2 == 1) ? table_bus_address(4 + i % 8) : base_address(4 + i % 8, 0);
+
+      // Fall together at the step's offset
+      @(posedge clk);
+      #($urandom_range(int'(clk_period) - 1, 0));
+      @(posedge pclk);
+      offset = i * span / steps + $urandom_range(int'(span / steps) - 1, 0);
+      apb_skew = $urandom_range(4000, 0);
+      core_skew = $urandom_range(4000, 0);
+      core_low_time = (apb_skew > core_skew ? apb_skew - core_skew : 0) + 4 * pclk_period + 4 * clk_period
+                      + $urandom_range(2000, 0);
+      fork
+        write_register(target, 32'h0F0F);
+        begin
+          #(offset + apb_skew);
+          apb_reset_to(4 * pclk_period + $urandom_range(3000, 0), decoy, 32'hFFFF_FFFF);
+        end
+        begin
+          #(offset + core_skew);
+          core_reset(core_low_time);
+        end
+      join
+
+      // Read both registers, which the model now expects at zero. A request left up
+      // through the core reset is answered at its end, so refusals are taken until then.
+      model.open_valid = 0;
+      refuse_until = $time + 4 * clk_period + 5 * pclk_period;
+      read_after_cut(decoy, data);
+      if (data != 0)
+        spurious++;
+      read_after_cut(target, data);
+      if (data != 0)
+        late++;
+    end
+    note($sformatf("both resets: %0d writes never started, %0d cut writes performed after the reset", spurious,
+                   late));
+  endtask
+
+  // Cut a core write just after its request rises, with rst_n falling from 1 clk cycle
+  // before to 2 clk cycles after that and held low long after presetn rises. The clk side
+  // can then be in reset before it takes the request, and the APB slave out of reset
+  // before it sees the core reset. Transfers during the core reset must not wait for the
+  // request.
+  task automatic cut_with_core_held(input int steps);
+    logic [15:0] target;
+    logic [15:0] decoy;
+    logic [31:0] data;
+    bit error;
+    longint fall;
+    int waited;
+    waited = 0;
+    note($sformatf("core held in reset: %0d cuts", steps));
+    for (int i = 0; i < steps; i++) begin
+      target = slots_address(12 + i % 4);
+      decoy = (i % 2 == 1) ? table_bus_address(4 + i % 8) : base_address(4 + i % 8, 0);
+
+      // Let the last acknowledge fall. The request then rises at the second pclk edge
+      // after this one.
+      repeat (4) @(posedge clk);
+      #($urandom_range(int'(clk_period) - 1, 0));
+      repeat (4) @(posedge pclk);
+      fall = 2 * pclk_period - clk_period + i * 3 * clk_period / steps;
+      if (fall < 0)
+        fall = 0;
+      fork
+        begin
+          #(fall);
+          core_reset(30 * pclk_period + 4 * clk_period);
+        end
+        begin
+          fork
+            write_register(target, 32'h0F0F);
+            begin
+              #(2 * pclk_period + 1_000);
+              apb_reset_to(4 * pclk_period + 1_000, decoy, 32'hFFFF_FFFF);
+            end
+          join
+
+          // Access a sensor and a core register while the core is still in reset
+          refuse_until = 64'h7FFF_FFFF_FFFF_FFFF;
+          repeat (2) @(posedge pclk);
+          apb_access(0, SENS_CTRL, 0, data, error);
+          if (last_cycles > 3)
+            waited++;
+          apb_access(0, BLOCK_ID, 0, data, error);
+          if (last_cycles > 3)
+            waited++;
+          note($sformatf("core held in reset: rst_n %0d ps after the request, transfers done %0s core reset",
+                         fall - 2 * pclk_period, core_low ? "in" : "after"));
+        end
+      join
+
+      model.open_valid = 0;
+      refuse_until = $time + 4 * clk_period + 5 * pclk_period;
+      read_after_cut(decoy, data);
+      read_after_cut(target, data);
+    end
+    note($sformatf("core held in reset: %0d transfers waited for a cut write", waited));
+  endtask
+
+  // Stop clk before a core write's request rises and cut the write with an APB reset.
+  // Transfers while clk is stopped must not wait for the request. When clk runs again
+  // the clk side performs the cut write with its own address and data.
+  task automatic cut_with_clk_stopped(input int steps);
+    logic [15:0] target;
+    logic [15:0] decoy;
+    logic [31:0] value;
+    logic [31:0] decoy_value;
+    logic [31:0] data;
+    bit error;
+    longint stop_time;
+    int waited;
+    waited = 0;
+    stop_time = 2 * pclk_period - clk_period - 1_000;
+    if (stop_time < 0)
+      stop_time = 0;
+    note($sformatf("clk stopped: %0d cuts", steps));
+    for (int i = 0; i < steps; i++) begin
+      target = slots_address(12 + i % 4);
+      decoy = (i % 2 == 1) ? table_bus_address(4 + i % 8) : base_address(4 + i % 8, 0);
+      value = model.config_read(model.config_old, decode(target)) ^ 32'h0F0F;
+      decoy_value = model.config_read(model.config_old, decode(decoy));
+
+      // Let the last acknowledge fall, which needs clk
+      repeat (4) @(posedge clk);
+      #($urandom_range(int'(clk_period) - 1, 0));
+      repeat (4) @(posedge pclk);
+      fork
+        write_register(target, value);
+        begin
+          #(stop_time);
+          clk_stopped = 1;
+        end
+        begin
+          #(2 * pclk_period + 1_000);
+          apb_reset_to(4 * pclk_period + $urandom_range(3000, 0), decoy, ~decoy_value);
+        end
+      join
+
+      // Access a sensor and a core register with clk stopped
+      refuse_until = 64'h7FFF_FFFF_FFFF_FFFF;
+      repeat (2) @(posedge pclk);
+      apb_access(0, SENS_CTRL, 0, data, error);
+      if (last_cycles > 3)
+        waited++;
+      apb_access(0, BLOCK_ID, 0, data, error);
+      if (last_cycles > 3)
+        waited++;
+
+      // Run clk again and check both registers
+      clk_stopped = 0;
+      refuse_until = $time + 10 * clk_period + 5 * pclk_period;
+      read_after_cut(decoy, data);
+      if (data != decoy_value)
+        fail($sformatf("clk stopped: %04h reads %08h, not %08h", decoy, data, decoy_value));
+      read_after_cut(target, data);
+      note($sformatf("clk stopped: cut write %0s", data == value ? "performed" : "not performed"));
+    end
+    note($sformatf("clk stopped: %0d transfers waited for a cut write", waited));
   endtask
 
   // ---------------------------------------------------------------------
@@ -2614,6 +2837,8 @@ module match_resolve_tb;
     core_cycles_max = 0;
     core_rise = -1;
     apb_rise = -1;
+    refuse_until = -1;
+    refusals = 0;
     sens_rise = -1;
     $display("BENCH test %s seed %0d clk %0d ps pclk phase %0d ps sens_clk %0d ps phase %0d ps", test_name, seed,
              clk_period, pclk_phase, sens_period, sens_phase);
