@@ -187,10 +187,10 @@ cycle in which ``apb_pready`` is high, and are zero otherwise. A read that
 completes with ``apb_pslverr`` returns zero.
 
 A sensor register transfer completes in the second access cycle, unless it
-waits as described under Sensor or after an APB reset (see Resets). A core
-register transfer is carried to the clk domain by a four-phase handshake and
-completes in about 4 to 8 pclk cycles. The order of effects is the order of
-the transfers, because one transfer completes before the next one starts.
+waits as described under Sensor. A core register transfer is carried to the clk
+domain by a four-phase handshake and completes in about 4 to 8 pclk cycles. The
+order of effects is the order of the transfers, because one transfer completes
+before the next one starts.
 
 Register map
 ------------
@@ -273,6 +273,8 @@ cases:
    side sees the core reset, or that was under way when the core reset ended
    (see Resets).
 #. A sensor register transfer while the pclk side sees the sensor reset.
+#. Any transfer while a core request that an APB reset has cut is still
+   raised (see Resets).
 
 Indirection memory access
 -------------------------
@@ -305,14 +307,6 @@ first edge of the domain's clock at which its reset input is sampled high.
 The domain's logic runs from edge k+2. Inside ``table_group`` it runs from edge
 k+3, because the group registers its reset once more.
 
-If ``rst_n`` and ``presetn`` are low at the same time, as at power-up,
-``rst_n`` must stay low for at least 4 pclk cycles plus 4 clk cycles after the
-later of the two falls. Otherwise at least 4 pclk cycles plus 4 clk cycles
-must pass between the rise of one and the fall of the other. An APB reset
-drops a raised core request only while the pclk side sees the core reset, and
-these margins keep the clk side in reset until it has seen the dropped request
-low.
-
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -324,14 +318,13 @@ Core reset (``rst_n``)
   minimum width, and stay low until a table is enabled.
 * The hit vector sampled at edge k+2 is the first that is resolved.
 * A core register transfer that starts while the pclk side sees the core reset
-  completes at once with PSLVERR, unless it waits for a transfer that an APB
-  reset has cut (see APB reset). The pclk side never withdraws a request
-  that it has raised. A request that is high when the clk side leaves reset
-  is answered with PSLVERR and not performed, and a request that rises after
-  that is performed normally. A register write that was performed before the
-  reset is cleared by the reset, whatever the response. ``ACC_DATA`` has no reset, so
-  an ``ACC_DATA`` write that meets a core reset may keep its effect even when
-  it completes with PSLVERR.
+  completes at once with PSLVERR. Outside an APB reset, the pclk side never
+  withdraws a request that it has raised. A request that is high when the clk
+  side leaves reset is answered with PSLVERR and not performed, and a request
+  that rises after that is performed normally. A register write that was
+  performed before the reset is cleared by the reset, whatever the response.
+  ``ACC_DATA`` has no reset, so an ``ACC_DATA`` write that meets a core reset
+  may keep its effect even when it completes with PSLVERR.
 * An indirection write that meets a core reset completes with PSLVERR. The
   addressed row then holds either its old or its new word, so you must repeat
   the write.
@@ -348,20 +341,63 @@ APB reset (``presetn``)
   off (enable and channel 0) and drops any sample that is waiting, so that the
   sensor state agrees with ``SENS_CTRL``.
 * A core request that the slave has raised stays raised until the clk side
-  acknowledges it, and the slave holds its address and data until then. A core
-  register transfer that the reset cuts after its request has risen is
+  acknowledges it, unless the slave also sees the core reset (see Core and APB
+  resets together), and the slave holds its address and data until then. A
+  core register transfer that the reset cuts after its request has risen is
   therefore performed with its own address and data, and one cut before that
   is not performed. Which of the two applies is not defined, so you must read
   the register back. No transfer is performed that the APB master did not
   start.
 * The acknowledge of a cut transfer answers no transfer. Until it has arrived,
-  every transfer waits with ``apb_pready`` low, sensor transfers included. At
-  889 ps it arrives before edge k+2. With a slower core clock the first
-  transfer after the reset can take up to one core register transfer longer
-  than usual.
+  every transfer completes at once with PSLVERR and has no effect, sensor
+  transfers included, because the slave still holds the cut transfer's
+  address. At 889 ps the clk side acknowledges within one pclk cycle, and the
+  slave drops the request at most 4 pclk cycles after it rose. The request
+  rises at most 2 pclk cycles after ``presetn`` falls, and edge k+2 comes at
+  least 6 pclk cycles after that fall, so no transfer is refused. With a
+  slower clk the acknowledge takes up to 8 clk cycles, so the first transfers
+  after the reset can be refused, and while clk is stopped or the core is in
+  reset it does not arrive. You must repeat a refused transfer.
 * The first transfer is accepted at edge k+2: a transfer whose access phase
   covers edge k+2 completes with ``apb_pready`` high at edge k+3 at the
   earliest. Before that, ``apb_pready`` stays low and the transfer waits.
+
+Core and APB resets together
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core request has no known value at power-up, so an APB reset drops a raised
+request while the slave also sees the core reset. The slave sees the core
+reset only after the clk side's reset synchronizer, so the clk side is in
+reset by then, but it must also see the request low before it leaves reset. In
+functional mode you must therefore keep these margins between ``rst_n`` and
+``presetn``:
+
+* If both are low at the same time, as at power-up, ``rst_n`` stays low for at
+  least 4 pclk cycles plus 4 clk cycles after the later of the two falls.
+* Otherwise at least 4 pclk cycles plus 4 clk cycles pass between the rise of
+  one and the fall of the other.
+
+The slave drops the request at most 3 pclk plus 2 clk cycles after the later
+fall (two clk flip-flops of the core reset synchronizer, then two pclk
+synchronizer flip-flops and its own register), and the clk side must see it
+low one clk cycle before its reset synchronizer samples ``rst_n`` high (one
+cycle for a metastable first flip-flop), so 3 pclk plus 3 clk cycles are
+needed and the margins keep one cycle of each clock in hand. The slave sees
+each reset for up to 3 pclk plus 2 clk cycles after its pin rises, which the
+second margin covers with the same slack.
+
+The margins are counted in cycles of the clk period in use: 43.6 ns with clk
+at 889 ps, and 120 ns with clk at 20 ns. Only edges of a running clock count,
+so time during which clk or pclk is stopped or gated adds nothing. In test
+mode the reset pins bypass the synchronizers, which only shortens the delays
+that the margins cover.
+
+If you break a margin, the clk side can leave reset while it still sees the
+dropped request high. It answers that request with PSLVERR, and this
+acknowledge can complete the next core register transfer while the clk side
+performs that transfer, with its own address and data or with those of a
+later bus cycle. The register contents are then not defined until the next
+core reset that keeps the margins.
 
 Sensor reset (``sens_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -158,29 +158,42 @@ spine's synchronized core reset once more.
 
 Crossings carry held words qualified by a synchronized request or
 acknowledge. The core path from pclk to clk and the sensor paths between pclk
-and sens_clk are four-phase handshakes. The pclk side never withdraws a core
-request that it has raised, in a core reset or in an APB reset, and its pin
-registers hold the transfer's address and data until the request falls. Every
-request therefore gets exactly one acknowledge, and its response agrees with
-its effect (see the design review, R8). The clk side loads the held word up
-to three of its own cycles after the request rises, and an APB reset could
-drop the request one pclk cycle after it rose, with the pin registers loading
-the bus one cycle later. With clk slower than two thirds of the pclk period
-(6.7 ns), a dropped request could therefore be performed with the address and
-data that the bus carried in reset.
+and sens_clk are four-phase handshakes. The APB slave holds a core transfer's
+address and data in its pin registers from the launch of the request until
+the request falls, and the clk side loads them up to three of its own cycles
+after the request rises. A raised core request therefore falls only on its
+acknowledge, in a core reset and in an APB reset alike, unless an APB reset
+meets a core reset as described below. Every request gets exactly one
+acknowledge, and its response agrees with its effect (see the design review,
+R8). If an APB reset dropped the request, a clk slower than two
+thirds of the pclk period (6.7 ns) could perform it with the address and data
+that the bus carries in reset.
 
 A request that an APB reset leaves raised belongs to no transfer. The APB
 slave marks the request of each transfer that it launches, and only a marked
-request completes a transfer, so the acknowledge of a cut transfer answers
-nothing and the next transfer waits for it. An APB reset drops a raised
-request only while the pclk side also sees the core reset, which gives the
-request a known value at power-up. The margins between the two resets in the
-document Match resolve interface, section Resets, keep the clk side in reset
-until it has seen such a dropped request low. The testbench run
-``test=slow_apb_reset`` runs clk at 20 ns and cuts a core write with an APB
-reset at 120 offsets 2 ns apart through the transfer. The bus carries another
-register's address and data in reset, so that a write taken from the bus shows
-in that register.
+request completes a transfer. A transfer that meets an unmarked request is
+refused at once with PSLVERR, sensor transfers included, because the pin
+registers still hold the cut transfer's address. Its acknowledge is held off
+for as long as clk is stopped or the core is in reset, so a transfer that
+waited for it could hang the bus, and an APB reset would not clear the hang.
+At 889 ps the acknowledge arrives before the first transfer after the reset is
+accepted.
+
+The request has no known value at power-up, so an APB reset drops it while the
+slave also sees the core reset, at power-up and whenever else the two resets
+meet. The slave sees the core reset through two
+pclk flip-flops behind the clk side's own reset synchronizer, so the clk side
+is in reset at every clk edge after the drop. The margins between the two
+resets in the document Match resolve interface, section Core and APB resets
+together, keep it in reset until it has also seen the request low, and derive
+them from the synchronizer depths.
+
+The testbench run ``test=slow_apb_reset`` runs clk at 20 ns. It cuts a core
+write with an APB reset at 120 offsets 2 ns apart through the transfer, with
+both resets falling within 4 ns of each other at 48 offsets, with the core
+reset held after the APB reset at 8 offsets, and with clk stopped before the
+request rises 4 times. The bus carries another register's address and data in
+reset, so that a write taken from the bus shows in that register.
 
 Floorplan
 ---------

@@ -48,6 +48,7 @@ module mr_apb_slave
   logic                     pending;
   logic                     core_target;
   logic                     sensor_target;
+  logic                     core_cut;
   logic                     core_launch;
   logic                     core_done;
   logic                     core_reject;
@@ -112,11 +113,14 @@ module mr_apb_slave
 
   // Carry core transfers over the handshake.
   // A raised request is never withdrawn, not even while the core is in reset.
-  // Only a request launched since the last APB reset completes a transfer, and one left up by that reset holds the next transfer back.
-  // A refusal also waits for the acknowledge to fall, because the pin registers still hold the cut transfer's address until then.
+  // Only a request launched since the last APB reset completes a transfer.
+  // A request left up by that reset holds the pin registers, so every transfer that meets it is refused at once.
+  // Its acknowledge can be held off for as long as clk is stopped or the core is in reset, so waiting for it could hang the bus.
+  // A refusal in core reset also waits for the acknowledge to fall, because the pin registers still hold the last address until then.
+  assign core_cut = core_request_q & !core_launched_q;
   assign core_launch = pending & core_target & !core_request_q & core_running & !core_acknowledge_seen;
   assign core_done = pending & core_target & core_launched_q & core_acknowledge_seen;
-  assign core_reject = pending & core_target & !core_request_q & !core_acknowledge_seen & !core_running;
+  assign core_reject = pending & core_target & ((!core_request_q & !core_acknowledge_seen & !core_running) | core_cut);
 
   // Answer sensor transfers locally
   assign sensor_select = pending & sensor_target;

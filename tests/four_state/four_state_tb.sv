@@ -92,9 +92,10 @@ module four_state_tb;
     end
   end
 
-  // Hold each reset for four cycles of its own clock
+  // Hold each reset for four cycles of its own clock.
+  // rst_n stays low for 4 pclk plus 4 clk cycles, the margin that it needs while presetn is low too.
   initial begin
-    repeat (4) @(posedge clk);
+    #(4 * 10.0 + 4 * 0.889);
     @(negedge clk);
     rst_n = 1'b1;
     core_released = 1'b1;
