@@ -82,7 +82,8 @@
       "+test=sensor +seed=8 +sens_ps=10037 +clk_ps=20011",
       "+test=errors +seed=9",
       "+test=test_mode +seed=10",
-      "+test=slow_core +seed=11 +clk_ps=20011"
+      "+test=slow_core +seed=11 +clk_ps=20011",
+      "+test=slow_apb_reset +seed=12 +clk_ps=20011"
     ],
     "timescale": "1ns/1ps"
   },
