@@ -112,11 +112,10 @@ module mr_apb_slave
   assign sensor_target = transfer_region == SENSOR_REGION;
 
   // Carry core transfers over the handshake.
-  // A raised request is never withdrawn, not even while the core is in reset.
-  // Only a request launched since the last APB reset completes a transfer.
-  // A request left up by that reset holds the pin registers, so every transfer that meets it is refused at once.
-  // Its acknowledge can be held off for as long as clk is stopped or the core is in reset, so waiting for it could hang the bus.
-  // A refusal in core reset also waits for the acknowledge to fall, because the pin registers still hold the last address until then.
+  // Outside an APB reset a raised request is never withdrawn, not even while the core is in reset.
+  // Only a request launched since the last APB reset completes a transfer. Refuse every transfer that meets one left up by
+  // that reset, because it holds the pin registers and its acknowledge never comes while clk is stopped or the core is in reset.
+  // A refusal in core reset waits for the acknowledge to fall, because the pin registers hold the last address until then.
   assign core_cut = core_request_q & !core_launched_q;
   assign core_launch = pending & core_target & !core_request_q & core_running & !core_acknowledge_seen;
   assign core_done = pending & core_target & core_launched_q & core_acknowledge_seen;
