@@ -471,7 +471,6 @@ module match_resolve_tb;
       return;
     end
 
-
     // Check the response and its timing
     core_reset_rules(setup_time, end_time, overlap, performed_before, must_error, stale);
     sens_reset_rules(setup_time, end_time, sens_overlap, sens_must_error);
