@@ -1979,6 +1979,10 @@ module match_resolve_tb;
       check_register(slots_address(table_number));
       repeat (30) @(posedge clk);
     end
+
+    // Hold the reset with a write under way
+    core_held_under_way(4);
+    configure_reset_table();
     traffic = TRAFFIC_OFF;
     repeat (16) @(posedge clk);
   endtask
@@ -1992,6 +1996,8 @@ module match_resolve_tb;
     logic [31:0] data;
     bit error;
     int cycles;
+    int refused;
+    bit cut;
     start_reset_traffic();
     for (int r = 0; r < 4; r++)
       write_word(8, 32 + r, random_word());
@@ -2082,6 +2088,28 @@ module match_resolve_tb;
       check_register(slots_address(12 + i));
       note($sformatf("apb reset: bus moved to FIELD_BASE[%0d][1] after a core write's setup edge", 9 + i));
     end
+
+    // Cut core writes around their request's rise with a reset of the minimum width, and
+    // start a transfer at edge k. A refusal is allowed and counted.
+    refused = refusals;
+    for (int i = 0; i < 8; i++) begin
+      @(posedge pclk);
+      fork
+        write_register(slots_address(12 + i % 4), 32'h0C00 + i);
+        begin
+          #(pclk_period + i * 2_500 + $urandom_range(2000, 0));
+          apb_reset(4 * pclk_period);
+        end
+      join
+      cut = last_aborted;
+      refuse_until = $time + 8 * pclk_period;
+      cycles = refusals;
+      apb_access(0, i % 2 ? SENS_CTRL : slots_address(12 + i % 4), 0, data, error);
+      note($sformatf("apb reset: minimum reset %0s the write, first transfer %0s after %0d cycles",
+                     cut ? "cut" : "after", refusals > cycles ? "refused" : "completed", last_cycles - 1));
+      check_register(slots_address(12 + i % 4));
+    end
+    note($sformatf("apb reset: %0d of 8 first transfers after a minimum reset refused", refusals - refused));
     traffic = TRAFFIC_OFF;
     repeat (16) @(posedge clk);
   endtask
@@ -2481,6 +2509,128 @@ module match_resolve_tb;
     refused = refusals;
     cut_with_clk_stopped(4);
     note($sformatf("clk stopped: %0d transfers refused", refusals - refused));
+    refused = refusals;
+    reset_after_write(16);
+    note($sformatf("reset after a write: %0d transfers refused", refusals - refused));
+    core_held_under_way(4);
+  endtask
+
+  // Reset APB after a core write has completed, while its acknowledge may still be
+  // high, and start a transfer at the first edge that sees presetn high. That transfer
+  // must not be answered by the old acknowledge. In the last two steps clk stops when
+  // the write completes, and only a sensor transfer is made before it runs again.
+  task automatic reset_after_write(input int steps);
+    logic [15:0] target;
+    logic [15:0] decoy;
+    logic [31:0] value;
+    logic [31:0] decoy_value;
+    logic [31:0] data;
+    bit error;
+    bit stop;
+    longint span;
+    int wrong;
+    wrong = 0;
+    span = 4 * clk_period + 3 * pclk_period;
+    note($sformatf("reset after a write: %0d resets within %0d ps of the write", steps, span));
+    for (int i = 0; i < steps; i++) begin
+      target = slots_address(12 + i % 4);
+      decoy = (i % 2 == 1) ? table_bus_address(4 + i % 8) : base_address(4 + i % 8, 0);
+      value = model.config_read(model.config_old, decode(target)) ^ 32'h0F0F;
+      decoy_value = model.config_read(model.config_old, decode(decoy));
+      stop = i >= steps - 2;
+
+      // Complete the write and reset at the step's offset
+      repeat (2) @(posedge pclk);
+      write_register(target, value);
+      if (stop)
+        clk_stopped = 1;
+      #((stop ? 0 : i * span / steps) + $urandom_range(999, 0));
+      apb_reset_to(4 * pclk_period + $urandom_range(1000, 0), decoy, ~decoy_value);
+
+      // Read a sensor register with clk stopped
+      if (stop) begin
+        apb_access(0, SENS_CTRL, 0, data, error);
+        if (error || last_cycles != 4) begin
+          wrong++;
+          fail($sformatf("reset after a write: sensor read with clk stopped took %0d cycles, PSLVERR %0d",
+                         last_cycles, error));
+        end
+        clk_stopped = 0;
+        read_register(target, data);
+        if (data != value) begin
+          wrong++;
+          fail($sformatf("reset after a write: %04h reads %08h, not %08h", target, data, value));
+        end
+        continue;
+      end
+
+      // Read the other register, or write the same one again, from edge k
+      if (i % 2 == 0) begin
+        read_register(decoy, data);
+        if (data != decoy_value) begin
+          wrong++;
+          fail($sformatf("reset after a write: first read of %04h returns %08h, not %08h", decoy, data,
+                         decoy_value));
+        end
+      end else begin
+        value ^= 32'h0101;
+        write_register(target, value);
+      end
+      read_register(target, data);
+      if (data != value) begin
+        wrong++;
+        fail($sformatf("reset after a write: %04h reads %08h, not %08h", target, data, value));
+      end
+    end
+    note($sformatf("reset after a write: %0d transfers answered wrongly", wrong));
+  endtask
+
+  // Hold the core in reset from about the rise of a core write's request for 40 pclk
+  // cycles. The write either completes before the clk side enters reset, or waits for
+  // the reset to end and is answered within 4 clk plus 5 pclk cycles of rst_n rising.
+  task automatic core_held_under_way(input int steps);
+    logic [15:0] target;
+    logic [31:0] value;
+    longint fall;
+    longint late;
+    int waited;
+    waited = 0;
+    note($sformatf("core held under a write: %0d resets", steps));
+    for (int i = 0; i < steps; i++) begin
+      target = slots_address(12 + i % 4);
+      value = 32'(16'h0A00 + i);
+
+      // Let the last acknowledge fall. The request then rises at the second pclk edge
+      // after this one.
+      repeat (4) @(posedge clk);
+      #($urandom_range(int'(clk_period) - 1, 0));
+      repeat (4) @(posedge pclk);
+      fall = 2 * pclk_period - clk_period + i * 3 * clk_period / steps;
+      if (fall < 0)
+        fall = 0;
+      fork
+        begin
+          #(fall);
+          core_reset(40 * pclk_period);
+        end
+        begin
+          write_register(target, value);
+          if (core_low) begin
+            note($sformatf("core held under a write: rst_n %0d ps after the request, write completed before the reset",
+                           fall - 2 * pclk_period));
+          end else begin
+            waited++;
+            late = $time - core_rise;
+            note($sformatf("core held under a write: rst_n %0d ps after the request, write completed %0d ps after the reset",
+                           fall - 2 * pclk_period, late));
+            if (late > 4 * clk_period + 5 * pclk_period)
+              fail($sformatf("core held under a write: answered %0d ps after rst_n rose", late));
+          end
+        end
+      join
+      check_register(target);
+    end
+    note($sformatf("core held under a write: %0d of %0d writes waited for the reset to end", waited, steps));
   endtask
 
   // Read a register, repeating transfers that are refused for a cut core write
