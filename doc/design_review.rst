@@ -102,10 +102,12 @@ open item is listed in ``signoff/pending``.
        the request low, so the clk side performs the write. The pclk side then
        sees the reset, answers PSLVERR and drops the request, although a table
        may now be enabled. A 4-cycle reset can be missed by pclk altogether.
-     - The pclk side never withdraws a request that it has raised, and every
-       raised request gets exactly one acknowledge from the clk side. PSLVERR
-       without a request is given only for a transfer that starts while pclk
-       sees the reset. A missed reset is then harmless, because the clk side
+     - The pclk side withdraws a raised request only in an APB reset that
+       meets a core reset, within the margins between the two resets, and
+       every other raised request gets exactly one acknowledge from the clk
+       side. PSLVERR without a request is given only for a transfer that
+       starts while pclk sees the reset, or that meets a request cut by an
+       APB reset (R15). A missed reset is then harmless, because the clk side
        answers every request that was high when it left reset with PSLVERR
        and performs every later one.
      - Testbench run ``test=core_reset``: a 7-cycle core reset with a write
@@ -189,3 +191,22 @@ open item is listed in ``signoff/pending``.
      - check_targets on the group sign-off's SRAM instances, and a sign-off IR
        run of the group on a bench run that reads its four macros in every
        cycle.
+   * - R15
+     - High
+     - clk at 20 ns, and an APB reset one pclk cycle after a core write's
+       request rises. The slave drops the request and its pin registers load
+       the address and data that the bus carries in reset, while the clk side
+       loads the held word up to three of its cycles after the request rose.
+       It performs a write that the master never started, and the cut
+       write's acknowledge answers the next read.
+     - A raised request stays up through an APB reset until its acknowledge,
+       with the pin registers held. Only a request launched since the APB
+       reset completes a transfer, and every transfer that meets a cut
+       request is refused with PSLVERR. The request is dropped only while the
+       slave also sees the core reset, with margins between the two resets.
+       A new request rises only after the previous acknowledge is seen low.
+     - Testbench run ``test=slow_apb_reset`` at clk 20 ns (signed off), and at
+       40 ns and 889 ps by hand: cuts at 120 offsets, joint resets, a held
+       core reset, clk stopped, and APB resets while a completed write's
+       handshake returns to idle. Run ``test=apb_reset``: the first transfer
+       after a minimum APB reset at 889 ps. Passes.

@@ -83,10 +83,11 @@ Resets
 
 Each reset is an asynchronous input, synchronized by two flip-flops inside
 the block, and must be held low for at least four cycles of its own clock.
-The block needs no sequencing between the three resets, and each can be
-asserted alone. The interface specification (Match resolve interface,
-section Resets) gives the exact cycle from which each port accepts a
-transfer.
+Each can be asserted alone. ``rst_n`` and ``presetn`` need margins between
+them, given in Match resolve interface, section Core and APB resets together,
+and ``presetn`` must fall on a pclk edge or while ``apb_psel`` is low. The
+interface specification (Match resolve interface, section Resets) gives the
+exact cycle from which each port accepts a transfer.
 
 =============== ============ ===========================================================
 Reset           Clock        What it does alone
@@ -94,10 +95,14 @@ Reset           Clock        What it does alone
 ``rst_n``       ``clk``      Clears every spine and group register that has a reset value,
                              so every table is disabled and ``result_valid`` stays low. The
                              indirection memory keeps its contents. A register transfer
-                             that meets it completes with PSLVERR.
-``presetn``     ``pclk``     Clears the APB slave and the pclk side of both handshakes,
-                             and turns the monitor off. ``apb_pready`` is low while it is
-                             held.
+                             that meets it completes with PSLVERR. One whose request is up
+                             when it comes waits for it to end.
+``presetn``     ``pclk``     Clears the APB slave and the pclk side of the sensor
+                             handshakes, and turns the monitor off. A raised core request
+                             stays up until the clk side acknowledges it, and every
+                             transfer meanwhile, sensor reads included, completes with
+                             PSLVERR. With clk stopped that lasts until clk runs.
+                             ``apb_pready`` is low while it is held.
 ``sens_rst_n``  ``sens_clk`` Turns the monitor off and drops a waiting sample. Sensor
                              register accesses complete with PSLVERR while the pclk side
                              sees it.

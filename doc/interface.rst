@@ -24,7 +24,7 @@ scan chains (``SCAN_CHAINS`` = 12).
 ============================ ===== ======= =============================================
 Port                         Dir   Width   Description
 ============================ ===== ======= =============================================
-``clk``                      in    1       Core clock, 889 ps
+``clk``                      in    1       Core clock, 889 ps, slower or stopped in bring-up
 ``rst_n``                    in    1       Core reset, active low, asynchronous to every clock
 ``hit_flag``                 in    16      Hit flag of TCAM block b in bit b
 ``hit_index``                in    144     Index of block b in bits ``9b+8:9b``
@@ -35,7 +35,7 @@ Port                         Dir   Width   Description
 ``result_stateful``          out   14B     Stateful pointer
 ``result_next``              out   9B      Next table
 ``pclk``                     in    1       APB clock, 10 ns
-``presetn``                  in    1       APB reset, active low
+``presetn``                  in    1       APB reset, active low, falls on a pclk edge or while ``apb_psel`` is low
 ``apb_paddr``                in    16      Byte address
 ``apb_psel``                 in    1       APB3 select
 ``apb_penable``              in    1       APB3 enable
@@ -188,9 +188,20 @@ completes with ``apb_pslverr`` returns zero.
 
 A sensor register transfer completes in the second access cycle, unless it
 waits as described under Sensor. A core register transfer is carried to the clk
-domain by a four-phase handshake and completes in about 4 to 8 pclk cycles. The
+domain by a four-phase handshake. Its request rises at the end of the first
+access cycle, and the transfer completes at most 5 pclk cycles plus 7 clk
+cycles after that. The slave raises a request only after it has seen the
+acknowledge of the previous one low, and the handshake returns to idle at
+most 3 pclk cycles plus 4 clk cycles after a core transfer completes. A core
+transfer that starts earlier waits for that. At 889 ps the longest core
+transfer of the testbench took 7 pclk cycles, setup phase included (run
+``test=apb_reset``), and at 20 ns 25 cycles (run ``test=slow_apb_reset``). The
 order of effects is the order of the transfers, because one transfer completes
 before the next one starts.
+
+clk must not stop while a core register transfer is under way, or before its
+handshake has returned to idle, because the transfer and the next core
+transfer wait for clk with ``apb_pready`` low.
 
 Register map
 ------------
@@ -318,13 +329,21 @@ Core reset (``rst_n``)
   minimum width, and stay low until a table is enabled.
 * The hit vector sampled at edge k+2 is the first that is resolved.
 * A core register transfer that starts while the pclk side sees the core reset
-  completes at once with PSLVERR. Outside an APB reset, the pclk side never
-  withdraws a request that it has raised. A request that is high when the clk
-  side leaves reset is answered with PSLVERR and not performed, and a request
-  that rises after that is performed normally. A register write that was
-  performed before the reset is cleared by the reset, whatever the response.
-  ``ACC_DATA`` has no reset, so an ``ACC_DATA`` write that meets a core reset
-  may keep its effect even when it completes with PSLVERR.
+  completes in the second access cycle with PSLVERR. Outside an APB reset, the
+  pclk side never withdraws a request that it has raised. A request that is
+  high when the clk side leaves reset is answered with PSLVERR and not
+  performed, and a request that rises after that is performed normally. A
+  register write that was performed before the reset is cleared by the reset,
+  whatever the response. ``ACC_DATA`` has no reset, so an ``ACC_DATA`` write
+  that meets a core reset may keep its effect even when it completes with
+  PSLVERR.
+* A core register transfer whose request is raised when the core reset comes,
+  and which the clk side has not yet answered, waits with ``apb_pready`` low
+  until the clk side leaves reset. It then completes with PSLVERR at most 4
+  clk cycles plus 5 pclk cycles after ``rst_n`` rises. It is not answered earlier, because a short core reset can
+  end before the clk side sees the request, and the clk side then performs
+  it. You must therefore not hold ``rst_n`` low while a core register transfer
+  is under way for longer than your bus can wait.
 * An indirection write that meets a core reset completes with PSLVERR. The
   addressed row then holds either its old or its new word, so you must repeat
   the write.
@@ -336,7 +355,12 @@ APB reset (``presetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * Clears the APB slave, the pclk side of the sensor handshakes, ``SENS_CTRL``
-  and ``SENS_DATA``. ``apb_pready`` is low while the slave is in reset.
+  and ``SENS_DATA``. ``apb_pready`` is low while the slave is in reset. The
+  core handshake is not cleared, and it returns to idle only while clk runs.
+* ``presetn`` must fall on a pclk edge or while ``apb_psel`` is low. The slave
+  acts on the bus for up to 3 pclk cycles after ``presetn`` falls, so a bus
+  that resets asynchronously with ``apb_psel`` high can start a core transfer
+  with its reset address and data.
 * The sens_clk side sees the synchronized APB reset and then turns the monitor
   off (enable and channel 0) and drops any sample that is waiting, so that the
   sensor state agrees with ``SENS_CTRL``.
@@ -345,19 +369,28 @@ APB reset (``presetn``)
   resets together), and the slave holds its address and data until then. A
   core register transfer that the reset cuts after its request has risen is
   therefore performed with its own address and data, and one cut before that
-  is not performed. Which of the two applies is not defined, so you must read
-  the register back. No transfer is performed that the APB master did not
-  start.
-* The acknowledge of a cut transfer answers no transfer. Until it has arrived,
-  every transfer completes at once with PSLVERR and has no effect, sensor
-  transfers included, because the slave still holds the cut transfer's
-  address. At 889 ps the clk side acknowledges within one pclk cycle, and the
-  slave drops the request at most 4 pclk cycles after it rose. The request
-  rises at most 2 pclk cycles after ``presetn`` falls, and edge k+2 comes at
-  least 6 pclk cycles after that fall, so no transfer is refused. With a
-  slower clk the acknowledge takes up to 8 clk cycles, so the first transfers
-  after the reset can be refused, and while clk is stopped or the core is in
-  reset it does not arrive. You must repeat a refused transfer.
+  is not performed. Which of the two applies is not defined, so you must
+  repeat the transfer. A repeated W1C write can clear a flag that was set in
+  the meantime. No transfer is performed that the APB master did not start.
+* The acknowledge of a cut transfer answers no transfer. Until it has arrived
+  and the request has fallen, every transfer completes in the second access
+  cycle with PSLVERR and has no effect, sensor transfers included, because the
+  slave still holds the cut transfer's address. You must repeat a refused
+  transfer.
+* With clk running and the core out of reset, the cut request falls at most 7
+  clk cycles plus 4 pclk cycles after it rose. It rises at the third pclk edge
+  after ``presetn`` falls at the latest, and edge k+2 is the seventh edge or a
+  later one. At 889 ps the acknowledge comes less than 6.3 ns after the
+  request rises, before the next pclk edge, so the request falls at the sixth
+  edge at the latest and no transfer is refused, with less than 4 ns in hand. The testbench
+  saw no refusal there. With a slower clk the first transfers after the reset
+  can be refused. Refusals are rare, but you must handle one at every clk
+  period.
+* While clk is stopped or the core is in reset, the cut request does not fall,
+  and every transfer is refused, sensor reads included.
+* A core transfer that completed before the reset can still have its
+  acknowledge high. The next core transfer waits for it to fall, as after any
+  core transfer, and is never answered by it.
 * The first transfer is accepted at edge k+2: a transfer whose access phase
   covers edge k+2 completes with ``apb_pready`` high at edge k+3 at the
   earliest. Before that, ``apb_pready`` stays low and the transfer waits.
@@ -366,38 +399,60 @@ Core and APB resets together
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core request has no known value at power-up, so an APB reset drops a raised
-request while the slave also sees the core reset. The slave sees the core
-reset only after the clk side's reset synchronizer, so the clk side is in
-reset by then, but it must also see the request low before it leaves reset. In
-functional mode you must therefore keep these margins between ``rst_n`` and
-``presetn``:
+request while the slave also sees the core reset. The clk side accepts a
+request only after it has seen the request low since its own reset, so it
+must see the dropped request low before it leaves reset. In functional mode
+you must therefore keep these margins between ``rst_n`` and ``presetn``:
 
-* If both are low at the same time, as at power-up, ``rst_n`` stays low for at
-  least 4 pclk cycles plus 4 clk cycles after the later of the two falls.
-* Otherwise at least 4 pclk cycles plus 4 clk cycles pass between the rise of
-  one and the fall of the other.
+* After both are low, as at power-up, keep ``rst_n`` low for more than 4 pclk
+  cycles plus 4 clk cycles during which both clocks run without a stop. Time
+  before that, such as while clk is stopped at power-up, does not count.
+* Otherwise more than 4 pclk cycles plus 4 clk cycles must pass between the
+  rise of one and the fall of the other.
 
-The slave drops the request at most 3 pclk plus 2 clk cycles after the later
-fall (two clk flip-flops of the core reset synchronizer, then two pclk
-synchronizer flip-flops and its own register), and the clk side must see it
-low one clk cycle before its reset synchronizer samples ``rst_n`` high (one
-cycle for a metastable first flip-flop), so 3 pclk plus 3 clk cycles are
-needed and the margins keep one cycle of each clock in hand. The slave sees
-each reset for up to 3 pclk plus 2 clk cycles after its pin rises, which the
-second margin covers with the same slack.
+With clk at 889 ps the margin is 43.6 ns, and with clk at 20 ns it is 120 ns.
+In shift mode the scan load sets every register, so the margins do not apply
+there.
 
-The margins are counted in cycles of the clk period in use: 43.6 ns with clk
-at 889 ps, and 120 ns with clk at 20 ns. Only edges of a running clock count,
-so time during which clk or pclk is stopped or gated adds nothing. In test
-mode the reset pins bypass the synchronizers, which only shortens the delays
-that the margins cover.
+The margins follow from the synchronizer depths. A two-flop synchronizer
+passes a change after its second or third clock edge, because its first
+flip-flop can go metastable at the first edge and settle either way. The paths
+of the first margin are these:
+
+#. ``rst_n`` reaches the clk side's reset after at most 3 clk cycles. The clk
+   side's reset synchronizer has no reset of its own, so while clk is stopped
+   the clk side and the slave do not see the core reset.
+#. The clk side's reset reaches the slave's synchronizer output after at most
+   3 more pclk cycles, and ``presetn`` reaches the slave's reset after at most
+   3 pclk cycles. The slave drops the request at the next pclk edge, so the
+   request falls at most 3 clk cycles plus 4 pclk cycles after the later fall.
+#. The clk side's request synchronizer is not cleared in reset and samples
+   while clk runs. Its first clk edge after the drop, at most 1 clk cycle
+   later, can catch the low request metastably, and the request is low at its
+   output after the third edge.
+#. The clk side runs from edge k+2 and must see the request low there. That
+   holds if its reset synchronizer still samples ``rst_n`` low at the first
+   clk edge after the drop.
+
+``rst_n`` must therefore rise more than 4 pclk cycles plus 4 clk cycles after
+the later fall. With every synchronizer at its worst, nothing is left in hand.
+
+The second margin keeps the slave from seeing both resets at once. After
+``rst_n`` rises, the slave sees the core reset for up to 3 clk cycles plus 3
+pclk cycles, and it can act on ``presetn`` 2 pclk cycles after it falls, so 3
+clk cycles plus 2 pclk cycles are needed. After ``presetn`` rises, the slave
+stays in reset for up to 3 pclk cycles, and it can see a core reset 1 clk cycle
+plus 2 pclk cycles after ``rst_n`` falls, so 1 pclk cycle is needed.
 
 If you break a margin, the clk side can leave reset while it still sees the
 dropped request high. It answers that request with PSLVERR, and this
 acknowledge can complete the next core register transfer while the clk side
 performs that transfer, with its own address and data or with those of a
-later bus cycle. The register contents are then not defined until the next
-core reset that keeps the margins.
+later bus cycle. A stray ``ACC_CMD`` write can then write an indirection
+memory row. The registers are not defined until the next core reset that
+keeps the margins. The indirection memory and ``ACC_DATA`` keep their
+contents through a core reset, so they are not defined until you rewrite
+them.
 
 Sensor reset (``sens_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,6 +475,10 @@ and sends the new controls to the sens_clk side. If the handshake of the previou
 control update has not yet returned to idle, the write waits with
 ``apb_pready`` low until it has. The sens_clk side drives the monitor's
 ``enable`` and ``channel`` from its copy.
+
+While a core request that an APB reset has cut is still raised, sensor
+transfers are refused as well (see Resets). If clk is stopped after such a
+cut, no sensor register can be read until clk runs again.
 
 When the monitor signals ``code_valid``, the sens_clk side takes the code
 together with the channel that the monitor converted (the channel it applied

@@ -133,18 +133,20 @@ four-phase handshakes.
 Clocks, resets and modes
 ------------------------
 
-========== ========== ============ ============
-Clock      Port       func         shift
-========== ========== ============ ============
-clk        clk        889 ps       10 ns
+========== ========== ============ ============ ==================================
+Clock      Port       func         shift        Also legal in functional mode
+========== ========== ============ ============ ==================================
+clk        clk        889 ps       10 ns        Any longer period, or stopped
 pclk       pclk       10 ns        10 ns
 sens_clk   sens_clk   10 ns        10 ns
-========== ========== ============ ============
+========== ========== ============ ============ ==================================
 
 The three clocks are asynchronous to each other. The uncertainty is 27 ps for
 setup and 8 ps for hold on every clock. The functional mode ``func`` has
 ``scan_en`` and ``test_mode`` at 0, and the scan shift mode ``shift`` has both
-at 1. Only these two modes are signed off.
+at 1. Only these two modes are signed off. A slower or stopped clk is for
+bring-up, for example while the PLL locks, and is not timed. clk must not stop
+while a core register transfer is under way or its handshake returns to idle.
 
 Each domain has its own reset input, held low for at least four cycles of its
 own clock, with margins between the core and APB resets. The ASAP7 scan flops
@@ -163,21 +165,25 @@ address and data in its pin registers from the launch of the request until
 the request falls, and the clk side loads them up to three of its own cycles
 after the request rises. A raised core request therefore falls only on its
 acknowledge, in a core reset and in an APB reset alike, unless an APB reset
-meets a core reset as described below. Every request gets exactly one
-acknowledge, and its response agrees with its effect (see the design review,
-R8). If an APB reset dropped the request, a clk slower than two
-thirds of the pclk period (6.7 ns) could perform it with the address and data
-that the bus carries in reset.
+meets a core reset as described below. Every request that is not dropped in
+such a joint reset gets exactly one acknowledge, and its response agrees with
+its effect (see the design review, R8 and R15). If an APB reset dropped the
+request, a clk slower than two thirds of the pclk period (6.7 ns) could
+perform it with the address and data that the bus carries in reset. The slave
+raises a new request only after it has seen the previous acknowledge low, in
+and after an APB reset as well, so an old acknowledge never completes a later
+transfer.
 
 A request that an APB reset leaves raised belongs to no transfer. The APB
 slave marks the request of each transfer that it launches, and only a marked
 request completes a transfer. A transfer that meets an unmarked request is
-refused at once with PSLVERR, sensor transfers included, because the pin
-registers still hold the cut transfer's address. Its acknowledge is held off
-for as long as clk is stopped or the core is in reset, so a transfer that
-waited for it could hang the bus, and an APB reset would not clear the hang.
-At 889 ps the acknowledge arrives before the first transfer after the reset is
-accepted.
+refused with PSLVERR in its second access cycle, sensor transfers included,
+because the pin registers still hold the cut transfer's address. Its
+acknowledge is held off for as long as clk is stopped or the core is in
+reset, so a transfer that waited for it could hang the bus, and an APB reset
+would not clear the hang. At 889 ps the request falls before edge k+2 with
+less than 4 ns in hand, so the first transfer after the reset is normally not
+refused, but software must handle a refusal at every clk period.
 
 The request has no known value at power-up, so an APB reset drops it while the
 slave also sees the core reset, at power-up and whenever else the two resets
@@ -186,14 +192,29 @@ pclk flip-flops behind the clk side's own reset synchronizer, so the clk side
 is in reset at every clk edge after the drop. The margins between the two
 resets in the document Match resolve interface, section Core and APB resets
 together, keep it in reset until it has also seen the request low, and derive
-them from the synchronizer depths.
+them from the synchronizer depths. They are met exactly in the worst case.
+
+Three hazards are left to the integration rather than the design. A core
+transfer whose request is up when the core reset comes waits for the reset to
+end, because a short core reset can end before the clk side sees the request,
+and the clk side then performs it. Answering such a transfer early with
+PSLVERR would make the response disagree with the effect. A stopped clk holds
+a core transfer and the return of its handshake to idle, so clk must not stop
+then. ``presetn`` must fall on a pclk edge or while ``apb_psel`` is low,
+because the slave acts on the bus for up to 3 pclk cycles after it falls.
 
 The testbench run ``test=slow_apb_reset`` runs clk at 20 ns. It cuts a core
 write with an APB reset at 120 offsets 2 ns apart through the transfer, with
 both resets falling within 4 ns of each other at 48 offsets, with the core
 reset held after the APB reset at 8 offsets, and with clk stopped before the
 request rises 4 times. The bus carries another register's address and data in
-reset, so that a write taken from the bus shows in that register.
+reset, so that a write taken from the bus shows in that register. It also
+resets APB at 16 offsets while a completed write's handshake returns to idle,
+and starts a read or a write at the first edge that sees ``presetn`` high, with
+clk stopped in two of them. It holds the core reset from about the rise of a
+write's request 4 times, as does ``test=core_reset`` at 889 ps. The run
+``test=apb_reset`` cuts 8 core writes around the rise of their request with an
+APB reset of the minimum width at 889 ps and starts a transfer at edge k.
 
 Floorplan
 ---------
