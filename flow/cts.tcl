@@ -63,7 +63,7 @@ repair_timing -setup -repair_tns 100
 # The scan inputs are timed with the enable held at 0 as well, so the chains
 # get their hold repair here. Freeing the enable would only add its own
 # paths to the SE pins, which both signed-off modes hold constant.
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # Legalize
 detailed_placement

@@ -184,7 +184,7 @@ free_scan_enable
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 hold_scan_enable 0
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 
 # Legalize only the new and resized cells
 # Every other cell is locked in place, so that the guides of its nets stay valid.

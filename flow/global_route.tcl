@@ -42,7 +42,7 @@ global_route -end_incremental -resistance_aware -congestion_report_file $congest
 # Repair setup, then hold
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file $congestion

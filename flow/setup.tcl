@@ -65,6 +65,19 @@ proc hold_scan_enable {value} {
   set_case_analysis $value [get_ports scan_en]
 }
 
+# Repair hold with the kit's delay cells
+# The kit's hold buffers (HB*xp67) fall under the ban on fractional drive
+# strengths. With only BUFx2 for delay, the group's input ports took 686 hold
+# buffers in one 11 x 16 um patch beside its slot pins, where its detailed
+# route stalled (run table_group_13c). HB4xp67 gives 2.7 times the delay of
+# BUFx2 in 1.4 times the area, so the cells are freed for hold repair alone.
+proc repair_hold {margin} {
+  set hold_cells [get_lib_cells */HB*xp67_ASAP7*]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $hold_cells
+}
+
 # Stop on endpoints that no constraint reaches
 # Before stitching, the scan inputs of the flip-flops are left open and are
 # skipped. With the stand-in clock constraints (STRICT=0) misses are only
