@@ -138,8 +138,9 @@ open item is listed in ``signoff/pending``.
        level acknowledge. A second core reset arriving before pclk has lowered
        its acknowledge finds a stale high acknowledge, clears the flag at once
        and lets a request that pclk later answers with PSLVERR be performed.
-     - No reset flag handshake. The rule of R8 (no withdrawn request, one
-       acknowledge for each request) gives a consistent response without one.
+     - No reset flag handshake. The rule of R8 (a request is withdrawn only
+       in an APB reset that meets a core reset, and every other request gets
+       one acknowledge) gives a consistent response without one.
      - Testbench run ``test=core_reset``: back-to-back minimum-width core
        resets during APB writes. Passes.
    * - R12

@@ -333,9 +333,12 @@ Outline and RTL freeze
 
 The RTL was frozen at commit 49ed72c. A later RTL change needs a reason
 from a report, a review finding or a failing test, and its commit message
-and run record give it. The one change since is the SRAM clock gate (commit
+and run record give it. Two changes followed: the SRAM clock gate (commit
 3262289), for the SRAM power of the group's sign-off (run table_group_10,
-record table_group_13). The outline of each level is
+record table_group_13), and the APB slave's handling of a core request cut
+by an APB reset (design review R15), for the bench run at a core clock
+slower than APB's that found writes performed which the master never
+started. The outline of each level is
 fixed with the RTL.
 
 ============= ============ ============= ============== =============================
