@@ -47,3 +47,6 @@ table_group_13b,table_group,detailed route (stopped after two iterations for new
 table_group_13c,table_group,clock tree,-1.3,,10.1,,,8754,53,f9278d2
 table_group_13c,table_group,global route,-0.1,,11.9,0,,8811,53,f9278d2
 views_early_derate,table_group,view check of the table_group_10 views (early clock-to-output at 0.891 of the view at SS),,,,,,,,c285401
+table_group_13c,table_group,detailed route (stopped after 8 iterations at 964 violations),,,,,964,,,f9278d2
+table_group_13d,table_group,clock tree,-0.5,,10.1,,,8702,53,75d621a
+table_group_13d,table_group,global route,-0.9,,8.5,0,,8756,53,75d621a

@@ -134,7 +134,43 @@ Drop estimate VDD / VSS             0.23% / 0.23%   0.22% / 0.31%
 Usage (%)                           28.1            28.4
 =================================== =============== ===============
 
-The detailed route of 13c started at 02:51 UTC.
+13c's detailed route was stopped after 8 iterations at 964 violations
+(12c had 569 at that point). At iteration 5, 1,188 of its 1,342 violations
+lay in one 11 x 16 um patch beside the slot pins, which held 686 hold
+buffers and 130 input buffers::
+
+    5_2_drc.rpt-5.rpt 1342 [('Lef58EolKeepOut', 602), ('Short', 332), ...]
+       [((88, 110), 1188), ((80, 110), 63), ((88, 120), 36), ...]
+
+13d: the kit's delay cells for hold
+-----------------------------------
+
+The kit's hold buffers (HB1xp67 to HB4xp67) fall under the flow's ban on
+fractional drive strengths, so hold repair had only BUFx2. At FF, HB4xp67
+gives about 36 ps where BUFx2 gives 13 ps, in 1.4 times the area. The flow
+now frees the HB cells for hold repair alone (proc ``repair_hold``), and 13d
+is 13c with that change.
+
+=================================== =============== ===============
+Figure at global route              13c             13d
+=================================== =============== ===============
+Setup before repair (ps)            -26.2           -27.6
+Hold before repair (ps)             -6.6            +8.9
+Setup after repair (ps)             -0.1            -0.9
+Hold after repair (ps)              +11.9           +8.5
+Hold cells                          1,569           616
+Slot input hold cells               505             165
+Configuration input hold cells      182             44
+Scan input hold cells               167             126
+SRAM input hold cells               38              47
+Other                               672             233
+Usage (%)                           28.4            26.9
+Drop estimate VDD / VSS             0.22% / 0.31%   0.22% / 0.31%
+=================================== =============== ===============
+
+The hold repair stopped short of its 15 ps margin (RSZ-0064), at +8.5 ps,
+which the routed repair takes up. The detailed route of 13d started at
+04:16 UTC.
 
 The top on the old views
 ------------------------
