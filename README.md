@@ -8,93 +8,50 @@ entry from SRAM, extracts five fields and adds per-table bases, and merges the
 16 records onto eight result buses (536 bits) for the action unit. The latency
 is exactly 10 cycles at one hit vector per cycle. Configuration and
 indirection writes are over APB, and a voltage and thermal monitor sits in
-the spine.
-
-The block is built in ASAP7 at 1.125 GHz (889 ps) as a top level,
+the spine. The block is built in ASAP7 at 1.125 GHz (889 ps) as a top level,
 `match_resolve`, with four copies of one hardened partition, `table_group`,
 which holds four 256x128 SRAMs.
 
-![Top-level placement](doc/images/match_resolve_placement.png)
+<img src="doc/images/match_resolve_routed.png" width="240" alt="Routed top">
 
-The picture shows the top-level placement of run match_resolve_04: the four
-groups (hatched) as two mirrored pairs, the spine between them with the hit
-and APB logic at the north end, the sensor at the centre, and the merge
-crossbar and result registers at the south end.
+The routed top of run match_resolve_11b: the four groups as two mirrored
+pairs with their SRAMs at the outer edges, and the spine between them.
 
-![Routed group](doc/images/table_group_routed.png)
+## Targets
 
-The routed group of run table_group_10, drawn from its GDS: the four SRAMs
-in two columns at the west edge, the logic beside the spine edge on the
-east, and the M5 and M6 straps of the power grid.
+The design is **not signed off**. The table gives each target of the
+specification beside the latest measured figure, the run that made it and
+the commit of that run. Every timing and power figure rests on the SRAM's
+typical-only view, so it is an estimate.
 
-![Routed top](doc/images/match_resolve_routed.png)
-
-The routed top of run match_resolve_11b, drawn from its layout streamed
-again with the fixed stream: the four groups as two mirrored pairs with
-their SRAMs at the outer edges, the spine between them with its M7 routing,
-and the top's M7 straps.
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group +9.1 ps; top -66.4 ps; flat -98.9 ps | table_group_10, match_resolve_11b and its flat timing | 2f32fcd, 9b462c3 |
+| Hold at FF | >= 0 | group +4.2 ps; top +5.6 ps; flat +5.6 ps | table_group_10, match_resolve_11b | 2f32fcd, 9b462c3 |
+| Hit input delay, result output delay | 356 ps, 445 ps | constrained at the top; record paths to `result_*` miss setup at SS | match_resolve_11b | 9b462c3 |
+| Latency | exactly 10 cycles | 10 | sign-off bench, workload run | this commit, in CI |
+| Throughput | 1 lookup per cycle per table | 1 | sign-off bench, workload run | this commit, in CI |
+| Clock insertion, both levels | at most 600 ps | 490.4 ps SS, 336.5 ps FF | match_resolve_11b flat timing | 9b462c3 |
+| Port register skew | 5% of the period from the mean | group 49.0 ps (limit 44.45); top 14.8 ps | table_group_10, match_resolve_11b | 2f32fcd, 9b462c3 |
+| Partition utilization | 53% | 53.6% | table_group_10 | 2f32fcd |
+| Top channels | at most 12 um | 10.8 um | check_targets on match_resolve_11b | 9b462c3 |
+| SLVT share | at most 35% of cells | 10.7% of all cells | check_targets on match_resolve_11b | 9b462c3 |
+| Static IR drop | 0.5% group, 1.5% top, 1% at the sensor | group 0.70%; top 1.09%, sensor 0.18% (without the groups' current) | table_group_10, match_resolve_11b | 2f32fcd, 9b462c3 |
+| SRAM power | 2.0 mW per SRAM, sustained workload | 3.18 mW before the clock gate; not yet measured with it | table_group_10 | 2f32fcd |
+| RTL coverage | 90% lines and branches | 100%, 100% | sign-off coverage | this commit, in CI |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (default draw) | sign-off mutants | this commit, in CI |
+| Cells | about 24,000 per group, 15,000 top (locked ceilings 48,000 and 30,000) | group 18,268 synthesized; top 15,596 placed logic cells | table_group_13d, match_resolve_13 (early views) | 75d621a |
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen, with the outline of
-both levels, at commit 49ed72c (see the specification, Outline and RTL
-freeze).
-
-The group (`table_group`) is routed to GDS with no router violations. Its
-second whole sign-off run (record table_group_10) passes 21 checks, among
-them setup and hold at every corner, parasitics, slew, power, DRC, LVS,
-equivalence, gate-level simulation, coverage and mutants. It fails on two
-figures: five of 510 port registers arrive up to 49.0 ps from their mean
-clock arrival (limit 44.45 ps), and the static drop is 0.70% (budget 0.5%).
-The group is being built again (record table_group_12) with a denser M5
-grid, a port register balance in the routed repair, a deeper register
-tree, resistance-aware global routing, and tighter output budgets for
-`record_valid` and `scan_out`, which the top's record and scan paths need.
-Its first detailed route has no violations, and on the extracted wires it
-missed setup by 22.4 ps and met hold by 8.5 ps; its routed repair changed 30
-cells and moved 7 late port registers, and its second detailed route,
-final database, views and sign-off were still running at landing.
-
-The top (`match_resolve`) is routed to GDS and has had its first whole
-sign-off run (record match_resolve_11b), on the views of the group's first
-route. Gate-level simulation, equivalence, RTL comparison, placement,
-macros, grid, routing, antennas, power, IR drop, corners, parasitics and the
-SDC checks pass. DRC and LVS pass on the layout streamed again after a fix
-to the stream, which had placed the mirrored groups one group width off.
-Open: setup at SS misses by 66.4 ps on record paths from a group's
-`record_valid` and by 17.6 ps at `scan_out[1]`, which the group's new
-budgets address; 3 to 4 pins are up to 6 ps over the slew limit; six clock
-pins reach 204 ps of slew at TT against 60 ps, which the top's flow now
-repairs; the crossings and unread inputs are now listed, and both checks
-pass when run alone on its netlist. Built
-again on views of the rebuilt group's first route (record match_resolve_12),
-the top routes with no violations and, on its extracted wires, misses setup
-at SS by 20.9 ps (66.4 ps before) with hold at +3.9 ps and one slew miss of
-0.4 ps; its routed repair was running at landing.
-
 Every open item stands in [signoff/pending](signoff/pending) with its
-figure.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group +9.1 ps; top -66.4 ps; flat across both levels -98.9 ps | table_group_10 sign-off, match_resolve_11b sign-off and flat timing |
-| Hold at FF | >= 0 | group +4.2 ps; top +5.6 ps; flat +5.6 ps | table_group_10 sign-off, match_resolve_11b sign-off and flat timing |
-| Hit input delay, result output delay | 356 ps, 445 ps | constrained at the top; the record paths that reach `result_*` miss setup at SS | match_resolve_11b sign-off |
-| Latency | at most 10 cycles | 10 | sign-off bench, workload run |
-| Throughput | 1.0 lookup per cycle per table | 1.0 | sign-off bench, workload run |
-| Clock insertion, both levels | at most 600 ps | 490.4 ps at SS and 336.5 ps at FF from the block pin, flat across both final levels | match_resolve_11b flat timing |
-| Port register skew | within 5% of the period of the mean | group 49.0 ps (limit 44.45 ps); top 14.8 ps | table_group_10 sign-off, match_resolve_11b sign-off |
-| Partition utilization | 53% | 53.6% | table_group_10 sign-off |
-| Top channels | at most 12 um | 10.8 um | check_targets on match_resolve_11b |
-| SLVT share | at most 35% of cells | group 8.2%, top 21.3%, 10.7% of all cells | check_targets on match_resolve_11b |
-| Static IR drop | 0.5% group, 1.5% top, 1% at the sensor | group 0.70% VDD, 0.65% VSS; top 1.09% and sensor 0.16% VDD, 0.18% VSS, both without the groups' current | table_group_10 sign-off, match_resolve_11b sign-off and check_targets |
-| SRAM power | 2.0 mW each | 3.18 mW each from the SRAM's typical view (estimate), which charges every clock edge | table_group_10 sign-off |
-| RTL coverage | 90% lines and branches | 100%, 100% | sign-off coverage, in CI |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (default draw) | sign-off mutants, in CI |
-
-The figures come from the runs named, listed in [runs/runs.csv](runs/runs.csv)
-with their commits. Every timing figure rests on the SRAM's typical-only
-timing view, with a 10% derate, so it is an estimate.
+figure. Neither level has had a sign-off run since the SRAM clock gate and
+the new port budgets; the figures of table_group_10 and match_resolve_11b
+above are from the first full pass and are kept until they are replaced.
+The group's rebuild with gated SRAM clocks, chains stitched by clock leaf,
+the kit's delay cells for hold and budgets set from flat timing is in
+detailed routing (record table_group_13). The top waits for its final
+views.
 
 ## Tools
 
@@ -110,6 +67,9 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make place` | Both levels through detailed placement, with the group's views for the top. |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on the group and the top, and the project's own checks. |
 | `make four-state`, `make scan-shift`, `make flat-timing`, `make check-targets` | The project's own checks of what `signoff` does not measure. |
+| `make check-views`, `make check-spares` | The project's checks of each level's timing views against its own netlist and parasitics, and of the spare cells on the final databases. |
+| `make views`, `make handoff` | The group's views for the top, and the release set of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, monitor views) in `build/release` with a manifest. |
+| `make LEVEL-grid-drop`, `make LEVEL-hold-buffers` | A supply drop estimate and a count of hold buffers by endpoint class on a level's global route, to judge a run before detailed routing. |
 
 `build/` holds every result. Keep it as a link to a folder outside the
 checkout, for example under /var/cache, so that a fresh clone starts empty.
