@@ -10,13 +10,15 @@ set_wire_parasitics
 set_routing_limits
 set block [ord::get_db_block]
 
-# Extract the routed parasitics for both corners
-set spef $build_dir/5_3_eco.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
+# Extract the routed wires in a session of their own
+# Extraction rewrites every wire in the database as ordered paths and drops
+# the router's patches. Read back that way, the kept wires broke half a
+# million rules in the first iteration of the next detailed route, so they
+# must never pass through extract_parasitics before the checkpoint.
+set ::env(EXTRACT_DB) 5_2_drt
+exec [info nameofexecutable] -exit -no_init -no_splash flow/extract.tcl >@ stdout 2>@ stderr
 foreach corner $repair_corners {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $build_dir/5_2_drt.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -171,8 +173,13 @@ foreach inst [$block getInsts] {
 }
 
 # Repair what misses on the extracted wires
-# The margins cover the second detailed route, which keeps the guides but
-# not the wires, so every net's extraction moves a little. Hold gets 10 ps,
+# After read_spef the resizer has no parasitics source of its own, so a net
+# that it changes would be timed on the kit's wire load, which is no wire at
+# all (EST-0027). The placement source gives such nets a Steiner estimate,
+# while every other net keeps its extracted wires. The global routing and
+# detailed routing sources both stop in repair_design (RSZ-0074), because
+# the routes read back from the guides do not reach every pin.
+# The margins cover that estimate on the changed nets. Hold gets 10 ps,
 # because flat timing across the levels reads hold inside a block a few
 # picoseconds worse than the block's own run (4.2 ps at FF in run
 # table_group_10).
@@ -180,19 +187,52 @@ set eco_slew_margin 15
 set eco_setup_margin 10
 set eco_hold_margin 10
 global_route -start_incremental
+est::set_parasitics_src placement
 free_scan_enable
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 hold_scan_enable 0
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# Compare cell outlines and metal shapes
+# A cell swapped for another flavour differs only in its implant layers, so
+# its wires stay valid.
+proc master_shapes {master} {
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [$mterm getName] $box
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    lappend boxes OBS $box
+  }
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach {owner box} $boxes {
+    set layer [$box getTechLayer]
+    if {[$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list $owner [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+proc same_footprint {first second} {
+  if {$first eq $second} {
+    return 1
+  }
+  set db [ord::get_db]
+  return [expr {[master_shapes [$db findMaster $first]] eq [master_shapes [$db findMaster $second]]}]
+}
+
 # Legalize only the new and resized cells
-# Every other cell is locked in place, so that the guides of its nets stay valid.
+# Every other cell is locked in place, so that its wires stay valid.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      && [same_footprint [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -203,18 +243,26 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Collect the nets of every new, changed or removed cell
+# Collect the nets of every new, moved or removed cell
 set changed 0
+set swapped 0
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[dict exists $before $name]} {
+    set was [dict get $before $name]
     dict unset before $name
-    continue
+    if {$was eq $now} {
+      continue
+    }
+    if {[lrange $was 1 end] eq [lrange $now 1 end] && [same_footprint [lindex $was 0] [lindex $now 0]]} {
+      incr changed
+      incr swapped
+      continue
+    }
   }
   incr changed
-  dict unset before $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
@@ -232,38 +280,159 @@ foreach net_name $moved_clock_nets {
   dict set touched $net_name 1
 }
 incr changed $moved_clock_pins
-puts "eco: $changed cells changed, [dict size $touched] nets changed"
+puts "eco: $changed cells changed, $swapped of them swapped in place, [dict size $touched] nets changed"
 
-# Route the whole block again from its guides
-# Only the touched nets get new guides. A detailed route over the kept wires
-# of the other nets ran into half a million violations in its first
-# iteration, in this and an earlier run, so every wire is removed, but only
-# after the incremental global route. Removed first, they sent every net
-# back to the global router, which stopped on congestion (GRT-0232) over the
-# 2.7 um M5 grid.
+# Remove the wires of the changed nets
+# Inside the incremental global route, so that only these nets get new guides.
+set removed 0
+foreach net_name [dict keys $touched] {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr removed
+  }
+}
+puts "eco: wires of $removed nets removed, every other wire kept"
 global_route -end_incremental -resistance_aware -congestion_report_file $build_dir/reports/5_3_congestion.rpt
-if {$changed} {
+
+# Remove the wires of the nets over the cells where pin access failed
+proc clear_wires_over {block insts} {
+  set boxes {}
+  foreach inst $insts {
+    lappend boxes [$inst getBBox]
+  }
+  set cleared 0
   foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set over 0
+    foreach guide [$net getGuides] {
+      set guide_box [$guide getBox]
+      foreach box $boxes {
+        if {[$guide_box xMin] < [$box xMax] && [$guide_box xMax] > [$box xMin]
+            && [$guide_box yMin] < [$box yMax] && [$guide_box yMax] > [$box yMin]} {
+          set over 1
+          break
+        }
+      }
+      if {$over} {
+        break
+      }
+    }
+    if {$over} {
       odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
   }
+  return $cleared
 }
-if {$changed} {
-  set violations $build_dir/reports/5_3_drc.rpt
-  detailed_route -output_drc $violations -output_maze $build_dir/reports/5_3_maze.log \
-    -drc_report_iter_step 5 -verbose 1
+
+# Read the signal and clock nets of every violation in a report
+proc marker_nets {block report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets $net 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+# Note the wires that the route may keep
+proc wire_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set signatures [$net getName] [list [$wire length] [$wire count]]
+    }
+  }
+  return $signatures
+}
+
+# Route the changed nets over the kept wires
+# Where the router finds no access to a pin, the wires over its cell are
+# removed, and where it stops with violations, the wires of their nets, and
+# the route runs again, at most three times. A route over kept wires that
+# has not converged in 20 iterations does not converge later.
+set eco_route_rounds 3
+set eco_route_iterations 20
+set violations $build_dir/reports/5_3_drc.rpt
+set kept [wire_signatures $block]
+if {[dict size $touched]} {
+  for {set round 1} {1} {incr round} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $violations -output_maze $build_dir/reports/5_3_maze.log \
+        -drc_report_iter_step 5 -droute_end_iter $eco_route_iterations -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {$failed} {
+      set insts [dict create]
+      set pattern {Pin (\S+)/\S+ does not have access point|No access point for (\S+)/\S+}
+      foreach {- first second} [regexp -all -inline -line $pattern $route_log] {
+        set inst [$block findInst $first$second]
+        if {$inst ne "NULL"} {
+          dict set insts $inst 1
+        }
+      }
+      if {![dict size $insts] || $round == $eco_route_rounds} {
+        write_checkpoint 5_3_eco_failed
+        utl::error FLW 46 "detailed route stopped in round $round: $message"
+      }
+      puts "route: round $round found no pin access on [dict size $insts] cells,\
+        wires of [clear_wires_over $block [dict keys $insts]] nets over them removed"
+      continue
+    }
+    set nets [marker_nets $block $violations]
+    if {![llength $nets]} {
+      break
+    }
+    if {$round == $eco_route_rounds} {
+      write_checkpoint 5_3_eco_failed
+      utl::error FLW 44 "detailed route left violations on [llength $nets] nets after $round rounds"
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "route: round $round left violations on [llength $nets] nets, their wires removed"
+  }
   if {![design_is_routed]} {
+    write_checkpoint 5_3_eco_failed
     utl::error FLW 43 "the design has unrouted nets"
   }
-  set markers [regexp -all -line {^\s*violation type} [read [set channel [open $violations]]]]
-  close $channel
-  puts "route: $markers violations in $violations"
-  if {$markers} {
-    write_checkpoint 5_3_eco_failed
-    utl::error FLW 44 "detailed route left $markers violations"
+}
+
+# Count the nets that the route changed
+set rerouted 0
+dict for {net_name signature} [wire_signatures $block] {
+  if {![dict exists $kept $net_name] || [dict get $kept $net_name] ne $signature} {
+    incr rerouted
   }
 }
+puts "route: 0 violations in $violations, $rerouted nets routed again, [expr {[dict size $kept] - $rerouted}] wires kept"
 
 report_design_area
 write_checkpoint 5_3_eco
+
+# Time the repair on its own extraction
+# Extraction comes after the checkpoint, because it rewrites the wires.
+set spef $build_dir/5_3_eco.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $spef
+}
+report_parasitic_annotation
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout
