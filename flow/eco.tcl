@@ -191,7 +191,10 @@ est::set_parasitics_src placement
 free_scan_enable
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 hold_scan_enable 0
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+# Swapping a gate's input pins moves a net onto a pin that its kept route
+# does not reach, and the incremental global route then stops (GRT-0703 on
+# the routed repair of table_group_13d).
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_pin_swap
 repair_hold $eco_hold_margin
 
 # Compare cell outlines and metal shapes
