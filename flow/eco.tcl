@@ -186,15 +186,11 @@ foreach inst [$block getInsts] {
 set eco_slew_margin 15
 set eco_setup_margin 10
 set eco_hold_margin 10
-global_route -start_incremental
 est::set_parasitics_src placement
 free_scan_enable
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 hold_scan_enable 0
-# Swapping a gate's input pins moves a net onto a pin that its kept route
-# does not reach, and the incremental global route then stops (GRT-0703 on
-# the routed repair of table_group_13d).
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin -skip_pin_swap
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
 
 # Compare cell outlines and metal shapes
@@ -286,13 +282,25 @@ incr changed $moved_clock_pins
 puts "eco: $changed cells changed, $swapped of them swapped in place, [dict size $touched] nets changed"
 
 # Remove the wires of the changed nets
-# Inside the incremental global route, so that only these nets get new guides.
+# The incremental global route starts only now: started ahead of the repair,
+# it stopped on a net whose kept route missed a pin (GRT-0703, routed repair
+# of table_group_13d). Each changed net is connected again inside it, so
+# that only these nets get new guides.
+global_route -start_incremental
 set removed 0
 foreach net_name [dict keys $touched] {
   set net [$block findNet $net_name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr removed
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
   }
 }
 puts "eco: wires of $removed nets removed, every other wire kept"
