@@ -50,3 +50,4 @@ views_early_derate,table_group,view check of the table_group_10 views (early clo
 table_group_13c,table_group,detailed route (stopped after 8 iterations at 964 violations),,,,,964,,,f9278d2
 table_group_13d,table_group,clock tree,-0.5,,10.1,,,8702,53,75d621a
 table_group_13d,table_group,global route,-0.9,,8.5,0,,8756,53,75d621a
+eco_incremental_12c,table_group,routed repair over kept wires on the detailed route of table_group_12c (1191 nets routed; stopped at 14 violations after 42 iterations),7.4,0.0,9.4,,14,,,eae6b23
