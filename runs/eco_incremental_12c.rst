@@ -182,8 +182,9 @@ The route did not reach 0 violations, which the stage requires. The stage
 was not run from end to end in one session. Round 1 ran with an earlier form
 of it, and rounds 2 and 3 ran from its failed checkpoint as described, so
 the stage's own response to DRT-1231 (catching the error, reading the cell
-from the log and routing again in the same session) was tried only on the
-saved log text. The final form of the route step, with the router's own
+from the log and routing again in the same session) was tried only with a
+stand-in for the router that raises DRT-1231 once, on this database. It
+removed the wires of the same 60 nets and called the router again. The final form of the route step, with the router's own
 limit and no new round for violations left, was not run, so it is not known
 whether 64 iterations clear the 14 violations. The top level was not run
 with the new stage, and fill, the final database, the views, DRC, LVS, the
