@@ -169,8 +169,48 @@ Drop estimate VDD / VSS             0.22% / 0.31%   0.22% / 0.31%
 =================================== =============== ===============
 
 The hold repair stopped short of its 15 ps margin (RSZ-0064), at +8.5 ps,
-which the routed repair takes up. The detailed route of 13d started at
-04:16 UTC.
+which the routed repair takes up.
+
+Detailed route of 13d
+---------------------
+
+The detailed route ended with no violations after 12 iterations and 46.7
+minutes of routing at 8 threads (5 hours 24 minutes of CPU), where 12c had
+needed 47 iterations and 181 minutes::
+
+    Number of violations = 12697, 3248, 2601, 258, 59, 51, 25, 13, 9, 6, 6, 0
+    route: 0 violations in build/table_group/reports/5_2_drc.rpt
+
+=================================== ========== ========== ==========
+Detailed route                      12c        13c        13d
+=================================== ========== ========== ==========
+Violations after iteration 0        16,803     17,289     12,697
+Violations after iteration 5        828        1,342      51
+Iterations to none                  47         stopped    12
+Minutes at 8 threads                181        stopped    47
+=================================== ========== ========== ==========
+
+Routed repair of 13d
+--------------------
+
+On the extracted wires of the detailed route (its own extraction session,
+``flow/extract.tcl``), setup missed by 28.9 ps at SS on 19 endpoints, the
+worst at ``cfg_rdata[4]`` against the new 0.65 output budget, and hold met
+by 5.3 ps. No port register lay more than 30 ps from the port registers'
+mean (267.6 ps at SS). The repair changed 27 cells (18 flavour swaps and two
+buffers removed, 12 of them swapped in place), and on its estimate setup met
+by 10.4 ps. The first two tries of the incremental global route stopped
+with GRT-0703 in the first setup move (the second with pin swaps skipped),
+so the incremental route now starts after the repair, and only the wires of
+20 nets were removed.
+
+The detailed route over the kept wires had 571 and then 436 violations in
+its first two iterations, and then stopped on a pin without access
+(``g_macro[2].u_macro.access_data[56]/SE``, DRT-1231). The stage removed
+the wires of the 71 nets over that cell and routed again, and that second
+round started with 1,083 violations. It was still running when this record
+was written, so the fill, final database, views and sign-off of 13d have
+not run.
 
 The top on the old views
 ------------------------
