@@ -306,6 +306,27 @@ foreach net_name [dict keys $touched] {
 puts "eco: wires of $removed nets removed, every other wire kept"
 global_route -end_incremental -resistance_aware -congestion_report_file $build_dir/reports/5_3_congestion.rpt
 
+# Remove every wire where the level routes the whole block again
+# A level whose route over kept wires does not converge sets eco_route_scope
+# to all in its routed repair settings. The guides of the unchanged nets are
+# kept.
+set eco_route_iterations 20
+set eco_route_scope changed
+if {[file exists flow/$level/eco_settings.tcl]} {
+  source flow/$level/eco_settings.tcl
+}
+if {$eco_route_scope eq "all"} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  set eco_route_iterations 64
+  puts "eco: wires of every net removed ($removed), to route the whole block from its guides"
+}
+
 # Remove the wires of the nets over the cells where pin access failed
 proc clear_wires_over {block insts} {
   set boxes {}
@@ -372,7 +393,6 @@ proc wire_signatures {block} {
 # the route runs again, at most three times. A route over kept wires that
 # has not converged in 20 iterations does not converge later.
 set eco_route_rounds 3
-set eco_route_iterations 20
 set violations $build_dir/reports/5_3_drc.rpt
 set kept [wire_signatures $block]
 if {[dict size $touched]} {
