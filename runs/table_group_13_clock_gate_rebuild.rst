@@ -208,9 +208,14 @@ The detailed route over the kept wires had 571 and then 436 violations in
 its first two iterations, and then stopped on a pin without access
 (``g_macro[2].u_macro.access_data[56]/SE``, DRT-1231). The stage removed
 the wires of the 71 nets over that cell and routed again, and that second
-round started with 1,083 violations. It was still running when this record
-was written, so the fill, final database, views and sign-off of 13d have
-not run.
+round had 1,296 violations after its first iteration. The first route of
+the same placement had been clean in 12 iterations, so the round was
+stopped, and the group's routed repair now routes every net again from its
+guides after the repair (``flow/table_group/eco_settings.tcl``), as before
+table group 13, while the top keeps the incremental route. The routed
+repair of 13d was started again that way at 05:59 UTC and was running when
+this record was written, so the fill, final database, views and sign-off of
+13d have not run.
 
 The top on the old views
 ------------------------
