@@ -44,14 +44,23 @@ typical-only view, so it is an estimate.
 
 ## Status
 
-Every open item stands in [signoff/pending](signoff/pending) with its
-figure. Neither level has had a sign-off run since the SRAM clock gate and
-the new port budgets; the figures of table_group_10 and match_resolve_11b
-above are from the first full pass and are kept until they are replaced.
-The group's rebuild with gated SRAM clocks, chains stitched by clock leaf,
-the kit's delay cells for hold and budgets set from flat timing is in
-detailed routing (record table_group_13). The top waits for its final
-views.
+The design is not signed off, and neither level has had a sign-off run
+since the SRAM clock gate and the new port budgets. The figures of
+table_group_10 and match_resolve_11b in the table are from the first full
+pass and stay until they are replaced. Every open item stands in
+[signoff/pending](signoff/pending) with its figure.
+
+The group is being rebuilt (record table_group_13) with gated SRAM clocks,
+scan chains stitched by clock leaf, the kit's delay cells for hold, strap
+pairs at the rows beside the SRAM columns, spare cells, and port budgets set
+from flat timing. At global route it holds 616 hold cells against 2,362,
+with setup -0.9 ps and hold +8.5 ps before the routed repair and a drop
+estimate of 0.31%. Its detailed route was clean in 12 iterations and 47
+minutes (181 minutes before). Its routed repair, fill, final database,
+views and sign-off were running at the end of the session. The top waits
+for the group's final views, and it already takes the APB slave's fix for a
+core clock slower than APB's (design review R15), the early derate of 0.88
+on the group views, and its own chains stitched by clock leaf.
 
 ## Tools
 
