@@ -324,7 +324,26 @@ if {$eco_route_scope eq "all"} {
     }
   }
   set eco_route_iterations 64
-  puts "eco: wires of every net removed ($removed), to route the whole block from its guides"
+  puts "eco: wires of every net removed ($removed), to route the whole block"
+
+  # Route the whole block globally again
+  # The incremental global route gave no guides to the 7 nets that the slew
+  # repair made before it started, and the detailed route left them open
+  # (table_group_13d).
+  global_route -resistance_aware -congestion_report_file $build_dir/reports/5_3_congestion.rpt
+}
+
+# Stop on a net without guides
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && ![llength [$net getGuides]]
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  write_checkpoint 5_3_eco_failed
+  utl::error FLW 47 "[llength $unguided] nets have neither wires nor guides, for example [lrange $unguided 0 4]"
 }
 
 # Remove the wires of the nets over the cells where pin access failed
