@@ -53,4 +53,5 @@ table_group_13d,table_group,global route,-0.9,,8.5,0,,8756,53,75d621a
 eco_incremental_12c,table_group,routed repair over kept wires on the detailed route of table_group_12c (1191 nets routed; stopped at 14 violations after 42 iterations),7.4,0.0,9.4,,14,,,eae6b23
 table_group_13d,table_group,detailed route (12 iterations; 47 min at 8 threads),,,,0,0,8756,53,75d621a
 table_group_13d,table_group,routed repair over kept wires (extracted -28.9 ps before repair; stopped in its second route round at 1296 violations),10.4,,5.3,,1296,,,a11afe3
-table_group_13d,table_group,routed repair routing every net again (running at landing),,,,,,,,48898ed
+table_group_13d,table_group,routed repair routing every net again (route clean after 10 iterations but 7 nets without guides left open),,,,,0,,,48898ed
+table_group_13d,table_group,routed repair routing every net again after a whole global route (running at landing),,,,,,,,a68af20

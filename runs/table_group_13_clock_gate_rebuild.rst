@@ -213,9 +213,19 @@ the same placement had been clean in 12 iterations, so the round was
 stopped, and the group's routed repair now routes every net again from its
 guides after the repair (``flow/table_group/eco_settings.tcl``), as before
 table group 13, while the top keeps the incremental route. The routed
-repair of 13d was started again that way at 05:59 UTC and was running when
-this record was written, so the fill, final database, views and sign-off of
-13d have not run.
+repair of 13d was started again that way at 05:59 UTC. Its detailed route
+was clean after 10 iterations and 51 minutes (12,567, 3,202, 2,886, 247, 17,
+9, 9, ..., 0 violations), but 7 nets were left open::
+
+    [ERROR FLW-0043] the design has unrouted nets
+
+They were the nets of the 7 buffers of the repair's slew repair, made before
+the incremental global route started, which gave them no guides. Where
+every net is routed again, the stage now routes the whole block globally
+again, and every level stops before detailed routing on a net with neither
+wires nor guides. The routed repair was started a third time at 06:55 UTC
+and was running when this record was written, so the fill, final database,
+views and sign-off of 13d have not run.
 
 The top on the old views
 ------------------------
