@@ -56,8 +56,11 @@ pairs at the rows beside the SRAM columns, spare cells, and port budgets set
 from flat timing. At global route it holds 616 hold cells against 2,362,
 with setup -0.9 ps and hold +8.5 ps before the routed repair and a drop
 estimate of 0.31%. Its detailed route was clean in 12 iterations and 47
-minutes (181 minutes before). Its routed repair, fill, final database,
-views and sign-off were running at the end of the session. The top waits
+minutes (181 minutes before). Its routed repair now routes every net
+again, because the route over kept wires did not converge in the patch
+beside the slot pins, and a second try was clean but left the repair's own
+7 new nets without guides. The third try, then fill, final database, views
+and sign-off, was running at the end of the session. The top waits
 for the group's final views, and it already takes the APB slave's fix for a
 core clock slower than APB's (design review R15), the early derate of 0.88
 on the group views, and its own chains stitched by clock leaf.
