@@ -54,4 +54,5 @@ eco_incremental_12c,table_group,routed repair over kept wires on the detailed ro
 table_group_13d,table_group,detailed route (12 iterations; 47 min at 8 threads),,,,0,0,8756,53,75d621a
 table_group_13d,table_group,routed repair over kept wires (extracted -28.9 ps before repair; stopped in its second route round at 1296 violations),10.4,,5.3,,1296,,,a11afe3
 table_group_13d,table_group,routed repair routing every net again (route clean after 10 iterations but 7 nets without guides left open),,,,,0,,,48898ed
-table_group_13d,table_group,routed repair routing every net again after a whole global route (running at landing),,,,,,,,a68af20
+table_group_13d,table_group,routed repair routing every net again after a whole global route,-61.7,,-1.8,0,0,,,a68af20
+table_group_13d,table_group,sign-off (FAIL: slack -61.7/-1.3 ps and 20 slew pins; IR 0.216%, port skew 21.3 ps and power 11.13 mW pass),-61.7,-200.7,-1.3,0,0,3056,53.0,a68af20

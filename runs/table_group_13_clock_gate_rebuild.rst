@@ -223,9 +223,49 @@ They were the nets of the 7 buffers of the repair's slew repair, made before
 the incremental global route started, which gave them no guides. Where
 every net is routed again, the stage now routes the whole block globally
 again, and every level stops before detailed routing on a net with neither
-wires nor guides. The routed repair was started a third time at 06:55 UTC
-and was running when this record was written, so the fill, final database,
-views and sign-off of 13d have not run.
+wires nor guides. The third try (06:55 UTC) routed every net, clean::
+
+    route: 0 violations in build/table_group/reports/5_3_drc.rpt, 20988 nets routed again
+    worst slack max -61.69
+    worst slack min -1.82
+
+Sign-off of 13d
+---------------
+
+``make signoff-table_group`` then ran fill, the final database, the views
+and a whole sign-off run (out folder build/signoff/table_group, a copy in
+/var/cache/match_resolve/signoff_group_13d)::
+
+    SIGNOFF FAIL table_group (not signed off): 24 passed; failed: ir, slack, clocks,
+    electrical; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+IR and clocks fail only because their pending rows no longer match a miss.
+The two figures that stopped table group 10 now pass, and the power fell by
+the SRAM clock gate:
+
+================================ ================ ================
+Figure                           table_group_10   table_group_13d
+================================ ================ ================
+Static drop (worst rail)         0.70%            0.216%
+Port register skew               49.0 ps          21.3 ps
+Power, sustained workload        19.1 mW          11.13 mW
+SRAM power per instance          3.17 to 3.19 mW  0.76 to 1.54 mW
+Setup at SS                      +9.1 ps          -61.7 ps
+Hold at FF                       +4.2 ps          -1.3 ps
+Slew misses at SS                0                20 pins
+Utilization                      53.6%            53.0%
+================================ ================ ================
+
+The setup miss is on 6 configuration read-back registers
+(``u_config_port.macro_word[0]`` to ``cfg_rdata[7]_reg``) against the new
+0.65 output budget, the hold miss on one scan input, and the slew misses
+(worst 381.6 ps at ``g_macro[2].u_macro.access_data[9]/SI``) on nets that the
+repair had mended on the route before. The repair met setup by 10.4 ps on
+its estimate of the old route, and the whole route that followed it was
+never timed by a repair: that is the cost of routing every net again, and
+the reason the routed repair must become an ECO. Power and SRAM power are
+estimates on the SRAM's typical view. The stress IR run and the top on
+these views have not run.
 
 The top on the old views
 ------------------------

@@ -26,44 +26,38 @@ typical-only view, so it is an estimate.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group +9.1 ps; top -66.4 ps; flat -98.9 ps | table_group_10, match_resolve_11b and its flat timing | 2f32fcd, 9b462c3 |
-| Hold at FF | >= 0 | group +4.2 ps; top +5.6 ps; flat +5.6 ps | table_group_10, match_resolve_11b | 2f32fcd, 9b462c3 |
+| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group -61.7 ps (6 configuration read-back endpoints); top -66.4 ps; flat -98.9 ps | table_group_13d sign-off; match_resolve_11b and its flat timing | a68af20, 9b462c3 |
+| Hold at FF | >= 0 | group -1.3 ps (one scan input); top +5.6 ps; flat +5.6 ps | table_group_13d sign-off; match_resolve_11b | a68af20, 9b462c3 |
 | Hit input delay, result output delay | 356 ps, 445 ps | constrained at the top; record paths to `result_*` miss setup at SS | match_resolve_11b | 9b462c3 |
 | Latency | exactly 10 cycles | 10 | sign-off bench, workload run | this commit, in CI |
 | Throughput | 1 lookup per cycle per table | 1 | sign-off bench, workload run | this commit, in CI |
 | Clock insertion, both levels | at most 600 ps | 490.4 ps SS, 336.5 ps FF | match_resolve_11b flat timing | 9b462c3 |
-| Port register skew | 5% of the period from the mean | group 49.0 ps (limit 44.45); top 14.8 ps | table_group_10, match_resolve_11b | 2f32fcd, 9b462c3 |
-| Partition utilization | 53% | 53.6% | table_group_10 | 2f32fcd |
+| Port register skew | 5% of the period from the mean | group 21.3 ps (limit 44.45); top 14.8 ps | table_group_13d sign-off; match_resolve_11b | a68af20, 9b462c3 |
+| Partition utilization | 53% | 53.0% | table_group_13d sign-off | a68af20 |
 | Top channels | at most 12 um | 10.8 um | check_targets on match_resolve_11b | 9b462c3 |
 | SLVT share | at most 35% of cells | 10.7% of all cells | check_targets on match_resolve_11b | 9b462c3 |
-| Static IR drop | 0.5% group, 1.5% top, 1% at the sensor | group 0.70%; top 1.09%, sensor 0.18% (without the groups' current) | table_group_10, match_resolve_11b | 2f32fcd, 9b462c3 |
-| SRAM power | 2.0 mW per SRAM, sustained workload | 3.18 mW before the clock gate; not yet measured with it | table_group_10 | 2f32fcd |
+| Static IR drop | 0.5% group, 1.5% top, 1% at the sensor | group 0.216%; top 1.09%, sensor 0.18% (without the groups' current) | table_group_13d sign-off; match_resolve_11b | a68af20, 9b462c3 |
+| SRAM power | 2.0 mW per SRAM, sustained workload | 0.76 to 1.54 mW per SRAM with the clock gate (estimate); 3.18 mW before it | table_group_13d sign-off | a68af20 |
 | RTL coverage | 90% lines and branches | 100%, 100% | sign-off coverage | this commit, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (default draw) | sign-off mutants | this commit, in CI |
 | Cells | about 24,000 per group, 15,000 top (locked ceilings 48,000 and 30,000) | group 18,268 synthesized; top 15,596 placed logic cells | table_group_13d, match_resolve_13 (early views) | 75d621a |
 
 ## Status
 
-The design is not signed off, and neither level has had a sign-off run
-since the SRAM clock gate and the new port budgets. The figures of
-table_group_10 and match_resolve_11b in the table are from the first full
-pass and stay until they are replaced. Every open item stands in
+The design is not signed off. The top's figures in the table are from the
+first full pass (match_resolve_11b) and stay until they are replaced. Every open item stands in
 [signoff/pending](signoff/pending) with its figure.
 
-The group is being rebuilt (record table_group_13) with gated SRAM clocks,
-scan chains stitched by clock leaf, the kit's delay cells for hold, strap
-pairs at the rows beside the SRAM columns, spare cells, and port budgets set
-from flat timing. At global route it holds 616 hold cells against 2,362,
-with setup -0.9 ps and hold +8.5 ps before the routed repair and a drop
-estimate of 0.31%. Its detailed route was clean in 12 iterations and 47
-minutes (181 minutes before). Its routed repair now routes every net
-again, because the route over kept wires did not converge in the patch
-beside the slot pins, and a second try was clean but left the repair's own
-7 new nets without guides. The third try, then fill, final database, views
-and sign-off, was running at the end of the session. The top waits
-for the group's final views, and it already takes the APB slave's fix for a
-core clock slower than APB's (design review R15), the early derate of 0.88
-on the group views, and its own chains stitched by clock leaf.
+The group was rebuilt (record table_group_13) with gated SRAM clocks, scan
+chains stitched by clock leaf, the kit's delay cells for hold, strap pairs
+at the rows beside the SRAM columns, spare cells, and port budgets set from
+flat timing. Its whole sign-off run (table_group_13d) passes 24 checks,
+among them IR (0.216%), the port register skew (21.3 ps), power (11.13 mW,
+with every SRAM under 2.0 mW), DRC, LVS, equivalence and gate-level
+simulation. It fails setup at SS by 61.7 ps on six configuration read-back
+endpoints, hold by 1.3 ps at one scan input, and the slew limit on 20 pins,
+all on the whole route that followed its routed repair. The top has not
+been built on the group's final views.
 
 ## Tools
 
