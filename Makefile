@@ -174,7 +174,8 @@ $$($(1)_build)/5_2_drt.odb: $$($(1)_build)/5_2_drt.stamp
 # Repair on the extracted parasitics and route the changes
 $$($(1)_build)/5_3_eco.stamp: $$($(1)_build)/5_2_drt.odb FORCE
 	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
-	  flow/eco.tcl flow/extract.tcl $$(wildcard flow/$(1)/eco_settings.tcl) $$(call sdc,$(1),func)
+	  flow/eco.tcl flow/eco_round.tcl flow/eco_ports.tcl flow/eco_route.tcl flow/extract.tcl \
+	  $$(wildcard flow/$(1)/eco_settings.tcl) $$(call sdc,$(1),func)
 $$($(1)_build)/5_3_eco.odb: $$($(1)_build)/5_3_eco.stamp
 	$$(call openroad,$(1),5_3_eco,eco)
 

@@ -56,3 +56,4 @@ table_group_13d,table_group,routed repair over kept wires (extracted -28.9 ps be
 table_group_13d,table_group,routed repair routing every net again (route clean after 10 iterations but 7 nets without guides left open),,,,,0,,,48898ed
 table_group_13d,table_group,routed repair routing every net again after a whole global route,-61.7,,-1.8,0,0,,,a68af20
 table_group_13d,table_group,sign-off (FAIL: slack -61.7/-1.3 ps and 20 slew pins; IR 0.216%, port skew 21.3 ps and power 11.13 mW pass),-61.7,-200.7,-1.3,0,0,3056,53.0,a68af20
+table_group_13e,table_group,routed repair in rounds (round 1 whole reroute -61.69/-1.82 and 25 slew misses; round 2 incremental over 20370 kept wires +7.57/-1.49 and 1 slew miss; round 3 crashed in repair_timing),7.6,,-1.5,,0,,,this commit
