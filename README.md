@@ -59,6 +59,12 @@ endpoints, hold by 1.3 ps at one scan input, and the slew limit on 20 pins,
 all on the whole route that followed its routed repair. The top has not
 been built on the group's final views.
 
+The routed repair now works in rounds (record table_group_13e). On the
+rebuilt group its second round, routed only over the changed nets, read
+setup +7.57 ps, hold -1.49 ps and one slew miss, and its third round
+crashed in `repair_timing`, so that build has no final database and no
+sign-off run yet.
+
 ## Tools
 
 You need the machine's `signoff` command, which is the project's sign-off,
