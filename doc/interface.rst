@@ -318,6 +318,14 @@ first edge of the domain's clock at which its reset input is sampled high.
 The domain's logic runs from edge k+2. Inside ``table_group`` it runs from edge
 k+3, because the group registers its reset once more.
 
+The cycle counts in this section allow a two-flop synchronizer up to 3 cycles
+of its clock to pass a change, as if its first edge could come almost a cycle
+after the change and still go metastable and settle to the old value. The
+first flip-flop can go metastable only when the change falls within its setup
+and hold window, however, so a synchronizer passes a change within 2 cycles
+plus that window. The counts are therefore pessimistic by about one cycle per
+synchronizer, which keeps them simple.
+
 Core reset (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -329,27 +337,36 @@ Core reset (``rst_n``)
   minimum width, and stay low until a table is enabled.
 * The hit vector sampled at edge k+2 is the first that is resolved.
 * A core register transfer that starts while the pclk side sees the core reset
-  completes in the second access cycle with PSLVERR. Outside an APB reset, the
-  pclk side never withdraws a request that it has raised. A request that is
-  high when the clk side leaves reset is answered with PSLVERR and not
-  performed, and a request that rises after that is performed normally. A
-  register write that was performed before the reset is cleared by the reset,
-  whatever the response. ``ACC_DATA`` has no reset, so an ``ACC_DATA`` write
-  that meets a core reset may keep its effect even when it completes with
-  PSLVERR.
+  completes in the second access cycle with PSLVERR and has no effect. If the
+  slave still sees the acknowledge of the previous core transfer high, the
+  transfer first waits until it sees it low, at most 4 clk cycles plus 3 pclk
+  cycles after ``rst_n`` falls, and it is performed normally if the slave no
+  longer sees the core reset by then. Outside an APB reset, the pclk side
+  never withdraws a request that it has raised. A request that is high when
+  the clk side leaves reset is answered with PSLVERR and not performed, and a
+  request that rises after that is performed normally. A register write that
+  was performed before the reset is cleared by the reset, whatever the
+  response. ``ACC_DATA`` has no reset, so an ``ACC_DATA`` write that meets a
+  core reset may keep its effect even when it completes with PSLVERR.
 * A core register transfer whose request is raised when the core reset comes,
   and which the clk side has not yet answered, waits with ``apb_pready`` low
-  until the clk side leaves reset. It then completes with PSLVERR at most 4
-  clk cycles plus 5 pclk cycles after ``rst_n`` rises. It is not answered earlier, because a short core reset can
-  end before the clk side sees the request, and the clk side then performs
-  it. You must therefore not hold ``rst_n`` low while a core register transfer
-  is under way for longer than your bus can wait.
+  until the clk side leaves reset. It then completes with PSLVERR at most 4 clk
+  cycles plus 5 pclk cycles after ``rst_n`` rises. It is not answered earlier,
+  because a short core reset can end before the clk side sees the request, and
+  the clk side then performs it. You must therefore not hold ``rst_n`` low
+  while a core register transfer is under way for longer than your bus can
+  wait.
 * An indirection write that meets a core reset completes with PSLVERR. The
   addressed row then holds either its old or its new word, so you must repeat
   the write.
-* A core register transfer whose setup phase starts 4 or more pclk cycles
-  after ``rst_n`` rises completes normally. One that starts earlier completes
-  either normally with its effect, or with PSLVERR and no effect.
+* A core register transfer whose setup phase starts 3 clk cycles plus 2 pclk
+  cycles or more after ``rst_n`` rises completes normally. That is 22.7 ns at
+  889 ps and 80 ns at 20 ns. The slave launches or refuses the transfer at
+  the end of its first access cycle, on the synchronized core reset as it
+  stands after the setup phase, and that copy shows the end of the reset at
+  most 3 clk cycles plus 3 pclk cycles after ``rst_n`` rises. A transfer that
+  starts earlier completes either normally with its effect, or with PSLVERR
+  and no effect.
 
 APB reset (``presetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,18 +397,18 @@ APB reset (``presetn``)
 * With clk running and the core out of reset, the cut request falls at most 7
   clk cycles plus 4 pclk cycles after it rose. It rises at the third pclk edge
   after ``presetn`` falls at the latest, and edge k+2 is the seventh edge or a
-  later one. At 889 ps the acknowledge comes less than 6.3 ns after the
-  request rises, before the next pclk edge, so the request falls at the sixth
-  edge at the latest and no transfer is refused, with less than 4 ns in hand. The testbench
-  saw no refusal there. With a slower clk the first transfers after the reset
-  can be refused. Refusals are rare, but you must handle one at every clk
-  period.
+  later one. At 889 ps the acknowledge comes less than 6.3 ns after the request
+  rises, before the next pclk edge, so the request falls at the sixth edge at
+  the latest and no transfer is refused, with less than 4 ns in hand. The
+  testbench saw no refusal there. With a slower clk the first transfers after
+  the reset can be refused. Refusals are rare, but you must handle one at every
+  clk period.
 * While clk is stopped or the core is in reset, the cut request does not fall,
   and every transfer is refused, sensor reads included.
 * A core transfer that completed before the reset can still have its
   acknowledge high. The next core transfer waits for it to fall, as after any
   core transfer, and is never answered by it.
-* The first transfer is accepted at edge k+2: a transfer whose access phase
+* The first transfer is accepted at edge k+2. A transfer whose access phase
   covers edge k+2 completes with ``apb_pready`` high at edge k+3 at the
   earliest. Before that, ``apb_pready`` stays low and the transfer waits.
 
@@ -402,7 +419,8 @@ A core request has no known value at power-up, so an APB reset drops a raised
 request while the slave also sees the core reset. The clk side accepts a
 request only after it has seen the request low since its own reset, so it
 must see the dropped request low before it leaves reset. In functional mode
-you must therefore keep these margins between ``rst_n`` and ``presetn``:
+you must therefore keep these margins between ``rst_n`` and ``presetn``. Their
+clk cycles count only while clk runs.
 
 * After both are low, as at power-up, keep ``rst_n`` low for more than 4 pclk
   cycles plus 4 clk cycles during which both clocks run without a stop. Time
@@ -411,13 +429,27 @@ you must therefore keep these margins between ``rst_n`` and ``presetn``:
   rise of one and the fall of the other.
 
 With clk at 889 ps the margin is 43.6 ns, and with clk at 20 ns it is 120 ns.
-In shift mode the scan load sets every register, so the margins do not apply
-there.
 
-The margins follow from the synchronizer depths. A two-flop synchronizer
-passes a change after its second or third clock edge, because its first
-flip-flop can go metastable at the first edge and settle either way. The paths
-of the first margin are these:
+At power-up you must also keep ``presetn`` low for more than 3 pclk cycles
+plus 3 clk cycles of that running time (32.7 ns at 889 ps, 90 ns at 20 ns),
+so that the slave is still in reset when it sees the core reset. The drop
+comes at most 3 clk cycles plus 4 pclk cycles after both are low, and the
+slave stays in reset for more than 1 pclk cycle after ``presetn`` rises. If
+``presetn`` rises earlier, the request keeps its power-up value. On silicon a
+request that is high is then handled as one that an APB reset has cut (see
+APB reset). A four-state simulation keeps it unknown, however, and shows
+``apb_pready`` and ``apb_pslverr`` unknown from the first transfer.
+
+The margins do not apply in test mode, in which each reset pin bypasses its
+synchronizer, or in shift mode, in which the registers take their values from
+the scan chains. The first stage of every synchronizer is not on a scan chain,
+and the core request holds whatever the chains left in it, so the handshake
+is in no known state when you enter functional mode after scan shift. You
+must then apply both resets as at power-up, with the first margin and the
+``presetn`` time above, before the first transfer.
+
+The margins follow from the synchronizer depths, counted as described at the
+start of Resets. The paths of the first margin are these:
 
 #. ``rst_n`` reaches the clk side's reset after at most 3 clk cycles. The clk
    side's reset synchronizer has no reset of its own, so while clk is stopped
@@ -430,29 +462,55 @@ of the first margin are these:
    while clk runs. Its first clk edge after the drop, at most 1 clk cycle
    later, can catch the low request metastably, and the request is low at its
    output after the third edge.
-#. The clk side runs from edge k+2 and must see the request low there. That
-   holds if its reset synchronizer still samples ``rst_n`` low at the first
-   clk edge after the drop.
+#. The clk side runs from edge k+2 and must see the request low there. The
+   request synchronizer and the reset synchronizer have the same depth on the
+   same clock, so this holds if the reset synchronizer still samples
+   ``rst_n`` low at the first clk edge after the drop.
 
 ``rst_n`` must therefore rise more than 4 pclk cycles plus 4 clk cycles after
-the later fall. With every synchronizer at its worst, nothing is left in hand.
+the later fall. The true worst case is shorter. The core reset reaches the
+slave within 2 clk cycles plus 2 pclk cycles and two windows after the later
+fall, and the drop follows 1 pclk cycle later. If the first clk edge after the
+drop lies outside the window, it takes the low request cleanly, and ``rst_n``
+may be sampled high at that same edge. ``rst_n`` must still be low there only
+when that edge lies within the window. The need is therefore about 2 clk cycles
+plus 3 pclk cycles and a few windows, which is 31.8 ns at 889 ps and 70 ns
+at 20 ns. The stated margin keeps the three-edge count for simplicity and
+leaves about 2 clk cycles plus 1 pclk cycle in hand, 11.8 ns at 889 ps and
+50 ns at 20 ns.
 
-The second margin keeps the slave from seeing both resets at once. After
-``rst_n`` rises, the slave sees the core reset for up to 3 clk cycles plus 3
-pclk cycles, and it can act on ``presetn`` 2 pclk cycles after it falls, so 3
-clk cycles plus 2 pclk cycles are needed. After ``presetn`` rises, the slave
-stays in reset for up to 3 pclk cycles, and it can see a core reset 1 clk cycle
-plus 2 pclk cycles after ``rst_n`` falls, so 1 pclk cycle is needed.
+The second margin keeps the slave from seeing both resets at once when they do
+not overlap. After ``rst_n`` rises, the slave sees the core reset at pclk edges
+up to 3 clk cycles plus 3 pclk cycles later, and its first reset edge comes
+more than 2 pclk cycles after ``presetn`` falls. ``presetn`` must therefore
+fall at least 3 clk cycles plus 1 pclk cycle after ``rst_n`` rises. After
+``presetn`` rises, the slave stays in reset for up to 3 pclk cycles, and it can
+see a core reset 1 clk cycle plus 2 pclk cycles after ``rst_n`` falls at the
+earliest, so 1 pclk cycle is enough in that order. One figure, the same as the
+first margin, is given for both orders because it covers both and is simpler to
+keep. It leaves 1 clk cycle plus 3 pclk cycles in hand in the first order and 4
+clk cycles plus 3 pclk cycles in the second. Its clk cycles count only while
+clk runs, because a clk that stops while the clk side's reset synchronizer
+holds the rise of ``rst_n`` in its first stage keeps the slave seeing the core
+reset. A later APB reset then drops a raised request, and when clk runs again
+the clk side leaves reset while its request synchronizer still holds the
+request high.
 
 If you break a margin, the clk side can leave reset while it still sees the
-dropped request high. It answers that request with PSLVERR, and this
-acknowledge can complete the next core register transfer while the clk side
-performs that transfer, with its own address and data or with those of a
-later bus cycle. A stray ``ACC_CMD`` write can then write an indirection
-memory row. The registers are not defined until the next core reset that
-keeps the margins. The indirection memory and ``ACC_DATA`` keep their
-contents through a core reset, so they are not defined until you rewrite
-them.
+dropped request high. It answers that request with an error, although the
+request belongs to no transfer. The slave launches a transfer whenever it sees
+the acknowledge low, so this acknowledge, still on its way through the pclk
+synchronizer, can complete the next core register transfer. That transfer gets
+this error, or the response that the clk side has meanwhile given to its
+request. The request falls with the stray acknowledge and the pin registers
+follow the bus again, so the clk side can perform the transfer with its own
+address and data or with those of a later bus cycle, and its acknowledge can in
+turn complete a later transfer. Later core register transfers can therefore
+complete with the response of another request, and a stray ``ACC_CMD`` write
+can write an indirection memory row. The registers are not defined until you
+apply both resets again with the margins kept. The indirection memory and
+``ACC_DATA`` keep their contents through a core reset, so they are not defined
+until you rewrite them.
 
 Sensor reset (``sens_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -463,8 +521,12 @@ Sensor reset (``sens_rst_n``)
   ``SENS_DATA`` reads complete with PSLVERR, and ``SENS_CTRL`` and
   ``SENS_DATA`` (VALID included) are cleared.
 * A control update that was under way is acknowledged without effect.
-* Sensor registers are accessible again 4 pclk cycles after ``sens_rst_n``
-  rises, at the latest.
+* A sensor register transfer whose setup phase starts 3 sens_clk cycles plus
+  2 pclk cycles or more after ``sens_rst_n`` rises is not refused for the
+  sensor reset. That is 50 ns at the 10 ns clocks. The sensor reset reaches
+  the pclk side through the sens_clk reset synchronizer and then a pclk
+  synchronizer, and the transfer is answered at the end of its first access
+  cycle on the value after its setup phase.
 
 Sensor
 ------

@@ -181,18 +181,20 @@ refused with PSLVERR in its second access cycle, sensor transfers included,
 because the pin registers still hold the cut transfer's address. Its
 acknowledge is held off for as long as clk is stopped or the core is in
 reset, so a transfer that waited for it could hang the bus, and an APB reset
-would not clear the hang. At 889 ps the request falls before edge k+2 with
-less than 4 ns in hand, so the first transfer after the reset is normally not
-refused, but software must handle a refusal at every clk period.
+would not clear the hang. When the cut request falls, and so when a transfer
+after the reset can still be refused, is given in the document Match resolve
+interface, section APB reset.
 
 The request has no known value at power-up, so an APB reset drops it while the
 slave also sees the core reset, at power-up and whenever else the two resets
-meet. The slave sees the core reset through two
-pclk flip-flops behind the clk side's own reset synchronizer, so the clk side
-is in reset at every clk edge after the drop. The margins between the two
-resets in the document Match resolve interface, section Core and APB resets
-together, keep it in reset until it has also seen the request low, and derive
-them from the synchronizer depths. They are met exactly in the worst case.
+meet. The slave sees the core reset through two pclk flip-flops behind the clk
+side's own reset synchronizer. This copy lags the clk side at both ends of the
+reset, and at power-up it can show a reset that the clk side is not in. It is
+the margins between the two resets that keep the clk side in reset from the
+drop until it has seen the request low. The margins, the time that ``presetn``
+must stay low at power-up and the derivation from the synchronizer depths are
+given in the document Match resolve interface, section Core and APB resets
+together.
 
 Three hazards are left to the integration rather than the design. A core
 transfer whose request is up when the core reset comes waits for the reset to
@@ -201,7 +203,8 @@ and the clk side then performs it. Answering such a transfer early with
 PSLVERR would make the response disagree with the effect. A stopped clk holds
 a core transfer and the return of its handshake to idle, so clk must not stop
 then. ``presetn`` must fall on a pclk edge or while ``apb_psel`` is low,
-because the slave acts on the bus for up to 3 pclk cycles after it falls.
+because the slave acts on the bus for a few pclk cycles after it falls (see
+the document Match resolve interface, section APB reset).
 
 The testbench run ``test=slow_apb_reset`` runs clk at 20 ns. It cuts a core
 write with an APB reset at 120 offsets 2 ns apart through the transfer, with
@@ -215,6 +218,13 @@ clk stopped in two of them. It holds the core reset from about the rise of a
 write's request 4 times, as does ``test=core_reset`` at 889 ps. The run
 ``test=apb_reset`` cuts 8 core writes around the rise of their request with an
 APB reset of the minimum width at 889 ps and starts a transfer at edge k.
+
+The testbench uses the RTL synchronizers, which have no metastability and pass
+every change at their second edge, so the runs exercise only the two-edge
+path through each synchronizer. The 48 joint resets hold ``rst_n`` low for the
+first margin plus up to 2 ns after the later fall. The three-edge worst cases
+that the margins and the other reset bounds allow for rest on the derivation
+in the document Match resolve interface, section Resets, and not on a run.
 
 Floorplan
 ---------
