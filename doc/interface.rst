@@ -158,18 +158,18 @@ exactly 10 cycles.
 A register takes effect from the clk edge at which it is written. A lookup in
 flight reads each register at the stage that uses it:
 
-=========================== ================================================
-Register                    Read by the lookup at
-=========================== ================================================
-``SLOT_MAP``                edge n+1
-``TABLE_CTRL.EN``           edge n+3 (stage 4), once per lookup
-``TABLE_SLOTS``             edge n+3
-``TABLE_CTRL.SIZE``         edges n+4 and n+7
-``TABLE_CTRL.MACRO_BASE``   edge n+4
-``MACRO_OWNER``             edge n+4
+============================= ==============================================
+Register                      Read by the lookup at
+============================= ==============================================
+``SLOT_MAP``                  edge n+1
+``TABLE_CTRL.EN``             edge n+3 (stage 4), once per lookup
+``TABLE_SLOTS``               edge n+3
+``TABLE_CTRL.SIZE``           edges n+4 and n+7
+``TABLE_CTRL.MACRO_BASE``     edge n+4
+``MACRO_OWNER``               edge n+4
 ``FIELD_POS``, ``FIELD_BASE`` edge n+8
-``TABLE_BUS``               edge n+9
-=========================== ================================================
+``TABLE_BUS``                 edge n+9
+============================= ==============================================
 
 You must change a table's registers only while the table is disabled, and you
 must not change ``SLOT_MAP`` or ``MACRO_OWNER`` while a table that uses them is
