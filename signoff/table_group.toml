@@ -55,11 +55,26 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
 # The group's own testbench reaches the record gate's enable, which the top's
-# merge never passes through
+# merge never passes through. Record fields left over from power-up show only
+# when a table starts with its record and entry invalid, about one start in
+# eight, so the testbench runs from twelve random starts.
 [[extra_bench]]
 top = "table_group_tb"
 files = ["tb/table_group_tb.sv"]
-plusargs = ["+seed=1 +verilator+rand+reset+2 +verilator+seed+1", "+seed=2 +verilator+rand+reset+2 +verilator+seed+2", "+seed=3 +verilator+rand+reset+2 +verilator+seed+3"]
+plusargs = [
+  "+seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+  "+seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+  "+seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+  "+seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+  "+seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+  "+seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+  "+seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+  "+seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+  "+seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+  "+seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+  "+seed=12 +verilator+rand+reset+2 +verilator+seed+12"
+]
 
 [[inserted]]
 hold = { scan_en = 0 }

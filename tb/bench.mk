@@ -35,7 +35,7 @@ BENCH_ARGS_slow_apb_reset := +test=slow_apb_reset +seed=12 +clk_ps=20011
 
 # Group testbench at the group's own ports, from random power-up states
 GROUP_BENCH_TOP := table_group_tb
-GROUP_BENCH_RUNS := 1 2 3
+GROUP_BENCH_RUNS := 1 2 3 4 5 6 7 8 9 10 11 12
 GROUP_BENCH_BINARY := $(BENCH_DIR)/group_obj/V$(GROUP_BENCH_TOP)
 
 .PHONY: bench bench-build bench-group $(addprefix bench-,$(BENCH_TESTS)) $(addprefix bench-group-,$(GROUP_BENCH_RUNS))
