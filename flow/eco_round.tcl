@@ -97,11 +97,23 @@ set nets_before [dict create]
 foreach net [$block getNets] {
   dict set nets_before [$net getName] 1
 }
+proc pin_nets {inst} {
+  set pins [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pins
+}
 set before [dict create]
+set pins_before [dict create]
 set cell_nets [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set before $name [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set pins_before $name [pin_nets $inst]
   set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -138,6 +150,7 @@ check_placement -verbose
 # Collect the nets of every new, moved or removed cell
 set changed 0
 set swapped 0
+set rewired 0
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -145,7 +158,28 @@ foreach inst [$block getInsts] {
   if {[dict exists $before $name]} {
     set was [dict get $before $name]
     dict unset before $name
+
+    # Touch the nets of every pin that changed net, as a pin swap does
+    set moved_pins 0
+    set pins_now [pin_nets $inst]
+    set pins_was [dict get $pins_before $name]
+    foreach pin [lsort -unique [concat [dict keys $pins_was] [dict keys $pins_now]]] {
+      set net_was [expr {[dict exists $pins_was $pin] ? [dict get $pins_was $pin] : ""}]
+      set net_now [expr {[dict exists $pins_now $pin] ? [dict get $pins_now $pin] : ""}]
+      if {$net_was ne $net_now} {
+        incr moved_pins
+        foreach net_name [list $net_was $net_now] {
+          if {$net_name ne ""} {
+            dict set touched $net_name 1
+          }
+        }
+      }
+    }
     if {$was eq $now} {
+      if {$moved_pins} {
+        incr changed
+        incr rewired
+      }
       continue
     }
     if {[lrange $was 1 end] eq [lrange $now 1 end] && [same_footprint [lindex $was 0] [lindex $now 0]]} {
@@ -175,7 +209,7 @@ if {$eco_round == 1} {
   incr changed $moved_clock_pins
 }
 puts "eco: round $eco_round: $changed cells changed, $swapped of them swapped in place,\
-  [dict size $touched] nets changed"
+  $rewired only connected again, [dict size $touched] nets changed"
 set status [open $build_dir/reports/5_3_eco_round$eco_round.txt w]
 puts $status "changed $changed nets [dict size $touched]"
 close $status
