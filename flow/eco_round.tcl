@@ -124,6 +124,11 @@ foreach inst [$block getInsts] {
   dict set cell_nets $name $nets
 }
 
+# Start the incremental global route ahead of the repair
+# A resize in a session without it crashed in the router's database callback
+# (signal 11 in addDirtyNet, round 3 of table_group_13e and table_group_13f).
+global_route -start_incremental
+
 free_scan_enable
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 hold_scan_enable 0
@@ -223,14 +228,11 @@ if {![dict size $touched]} {
 }
 
 # Remove the wires of the changed nets
-# The incremental global route starts only now: started ahead of the repair,
-# it stopped on a net whose kept route missed a pin (GRT-0703, routed repair
-# of table_group_13d). Each changed net is connected again inside it, so
-# that only these nets get new guides. A net that the repair made is unknown
-# to the incremental route, which gave 28 of them no guide (round 2 of
-# table_group_13e), so each is made again inside it under the same name.
+# Each changed net is connected again, so that the incremental route gives
+# it new guides. A net that the repair made was unknown to the incremental
+# route when it started after the repair, which gave 28 of them no guide
+# (round 2 of table_group_13e), so each is made again under the same name.
 set scope [expr {$eco_round == 1 ? $eco_route_scope : "changed"}]
-global_route -start_incremental
 set removed 0
 set created 0
 foreach net_name [dict keys $touched] {

@@ -127,12 +127,14 @@ if {![design_is_routed]} {
 
 # Count the nets that the route changed
 set rerouted 0
+set unchanged 0
 dict for {net_name signature} [wire_signatures $block] {
   if {![dict exists $kept $net_name] || [dict get $kept $net_name] ne $signature} {
     incr rerouted
+  } else {
+    incr unchanged
   }
 }
-puts "route: 0 violations in $violations, $rerouted nets routed again,\
-  [expr {[dict size $kept] - $rerouted}] wires kept"
+puts "route: 0 violations in $violations, $rerouted nets routed again, $unchanged wires kept"
 write_checkpoint $output
 finish $output clean
