@@ -124,10 +124,14 @@ foreach inst [$block getInsts] {
   dict set cell_nets $name $nets
 }
 
-# Start the incremental global route ahead of the repair
-# A resize in a session without it crashed in the router's database callback
-# (signal 11 in addDirtyNet, round 3 of table_group_13e and table_group_13f).
+# Load the global router before the repair
+# On a database whose last route was incremental, the first resize crashed
+# in the router's database callback (signal 11 in addDirtyNet, round 3 of
+# table_group_13e and table_group_13f). Kept open through the repair, the
+# incremental route stops instead on a net whose kept wire misses the pin of
+# a new buffer (GRT-0703), so it is opened and closed at once.
 global_route -start_incremental
+global_route -end_incremental
 
 free_scan_enable
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
@@ -233,6 +237,7 @@ if {![dict size $touched]} {
 # route when it started after the repair, which gave 28 of them no guide
 # (round 2 of table_group_13e), so each is made again under the same name.
 set scope [expr {$eco_round == 1 ? $eco_route_scope : "changed"}]
+global_route -start_incremental
 set removed 0
 set created 0
 foreach net_name [dict keys $touched] {
