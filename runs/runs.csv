@@ -56,4 +56,8 @@ table_group_13d,table_group,routed repair over kept wires (extracted -28.9 ps be
 table_group_13d,table_group,routed repair routing every net again (route clean after 10 iterations but 7 nets without guides left open),,,,,0,,,48898ed
 table_group_13d,table_group,routed repair routing every net again after a whole global route,-61.7,,-1.8,0,0,,,a68af20
 table_group_13d,table_group,sign-off (FAIL: slack -61.7/-1.3 ps and 20 slew pins; IR 0.216%, port skew 21.3 ps and power 11.13 mW pass),-61.7,-200.7,-1.3,0,0,3056,53.0,a68af20
-table_group_13e,table_group,routed repair in rounds (round 1 whole reroute -61.69/-1.82 and 25 slew misses; round 2 incremental over 20370 kept wires +7.57/-1.49 and 1 slew miss; round 3 crashed in repair_timing),7.6,,-1.5,,0,,,this commit
+table_group_13e,table_group,routed repair in rounds (round 1 whole reroute -61.69/-1.82 and 25 slew misses; round 2 incremental over 20370 kept wires +7.57/-1.49 and 1 slew miss; round 3 crashed in repair_timing),7.6,,-1.5,,0,,,6e9da20
+table_group_13f,table_group,global route,-0.9,,8.5,0,,,,013db58
+table_group_13f,table_group,detailed route (12 iterations; 42 min at 8 threads on a shared machine),,,,,0,,,013db58
+table_group_13f,table_group,routed repair round 1 routing only the changed nets over kept wires (stopped after 35 min: DRT-1231 then 1039 violations),,,,,1039,,,013db58
+table_group_13f,table_group,routed repair in rounds (round 1 whole reroute -47.19/-3.13; round 2 448 nets rerouted +4.92/-2.83; round 3 crashed in repair_timing),4.9,0.0,-2.8,,0,,,013db58
