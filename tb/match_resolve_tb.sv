@@ -362,8 +362,7 @@ module match_resolve_tb;
   endfunction
 
   // Response rules around the resets, for a setup phase starting at setup_time.
-  // The windows are the specification's pclk counts, widened only when clk is so
-  // slow that its own synchronizers take longer.
+  // The windows are the specification's bounds after each reset rises
   function automatic void core_reset_rules(longint setup_time, longint end_time, output bit overlap,
                                            output bit performed_before, output bit must_error,
                                            output bit stale);
@@ -372,9 +371,7 @@ module match_resolve_tb;
     longint after_rise;
     longint seen_low;
     rise = core_low ? end_time : core_rise;
-    after_rise = 3 * pclk_period + 4 * clk_period;
-    if (after_rise < 4 * pclk_period)
-      after_rise = 4 * pclk_period;
+    after_rise = 2 * pclk_period + 3 * clk_period;
     seen_low = 2 * pclk_period + 3 * clk_period;
     if (seen_low < 3 * pclk_period)
       seen_low = 3 * pclk_period;
@@ -392,7 +389,7 @@ module match_resolve_tb;
                                            output bit must_error);
     longint rise;
     rise = sens_low ? end_time : sens_rise;
-    overlap = sens_fall >= 0 && sens_fall <= end_time && rise + 4 * pclk_period > setup_time;
+    overlap = sens_fall >= 0 && sens_fall <= end_time && rise + 2 * pclk_period + 3 * sens_period > setup_time;
     must_error = sens_low && sens_fall + 3 * pclk_period <= setup_time;
   endfunction
 
