@@ -300,6 +300,12 @@ record fields     out    0.64       0        180 um of spine and the AND-OR sele
                                              edge
 ================= ====== ========== ======== ======================================= ========== ==========
 
+The ``record_valid`` figures were measured on a merge that selected the
+fields by a priority grant. The merge now ORs the fields of the mapped
+tables, so ``record_valid`` reaches only the bus's valid register, its
+collision flag and the enable of its record clock gate. Its budget was kept,
+and the group was not rebuilt for it.
+
 In shift mode the scan ports take 0.6 of the 10 ns period (the top used up
 to 5.24 ns for a scan input) and every other port half of it, with the same
 ``-min`` budgets as in the functional mode. The 686.0 ps at ``scan_in`` is

@@ -141,11 +141,13 @@ Merge onto result buses
 
 Table t drives bus ``TABLE_BUS[t].BUS`` when ``TABLE_BUS[t].EN`` is set. A bus
 number of ``NUM_BUSES`` or more drives no bus. In each cycle a bus carries the
-valid record of the lowest-numbered table mapped to it. If no mapped table has
-a valid record, ``result_valid[b]`` is low and every field of bus b is zero. If
-two or more mapped tables have valid records in the same cycle, bit b of
-``BUS_COLLISION`` is set. The configuration is expected to make tables that
-share a bus exclusive, so a collision indicates a configuration fault.
+valid record of the table mapped to it. If no mapped table has a valid record,
+``result_valid[b]`` is low and every field of bus b is zero. If two or more
+mapped tables have valid records in the same cycle, the bus carries the
+bitwise OR of their records and bit b of ``BUS_COLLISION`` is set. The
+configuration is expected to make tables that share a bus exclusive, so a
+collision indicates a configuration fault, and you must discard the records
+of a bus whose collision flag is set.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -33,8 +33,9 @@ The entry size of the table (8, 16, 32 or 64 bits) splits the hit address into
 a word address and a sub-word select. The word address selects a macro of the
 table's pool and a row. The extractor shifts the zero-extended entry right by
 each field's offset, masks it to the field's length and adds the field's
-base. The merge crossbar drives each bus from the tables mapped to it, and
-flags a collision if two valid records meet.
+base. The merge crossbar ORs the records of the tables mapped to each bus,
+which is exact because an invalid record is zero, and flags a collision if
+two valid records meet.
 
 Pipeline
 --------

@@ -39,38 +39,40 @@ module mr_merge
   end
 
   for (genvar bus = 0; bus < NUM_BUSES; bus++) begin : g_bus
+    logic [NUM_TABLES-1:0] mapped;
     logic [NUM_TABLES-1:0] request;
     logic [NUM_TABLES-1:0] lower;
-    logic [NUM_TABLES-1:0] grant;
     logic                  merged_valid;
     logic [FIELD_BITS-1:0] merged;
     logic                  record_clk;
     logic                  valid_q;
     logic [FIELD_BITS-1:0] record_q;
 
-    // Collect the valid records mapped to this bus
+    // Collect the tables and the valid records mapped to this bus
     for (genvar table_index = 0; table_index < NUM_TABLES; table_index++) begin : g_request
-      assign request[table_index] = record_valid[table_index]
-                                  & table_bus_enable[table_index]
-                                  & (table_bus_select[table_index*BUS_BITS +: BUS_BITS] == BUS_BITS'(bus));
+      assign mapped[table_index] = table_bus_enable[table_index]
+                                 & (table_bus_select[table_index*BUS_BITS +: BUS_BITS] == BUS_BITS'(bus));
+      assign request[table_index] = record_valid[table_index] & mapped[table_index];
     end
 
-    // Grant the lowest-numbered table
+    // Flag a valid record behind a lower-numbered one
     assign lower[0] = 1'b0;
     for (genvar table_index = 1; table_index < NUM_TABLES; table_index++) begin : g_lower
       assign lower[table_index] = |request[table_index-1:0];
     end
 
-    assign grant = request & ~lower;
     assign merged_valid = |request;
     assign collision[bus] = |(request & lower);
 
-    // Select the granted record, zero when none
+    // OR the fields of every mapped table
+    // An invalid record has every field zero, so the fields need no grant and
+    // the valid flags stay off the field path. A collision, which only a
+    // configuration fault gives, carries the OR of the colliding records.
     for (genvar position = 0; position < FIELD_BITS; position++) begin : g_position
       logic [NUM_TABLES-1:0] column;
 
       for (genvar table_index = 0; table_index < NUM_TABLES; table_index++) begin : g_column
-        assign column[table_index] = grant[table_index] & record[table_index][position];
+        assign column[table_index] = mapped[table_index] & record[table_index][position];
       end
 
       assign merged[position] = |column;

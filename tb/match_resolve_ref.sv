@@ -928,43 +928,53 @@ package match_resolve_ref;
     endfunction
 
     // Stage 10: merge onto buses
+    // Colliding records reach their bus ORed together.
     function void stage_merge(int variant, config_t value);
-      int winner [NUM_BUSES];
+      int tables [NUM_BUSES][$];
       bit valid;
       bit mapped;
       candidate_t candidate;
-      for (int b = 0; b < NUM_BUSES; b++) begin
-        winner[b] = -1;
+      candidate_t merged [$];
+      candidate_t combined [$];
+      for (int b = 0; b < NUM_BUSES; b++)
         lookup_valid_tables[cur][variant][b] = 0;
-      end
       for (int t = 0; t < NUM_TABLES; t++) begin
         valid = !lookup_idle[cur] && lookup_record[cur][variant][t][0].valid;
         mapped = value.bus_enable[t] && value.bus[t] < NUM_BUSES;
         lookup_bus_of[cur][variant][t] = mapped ? int'(value.bus[t]) : -1;
         if (mapped && valid) begin
           lookup_valid_tables[cur][variant][value.bus[t]]++;
-          if (winner[value.bus[t]] < 0)
-            winner[value.bus[t]] = t;
+          tables[value.bus[t]].push_back(t);
         end
       end
       for (int b = 0; b < NUM_BUSES; b++) begin
-        if (winner[b] < 0) begin
-          candidate.record = '0;
-          candidate.data_known = 1;
-          candidate.winner = -1;
-          candidate.flux_macro = -1;
-          candidate.choice = -1;
-          add_candidate(b, candidate);
-        end else begin
-          for (int c = 0; c < lookup_word_count[cur][variant][winner[b]]; c++) begin
-            candidate.record = lookup_record[cur][variant][winner[b]][c];
-            candidate.data_known = lookup_word_known[cur][variant][winner[b]][c];
-            candidate.winner = winner[b];
-            candidate.flux_macro = lookup_flux_macro[cur][variant][winner[b]];
-            candidate.choice = lookup_word_choice[cur][variant][winner[b]][c];
-            add_candidate(b, candidate);
-          end
+        candidate.record = '0;
+        candidate.data_known = 1;
+        candidate.winner = -1;
+        candidate.flux_macro = -1;
+        candidate.choice = -1;
+        merged = '{candidate};
+        foreach (tables[b][k]) begin
+          combined = {};
+          foreach (merged[i])
+            for (int c = 0; c < lookup_word_count[cur][variant][tables[b][k]]; c++) begin
+              candidate = merged[i];
+              candidate.record = candidate.record | lookup_record[cur][variant][tables[b][k]][c];
+              candidate.data_known = candidate.data_known && lookup_word_known[cur][variant][tables[b][k]][c];
+              if (k == 0) begin
+                candidate.winner = tables[b][k];
+                candidate.flux_macro = lookup_flux_macro[cur][variant][tables[b][k]];
+                candidate.choice = lookup_word_choice[cur][variant][tables[b][k]][c];
+              end else begin
+                candidate.flux_macro = -1;
+                candidate.choice = -1;
+              end
+              combined.push_back(candidate);
+            end
+          merged = combined;
         end
+        foreach (merged[i])
+          add_candidate(b, merged[i]);
       end
     endfunction
 
