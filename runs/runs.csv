@@ -61,3 +61,6 @@ table_group_13f,table_group,global route,-0.9,,8.5,0,,,,013db58
 table_group_13f,table_group,detailed route (12 iterations; 42 min at 8 threads on a shared machine),,,,,0,,,013db58
 table_group_13f,table_group,routed repair round 1 routing only the changed nets over kept wires (stopped after 35 min: DRT-1231 then 1039 violations),,,,,1039,,,013db58
 table_group_13f,table_group,routed repair in rounds (round 1 whole reroute -47.19/-3.13; round 2 448 nets rerouted +4.92/-2.83; round 3 crashed in repair_timing),4.9,0.0,-2.8,,0,,,013db58
+match_resolve_14,match_resolve,global route (early views of table_group_13f; priority select in the merge),23.4,0.0,15.3,0,,68817,80,013db58
+match_resolve_14,match_resolve,detailed route on its extraction (early views of table_group_13f),-31.6,-239.0,5.6,,0,68817,80,013db58
+match_resolve_14b,match_resolve,global route (early views of table_group_13f; OR of fields in the merge; -23.5 before repair against +7.4),24.2,0.0,15.1,0,,68650,80,e75570e
