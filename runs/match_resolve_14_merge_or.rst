@@ -53,5 +53,21 @@ match_resolve_14b, OR of fields      +7.39         +24.16        68,650
 =================================== ============= ============= ==========
 
 Synthesis gave 1,707 um2 of top logic against 1,790, and the clock tree
-step inserted 462 hold buffers against 489. The detailed route of
-match_resolve_14b was still running when this record was written.
+step inserted 462 hold buffers against 489. Both detailed routes were clean,
+and on their extracted wires, before any routed repair, they read:
+
+=================================== ============ =========== ============
+Detailed route, extracted            Setup (ps)   TNS (ps)    Slew misses
+=================================== ============ =========== ============
+match_resolve_14, priority select    -31.63       -238.96     10 pins
+match_resolve_14b, OR of fields      -9.08        -16.63      none
+=================================== ============ =========== ============
+
+The record paths now meet, with the record gates' enables the nearest
+(+0.44 ps at ``u_merge.g_bus[6].u_record_gate.u_icg/ENA``). The two
+remaining misses are the enables of the slot map's clock gates::
+
+    clone_1_u_spine_registers.u_slot_map1_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1092.18 1101.26   -9.08 (VIOLATED)
+    clone_1_u_spine_registers.u_slot_map0_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1090.68 1098.23   -7.55 (VIOLATED)
+
+Hold was +9.06 ps. No routed repair was run on either build.

@@ -64,3 +64,4 @@ table_group_13f,table_group,routed repair in rounds (round 1 whole reroute -47.1
 match_resolve_14,match_resolve,global route (early views of table_group_13f; priority select in the merge),23.4,0.0,15.3,0,,68817,80,013db58
 match_resolve_14,match_resolve,detailed route on its extraction (early views of table_group_13f),-31.6,-239.0,5.6,,0,68817,80,013db58
 match_resolve_14b,match_resolve,global route (early views of table_group_13f; OR of fields in the merge; -23.5 before repair against +7.4),24.2,0.0,15.1,0,,68650,80,e75570e
+match_resolve_14b,match_resolve,detailed route on its extraction (early views of table_group_13f; OR of fields),-9.1,-16.6,9.1,,0,68650,80,e75570e
