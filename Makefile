@@ -179,8 +179,15 @@ $$($(1)_build)/5_3_eco.stamp: $$($(1)_build)/5_2_drt.odb FORCE
 $$($(1)_build)/5_3_eco.odb: $$($(1)_build)/5_3_eco.stamp
 	$$(call openroad,$(1),5_3_eco,eco)
 
+# Patch the misses that the repair leaves
+$$($(1)_build)/5_3_patch.stamp: $$($(1)_build)/5_3_eco.odb FORCE
+	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
+	  flow/eco_patch.tcl flow/eco_patch_edit.tcl flow/eco_route.tcl $$(call sdc,$(1),func)
+$$($(1)_build)/5_3_patch.odb: $$($(1)_build)/5_3_patch.stamp
+	$$(call openroad,$(1),5_3_patch,eco_patch)
+
 # Filler and decap cells
-$$($(1)_build)/5_4_fill.stamp: $$($(1)_build)/5_3_eco.odb FORCE
+$$($(1)_build)/5_4_fill.stamp: $$($(1)_build)/5_3_patch.odb FORCE
 	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) flow/fill.tcl
 $$($(1)_build)/5_4_fill.odb: $$($(1)_build)/5_4_fill.stamp
 	$$(call openroad,$(1),5_4_fill,fill)
@@ -218,6 +225,7 @@ $(1)-cts: $$($(1)_build)/4_1_cts.odb
 $(1)-grt: $$($(1)_build)/5_1_grt.odb
 $(1)-drt: $$($(1)_build)/5_2_drt.odb
 $(1)-eco: $$($(1)_build)/5_3_eco.odb
+$(1)-patch: $$($(1)_build)/5_3_patch.odb
 $(1)-fill: $$($(1)_build)/5_4_fill.odb
 $(1)-final: $$($(1)_build)/6_final.gds
 $(1)-report: $$($(1)_build)/reports/6_figures.txt
@@ -238,7 +246,7 @@ $(1)-grid-drop: $$($(1)_build)/5_1_grt.odb
 	done | tee $$($(1)_build)/reports/5_1_grid_drop.txt
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global-place $(1)-stitch $(1)-place \
-  $(1)-cts $(1)-grt $(1)-drt $(1)-eco $(1)-fill $(1)-final $(1)-report $(1)-clean $(1)-grid-drop $(1)-hold-buffers
+  $(1)-cts $(1)-grt $(1)-drt $(1)-eco $(1)-patch $(1)-fill $(1)-final $(1)-report $(1)-clean $(1)-grid-drop $(1)-hold-buffers
 endef
 
 $(foreach level,table_group match_resolve,$(eval $(call level_rules,$(level))))

@@ -1,7 +1,7 @@
 # Filler and decap cells
 
 source flow/setup.tcl
-read_db $build_dir/5_3_eco.odb
+read_db $build_dir/5_3_patch.odb
 
 # Fill every gap, decaps first
 # Their only metal is the M1 rails and shapes inside the cell, which the
