@@ -65,3 +65,6 @@ match_resolve_14,match_resolve,global route (early views of table_group_13f; pri
 match_resolve_14,match_resolve,detailed route on its extraction (early views of table_group_13f),-31.6,-239.0,5.6,,0,68817,80,013db58
 match_resolve_14b,match_resolve,global route (early views of table_group_13f; OR of fields in the merge; -23.5 before repair against +7.4),24.2,0.0,15.1,0,,68650,80,e75570e
 match_resolve_14b,match_resolve,detailed route on its extraction (early views of table_group_13f; OR of fields),-9.1,-16.6,9.1,,0,68650,80,e75570e
+table_group_13g,table_group,routed repair in rounds (round 1 -49.35/-3.91; round 2 579 nets +10.87/-3.88; round 3 changed nothing),10.9,0.0,-3.9,,0,,,e75570e
+table_group_13g,table_group,sign-off on the repair alone (OPEN: hold -2.4 ps at one scan input and 4 slew pins; 26 checks pass),10.9,0.0,-2.4,,0,3059,53.1,e75570e
+table_group_13g,table_group,routed patch (3 buffers; +10.90/+7.78) and sign-off (FAIL: routing/DRC/LVS after writing the db from an extracting session),10.9,,9.1,,,,,this commit

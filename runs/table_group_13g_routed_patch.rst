@@ -76,3 +76,22 @@ after the route, which changes no metal because the flavours share one
 outline. A choice made on the estimate before the route was tried and
 dropped: the changed net kept its extracted parasitics, which no longer
 reached the new pin, and the estimate read hold 20 ps short for every cell.
+
+Patched sign-off
+----------------
+
+On the patched database the flow's final timing read setup +10.90 ps and
+hold +9.14 ps (func, FF), and the whole sign-off run failed routing, DRC,
+LVS, slack and electrical, for example::
+
+    routing rules/Min_Area/M2 fail 6260
+    drc rule/V1.M2.EN.2 fail 7919 of 'enclosure of V1 by M2 on one side : 5nm'
+    drc gds/wires fail 7 wires, vias or pins of the database are missing from the GDS
+
+The patch stage's last session extracts the routed database to pick the
+hold buffer's flavour and then writes the database. Extraction rewrites
+every wire as ordered paths and drops the router's patches, as the routed
+repair round already notes, so the written database lost them. The fix,
+not yet run, is to pick the flavour in a session that reads the SPEF of an
+extraction made in a child session, as the repair round does. Slack and
+electrical were not read further in this run.

@@ -51,19 +51,27 @@ first full pass (match_resolve_11b) and stay until they are replaced. Every open
 The group was rebuilt (record table_group_13) with gated SRAM clocks, scan
 chains stitched by clock leaf, the kit's delay cells for hold, strap pairs
 at the rows beside the SRAM columns, spare cells, and port budgets set from
-flat timing. Its whole sign-off run (table_group_13d) passes 24 checks,
-among them IR (0.216%), the port register skew (21.3 ps), power (11.13 mW,
-with every SRAM under 2.0 mW), DRC, LVS, equivalence and gate-level
-simulation. It fails setup at SS by 61.7 ps on six configuration read-back
-endpoints, hold by 1.3 ps at one scan input, and the slew limit on 20 pins,
-all on the whole route that followed its routed repair. The top has not
-been built on the group's final views.
+flat timing. Its routed repair works in rounds (records table_group_13e to
+13g): the first round routes every net again, and each later round routes
+only the nets that it changed over the kept wires. A new stage then patches
+what the repair commands leave with single buffers (record
+table_group_13g). On the repair alone, the whole sign-off run of
+table_group_13g passed 26 checks, setup (+10.9 ps) among them, and left hold
+short by 2.4 ps at one scan input and 4 pins over the slew limit. The patch
+mended both (setup +10.9 ps, hold +7.8 ps on its extraction), but the
+patched run failed routing, DRC and LVS, because the patch stage wrote its
+database from the session that had extracted it, which drops the router's
+patches (record table_group_13g). The group is therefore not signed off.
 
-The routed repair now works in rounds (record table_group_13e). On the
-rebuilt group its second round, routed only over the changed nets, read
-setup +7.57 ps, hold -1.49 ps and one slew miss, and its third round
-crashed in `repair_timing`, so that build has no final database and no
-sign-off run yet.
+The top has not yet been built on the group's final views. On early views
+of the group's detailed route (record match_resolve_14), the merge's record
+paths missed setup by 31.6 ps, because every group's valid flag passed the
+merge's priority grant and then fanned out to every field bit. The merge now
+ORs the fields of the mapped tables, which is exact because an invalid
+record is zero, and a collision, a configuration fault, carries the OR of
+the colliding records. The same early build then read -9.1 ps on its
+detailed route, before any routed repair, at the slot map's clock gate
+enables.
 
 ## Tools
 
