@@ -182,7 +182,7 @@ $$($(1)_build)/5_3_eco.odb: $$($(1)_build)/5_3_eco.stamp
 # Patch the misses that the repair leaves
 $$($(1)_build)/5_3_patch.stamp: $$($(1)_build)/5_3_eco.odb FORCE
 	@scripts/stamp.sh $$@ "$$(settings)" $$< $$(call session_scripts,$(1)) \
-	  flow/eco_patch.tcl flow/eco_patch_edit.tcl flow/eco_route.tcl $$(call sdc,$(1),func)
+	  flow/eco_patch.tcl flow/eco_patch_edit.tcl flow/eco_route.tcl flow/extract.tcl $$(call sdc,$(1),func)
 $$($(1)_build)/5_3_patch.odb: $$($(1)_build)/5_3_patch.stamp
 	$$(call openroad,$(1),5_3_patch,eco_patch)
 

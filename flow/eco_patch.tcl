@@ -46,9 +46,11 @@ read_db $build_dir/5_3_patch.odb
 read_repair_views
 set ::clock_tree_built 1
 read_constraints func
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_patch.spef
+# Extract in a session of its own
+# Extraction rewrites every wire as ordered paths and drops the router's
+# patches, and this session may write the database after a flavour swap.
+set ::env(EXTRACT_DB) 5_3_patch
+run_session flow/extract.tcl
 foreach corner $repair_corners {
   read_spef -corner $corner $build_dir/5_3_patch.spef
 }
