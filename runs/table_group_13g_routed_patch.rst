@@ -95,3 +95,20 @@ repair round already notes, so the written database lost them. The fix,
 not yet run, is to pick the flavour in a session that reads the SPEF of an
 extraction made in a child session, as the repair round does. Slack and
 electrical were not read further in this run.
+
+Sign-off after the fix
+----------------------
+
+With the patch extracted in a session of its own, the stage picked
+BUFx2_ASAP7_75t_L for the hold buffer (19.90 ps of the smaller slack on the
+extracted wires) and wrote the router's patches back. The whole sign-off
+run, with the group's rows removed from the open items, gave::
+
+    figures: ... power_mw=11.139 period_ns=0.889 setup_slack_ns=0.010898 hold_slack_ns=0.009139 timed_endpoints=13244
+    SIGNOFF PASS table_group: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures were recorded in runs/signoff.csv by a run with ``--record``,
+which itself failed only the record check because the group's record row
+was still open when it started. The stage chain from the routed repair to
+sign-off was run in pieces in this session, so the route time of one whole
+``make signoff`` is still not measured.

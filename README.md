@@ -19,7 +19,7 @@ pairs with their SRAMs at the outer edges, and the spine between them.
 
 ## Targets
 
-The design is **not signed off**. The table gives each target of the
+The design is **not signed off**: the group `table_group` passes sign-off (run table_group_13g), and the top does not yet. The table gives each target of the
 specification beside the latest measured figure, the run that made it and
 the commit of that run. Every timing and power figure rests on the SRAM's
 typical-only view, so it is an estimate.
@@ -33,7 +33,7 @@ typical-only view, so it is an estimate.
 | Throughput | 1 lookup per cycle per table | 1 | sign-off bench, workload run | this commit, in CI |
 | Clock insertion, both levels | at most 600 ps | 490.4 ps SS, 336.5 ps FF | match_resolve_11b flat timing | 9b462c3 |
 | Port register skew | 5% of the period from the mean | group 21.3 ps (limit 44.45); top 14.8 ps | table_group_13d sign-off; match_resolve_11b | a68af20, 9b462c3 |
-| Partition utilization | 53% | 53.0% | table_group_13d sign-off | a68af20 |
+| Partition utilization | 53% | 53.1% | table_group_13g sign-off | this commit |
 | Top channels | at most 12 um | 10.8 um | check_targets on match_resolve_11b | 9b462c3 |
 | SLVT share | at most 35% of cells | 10.7% of all cells | check_targets on match_resolve_11b | 9b462c3 |
 | Static IR drop | 0.5% group, 1.5% top, 1% at the sensor | group 0.216%; top 1.09%, sensor 0.18% (without the groups' current) | table_group_13d sign-off; match_resolve_11b | a68af20, 9b462c3 |
@@ -56,12 +56,11 @@ flat timing. Its routed repair works in rounds (records table_group_13e to
 only the nets that it changed over the kept wires. A new stage then patches
 what the repair commands leave with single buffers (record
 table_group_13g). On the repair alone, the whole sign-off run of
-table_group_13g passed 26 checks, setup (+10.9 ps) among them, and left hold
-short by 2.4 ps at one scan input and 4 pins over the slew limit. The patch
-mended both (setup +10.9 ps, hold +7.8 ps on its extraction), but the
-patched run failed routing, DRC and LVS, because the patch stage wrote its
-database from the session that had extracted it, which drops the router's
-patches (record table_group_13g). The group is therefore not signed off.
+table_group_13g left hold short by 2.4 ps at one scan input and 4 pins over
+the slew limit. The patch mended both, and after the patch stage was made to
+extract in a session of its own, the whole sign-off run of the group gave
+**SIGNOFF PASS** (setup +10.9 ps at SS, hold +9.1 ps at FF, power 11.14 mW),
+recorded in runs/signoff.csv. The top is not signed off.
 
 The top has not yet been built on the group's final views. On early views
 of the group's detailed route (record match_resolve_14), the merge's record
