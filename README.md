@@ -26,17 +26,17 @@ typical-only view, so it is an estimate.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group -61.7 ps (6 configuration read-back endpoints); top -66.4 ps; flat -98.9 ps | table_group_13d sign-off; match_resolve_11b and its flat timing | a68af20, 9b462c3 |
-| Hold at FF | >= 0 | group -1.3 ps (one scan input); top +5.6 ps; flat +5.6 ps | table_group_13d sign-off; match_resolve_11b | a68af20, 9b462c3 |
+| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group +10.9 ps; top -66.4 ps (old build); flat -98.9 ps (old pair) | table_group_13g sign-off; match_resolve_11b and its flat timing | 3248176, 9b462c3 |
+| Hold at FF | >= 0 | group +9.1 ps; top +5.6 ps (old build); flat +5.6 ps (old pair) | table_group_13g sign-off; match_resolve_11b | 3248176, 9b462c3 |
 | Hit input delay, result output delay | 356 ps, 445 ps | constrained at the top; record paths to `result_*` miss setup at SS | match_resolve_11b | 9b462c3 |
 | Latency | exactly 10 cycles | 10 | sign-off bench, workload run | this commit, in CI |
 | Throughput | 1 lookup per cycle per table | 1 | sign-off bench, workload run | this commit, in CI |
 | Clock insertion, both levels | at most 600 ps | 490.4 ps SS, 336.5 ps FF | match_resolve_11b flat timing | 9b462c3 |
-| Port register skew | 5% of the period from the mean | group 21.3 ps (limit 44.45); top 14.8 ps | table_group_13d sign-off; match_resolve_11b | a68af20, 9b462c3 |
+| Port register skew | 5% of the period from the mean | group 20.9 ps (limit 44.45); top 14.8 ps | table_group_13g sign-off (repair alone); match_resolve_11b | 81e5330, 9b462c3 |
 | Partition utilization | 53% | 53.1% | table_group_13g sign-off | this commit |
 | Top channels | at most 12 um | 10.8 um | check_targets on match_resolve_11b | 9b462c3 |
 | SLVT share | at most 35% of cells | 10.7% of all cells | check_targets on match_resolve_11b | 9b462c3 |
-| Static IR drop | 0.5% group, 1.5% top, 1% at the sensor | group 0.216%; top 1.09%, sensor 0.18% (without the groups' current) | table_group_13d sign-off; match_resolve_11b | a68af20, 9b462c3 |
+| Static IR drop | 0.5% group, 1.5% top, 1% at the sensor | group 0.215% (table_group_13g, repair alone); top 1.09%, sensor 0.18% (without the groups' current) | table_group_13d sign-off; match_resolve_11b | a68af20, 9b462c3 |
 | SRAM power | 2.0 mW per SRAM, sustained workload | 0.76 to 1.54 mW per SRAM with the clock gate (estimate); 3.18 mW before it | table_group_13d sign-off | a68af20 |
 | RTL coverage | 90% lines and branches | 100%, 100% | sign-off coverage | this commit, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (default draw) | sign-off mutants | this commit, in CI |
