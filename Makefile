@@ -281,14 +281,16 @@ doc/images/%_routed.png: $(BUILD)/%/6_final.gds doc/images/routed.py
 # Sign-off of each level, the group first, and the project's own checks
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= $(THREADS)
+# SIGNOFF_FLAGS=--release applies the release bars at both levels.
+SIGNOFF_FLAGS ?=
 signoff_runs := $(BUILD)/signoff
 own_checks := four-state scan-shift check-faults-own check-faults-targets check-spares \
   $(if $(wildcard flow/flat_timing.mk),flat-timing check-targets check-faults-flat) \
   $(if $(wildcard flow/views.mk),check-views check-faults-views)
 signoff-table_group: table_group-final views table_group-report
-	$(SIGNOFF) run signoff/table_group.toml --out $(signoff_runs)/table_group -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/table_group.toml --out $(signoff_runs)/table_group -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff-match_resolve: match_resolve-final match_resolve-report
-	$(SIGNOFF) run signoff/match_resolve.toml --out $(signoff_runs)/match_resolve -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/match_resolve.toml --out $(signoff_runs)/match_resolve -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff:
 	@status=0; \
 	for target in signoff-table_group signoff-match_resolve $(own_checks); do \
