@@ -66,6 +66,26 @@ set liberty $build_dir/views/${design_name}_$suffix.lib
 puts "views: writing $liberty"
 write_timing_model -library_name ${design_name}_$suffix -cell_name $design_name $liberty
 
+# Keep each input's load range
+# write_timing_model gives an input one capacitance, the largest of its
+# loads' rise and fall figures. The kit's cells give each a range, and the
+# level above times its early paths at the low end: at scan_en the view's
+# 14.8 fF against the netlist's 11.3 fF made the top's driver 7.5 ps slower,
+# and the view's hold at SS 8.9 ps short of the netlist's (table_group_13g).
+set scene [sta::cmd_scene]
+set load_ranges [dict create]
+foreach port [all_inputs] {
+  set net [get_nets -quiet [get_full_name $port]]
+  if {$net eq ""} {
+    continue
+  }
+  set range {}
+  foreach side {min max} {
+    lappend range [expr {[sta::Net_capacitance $net $scene $side] * 1e15}]
+  }
+  dict set load_ranges [get_full_name $port] $range
+}
+
 # Write the registers' mean clock latency for the top's trunk
 # The view's clock tree paths run from the SRAM clocks to the latest
 # register, so they do not give the registers' own latency.
@@ -157,6 +177,8 @@ set channel [open $liberty]
 set text [read $channel]
 close $channel
 set limited 0
+set ranged 0
+set range_error 0.0
 set replaced 0
 set kept 0
 set foreign 0
@@ -204,6 +226,16 @@ foreach line [split $text \n] {
       incr replaced
     }
   }
+  if {$pin ne "" && [dict exists $load_ranges $pin] && [regexp {^(\s*)capacitance : ([-\d.]+);} $line -> indent written]} {
+    lassign [dict get $load_ranges $pin] low high
+    set range_error [expr {max($range_error, abs($high - $written))}]
+    lappend lines $line
+    foreach edge {rise fall} {
+      lappend lines [format "%s%s_capacitance_range (%.4f, %.4f);" $indent $edge $low $high]
+    }
+    incr ranged
+    continue
+  }
   lappend lines $line
   if {$pin ne "" && [regexp {^(\s*)direction : input;} $line -> indent] && $pin ni $clock_ports} {
     lappend lines "${indent}max_transition : $input_slew_limit;"
@@ -225,6 +257,10 @@ foreach shift [lrange $sorted 0 2] {
 }
 puts "views: $kept checks kept nominal for want of a path, $foreign checks on another clock than their port's kept nominal"
 puts "views: $limited data inputs limited to $input_slew_limit ps of slew"
+puts [format "views: %d inputs given a load range, whose high end lies at most %.4f fF from the written capacitance" $ranged $range_error]
+if {$ranged != [dict size $load_ranges] || $range_error > 0.01} {
+  utl::error FLW 65 "[dict size $load_ranges] inputs have a load, $ranged were given a range, and a high end lies $range_error fF from the written capacitance"
+}
 report_clock_latency -clocks [all_clocks]
 
 # Write the abstract once and check its pins
