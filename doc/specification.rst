@@ -312,9 +312,10 @@ The group's grid is not thinned on the strength of the gate. Both grids
 stay sized for every macro read in every cycle. The group's IR drop is also
 judged on a stress run of the testbench (``+test=stress``), in which all four
 macros of ``u_group0`` are read in every cycle of the measured window, with
-its own sign-off configuration of the group for power and IR. That run needs
-the group's final database built from the gated RTL and has not been made
-yet.
+its own sign-off configuration of the group for power and IR. On the final
+group of run table_group_13g that run drew 22.6 mW, 3.26 to 3.38 mW in each
+macro, and dropped 0.22% on VDD and 0.31% on VSS against the group's 0.5%
+(record table_group_13g_stress_ir; estimates on the SRAM's typical view).
 
 Timing budgets
 --------------

@@ -70,3 +70,4 @@ table_group_13g,table_group,sign-off on the repair alone (OPEN: hold -2.4 ps at 
 table_group_13g,table_group,routed patch (3 buffers; +10.90/+7.78) and sign-off (FAIL: routing/DRC/LVS after writing the db from an extracting session),10.9,,9.1,,,,,this commit
 match_resolve_15,match_resolve,global route (views of the first patched table_group_13g; OR of fields; +7.4 before repair),23.6,0.0,15.2,0,,68644,80,81e5330
 table_group_13g,table_group,sign-off with the patch extracted in a session of its own (SIGNOFF PASS; 29 checks; recorded),10.9,0.0,9.1,0,0,3060,53.1,this commit
+table_group_13g,table_group,"stress IR (power,ir only; four macros read every cycle; 22.62 mW; drop 0.223% VDD, 0.313% VSS)",,,,,,,,e081d3b
