@@ -46,11 +46,13 @@ monitor_view_files := ip/vt_monitor/vt_monitor.lef \
 table_group_views :=
 match_resolve_views := $(group_view_files) $(monitor_view_files)
 
-# A stage's stamp hashes its scripts, its settings and the content of the
-# previous stage's output, so a stage that rewrites the same output stops
-# the chain of reruns.
+# A stage's stamp hashes its scripts, its settings, the views of the level
+# below and the content of the previous stage's output, so a stage that
+# rewrites the same output stops the chain of reruns. The views are hashed
+# at every stage, because a new group view changes the top's timing but not
+# its floorplan.
 settings = $(THREADS) $(VT_LIST) $(CLOCK_PERIOD)
-session_scripts = flow/kit.tcl flow/setup.tcl flow/$(1)/config.tcl
+session_scripts = flow/kit.tcl flow/setup.tcl flow/$(1)/config.tcl $($(1)_views)
 
 # Constraints of a level and mode, or the stand-in until they exist
 sdc = $(if $(wildcard constraints/$(1).$(2).sdc),constraints/$(1).$(2).sdc,$(BUILD)/$(1)/clock_only.sdc)
