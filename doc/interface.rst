@@ -201,6 +201,29 @@ transfer of the testbench took 7 pclk cycles, setup phase included (run
 order of effects is the order of the transfers, because one transfer completes
 before the next one starts.
 
+The bound of 5 pclk cycles plus 7 clk cycles for a group register transfer is
+made up of these stages, with each synchronizer allowed 3 cycles of its clock
+as described at the start of Resets.
+
+=============================================== ======= ======
+Stage                                           Clock   Cycles
+=============================================== ======= ======
+Request synchronizer, two flip-flops            clk     3
+``cfg_req`` register of the clk side            clk     1
+Request register at the group pin               clk     1
+``cfg_ack`` register of the group               clk     1
+Acknowledge register of the clk side            clk     1
+Acknowledge synchronizer, two flip-flops        pclk    3
+``apb_pready`` register                         pclk    1
+Edge at which the master samples ``apb_pready`` pclk    1
+=============================================== ======= ======
+
+A spine register is accessed at the first clk edge after the request
+synchronizer, and its acknowledge comes 3 clk cycles earlier. Without
+metastability each synchronizer passes a change at its second edge, and in
+simulation the acknowledge of a group transfer rises at the sixth clk edge
+after the request rises.
+
 clk must not stop while a core register transfer is under way, or before its
 handshake has returned to idle, because the transfer and the next core
 transfer wait for clk with ``apb_pready`` low.
@@ -399,12 +422,15 @@ APB reset (``presetn``)
 * With clk running and the core out of reset, the cut request falls at most 7
   clk cycles plus 4 pclk cycles after it rose. It rises at the third pclk edge
   after ``presetn`` falls at the latest, and edge k+2 is the seventh edge or a
-  later one. At 889 ps the acknowledge comes less than 6.3 ns after the request
-  rises, before the next pclk edge, so the request falls at the sixth edge at
-  the latest and no transfer is refused, with less than 4 ns in hand. The
-  testbench saw no refusal there. With a slower clk the first transfers after
-  the reset can be refused. Refusals are rare, but you must handle one at every
-  clk period.
+  later one. At 889 ps the 7 clk cycles take 6.22 ns, which leaves about
+  3.8 ns before the next pclk edge for the crossing delays and the setup time
+  of the slave's synchronizer. That edge takes the acknowledge cleanly,
+  because it arrives far outside the setup and hold window, and the third
+  pclk cycle that the count allows is not needed. The request therefore falls
+  at the sixth edge at the latest, before edge k+2, and no transfer is
+  refused. The testbench saw no refusal there. With a slower clk the first
+  transfers after the reset can be refused. Refusals are rare, but you must
+  handle one at every clk period.
 * While clk is stopped or the core is in reset, the cut request does not fall,
   and every transfer is refused, sensor reads included.
 * A core transfer that completed before the reset can still have its
