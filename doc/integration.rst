@@ -205,6 +205,9 @@ every corner the slow clock-to-output and counts the clock's driver into
 every arc. Its delay arcs are nominal, so that the chip's derates act on
 them. Its setup and hold checks carry the block's own derates, as tables over
 5 to 100 ps of input slew, and each data input is limited to 100 ps of slew.
+Each input also carries the low and high end of its load as a rise and fall
+capacitance range, so that your early paths drive the pin at the low end, as
+the block's own netlist is driven (run views_load_range).
 
 Each view carries one clock-to-output arc for each output edge, taken from
 the block's latest path, so its early arrival is later than the block's own
