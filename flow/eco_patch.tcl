@@ -79,6 +79,73 @@ foreach cell [get_cells -quiet patch_hold_*] {
     incr swapped
   }
 }
+
+# Swap each slow driver of a net still over the slew limit to a faster flavour
+# The patch's route can push the loads that stay on a buffered net over the
+# limit (net5573 of match_resolve, 33 loads up to 326.2 ps at SS after the
+# patch), and a faster flavour of the same outline needs no new wire. The
+# flavours run from RVT (R) through LVT (L) to SLVT (SL).
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return [lsort -unique $pins]
+}
+set drivers [dict create]
+foreach name [slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  if {$driver ne ""} {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+foreach cell_name [dict keys $drivers] {
+  set cell [get_cells $cell_name]
+  set master [get_property $cell ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem flavour]} {
+    puts "patch: $cell_name ($master) drives a net over the slew limit and has no faster flavour"
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+    -filter "direction == input"]
+  set load_names [lmap load $loads {get_full_name $load}]
+  set chosen ""
+  set speeds {R L SL}
+  foreach faster [lrange $speeds [expr {[lsearch $speeds $flavour] + 1}] end] {
+    replace_cell $cell $stem$faster
+    set worst_slack 1e9
+    foreach load $loads {
+      set worst_slack [expr {min($worst_slack, [get_property $load slack_max], [get_property $load slack_min])}]
+    }
+    set over 0
+    foreach name [slew_violators] {
+      if {$name in $load_names} {
+        incr over
+      }
+    }
+    puts [format "patch: %s as %s%s leaves %d loads over the slew limit and %.2f ps of slack" \
+      $cell_name $stem $faster $over $worst_slack]
+    if {$over == 0 && $worst_slack >= 0} {
+      set chosen $stem$faster
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    replace_cell $cell $master
+    puts "patch: $cell_name kept as $master"
+  } else {
+    incr swapped
+  }
+}
 if {$swapped} {
   write_db $build_dir/5_3_patch.odb
 }
