@@ -71,3 +71,10 @@ table_group_13g,table_group,routed patch (3 buffers; +10.90/+7.78) and sign-off 
 match_resolve_15,match_resolve,global route (views of the first patched table_group_13g; OR of fields; +7.4 before repair),23.6,0.0,15.2,0,,68644,80,81e5330
 table_group_13g,table_group,sign-off with the patch extracted in a session of its own (SIGNOFF PASS; 29 checks; recorded),10.9,0.0,9.1,0,0,3060,53.1,this commit
 table_group_13g,table_group,"stress IR (power,ir only; four macros read every cycle; 22.62 mW; drop 0.223% VDD, 0.313% VSS)",,,,,,,,e081d3b
+match_resolve_16,match_resolve,global route (final views of table_group_13g with load ranges; 424 hold buffers),23.6,0.0,15.2,0,,68644,80,fa1cb8c
+match_resolve_16,match_resolve,detailed route on its extraction (42 min at 8 threads; 13 slew misses),-4.4,-5.5,11.2,,0,68644,80,fa1cb8c
+match_resolve_16,match_resolve,"routed repair in rounds (round 1 whole reroute -5.35/+11.65; round 2 56 nets +13.97/+11.42; round 3 changed nothing)",14.0,0.0,11.4,,0,,,fa1cb8c
+match_resolve_16,match_resolve,"sign-off after the patch (FAIL: 6 pins of net5573 over the slew limit at SS, worst 326.2 ps; setup, hold, IR 1.37%, DRC, LVS and mutants pass)",14.0,0.0,11.4,,0,2173,80.2,fa1cb8c
+table_group_13g,table_group,"clean checkout of commit fa1cb8c, make signoff at 8 threads (each database and view equal byte for byte to the earlier build's, the GDS in all but 870 bytes of record dates; sign-off --release SIGNOFF PASS, 28 checks)",10.9,0.0,9.1,0,0,,,fa1cb8c
+match_resolve_16,match_resolve,"patch with the driver flavour swap (net5573 on BUFx6f_SL) and sign-off with --record (SIGNOFF PASS; 29 checks)",14.0,0.0,11.4,,0,2173,80.2,this commit
+match_resolve_16,both levels,"flat timing of the final pair (setup and hold met in both modes at SS and FF; insertion 482.2 and 295.3 ps; 3 group port budget checks short at func SS)",5.2,0.0,11.2,,,,,this commit

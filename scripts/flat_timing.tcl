@@ -376,7 +376,9 @@ foreach line [split $messages \n] {
   } else {
     abandon "cannot find the unannotated driver $name"
   }
-  if {$net ne "" && [llength [net_loads $net]]} {
+  # Take an open output, such as a spare cell's, as driving nothing
+  # The timer gives its net as NULL.
+  if {$net ne "" && $net ne "NULL" && [llength [net_loads $net]]} {
     lappend open_drivers $name
   } else {
     incr idle_drivers

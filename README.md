@@ -14,63 +14,68 @@ which holds four 256x128 SRAMs.
 
 <img src="doc/images/match_resolve_routed.png" width="240" alt="Routed top">
 
-The routed top of run match_resolve_11b: the four groups as two mirrored
+The routed top of run match_resolve_16: the four groups as two mirrored
 pairs with their SRAMs at the outer edges, and the spine between them.
 
 ## Targets
 
-The design is **not signed off**: the group `table_group` passes sign-off (run table_group_13g), and the top does not yet. The table gives each target of the
-specification beside the latest measured figure, the run that made it and
-the commit of that run. Every timing and power figure rests on the SRAM's
-typical-only view, so it is an estimate.
+Both levels pass sign-off: `table_group` (run table_group_13g) and
+`match_resolve` (run match_resolve_16) each give **SIGNOFF PASS**, and their
+figures are recorded in runs/signoff.csv. The block is not yet released:
+flat timing across both levels meets setup and hold everywhere but finds
+three group ports short of their budgets, the top's timing view misses the
+view check at four scan inputs, and release 1.0 has not been cut from one
+`make signoff` of a clean checkout (see Status). Every timing and power
+figure rests on the SRAM's typical-only view, so it is an estimate.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group +10.9 ps; top -66.4 ps (old build); flat -98.9 ps (old pair) | table_group_13g sign-off; match_resolve_11b and its flat timing | 3248176, 9b462c3 |
-| Hold at FF | >= 0 | group +9.1 ps; top +5.6 ps (old build); flat +5.6 ps (old pair) | table_group_13g sign-off; match_resolve_11b | 3248176, 9b462c3 |
-| Hit input delay, result output delay | 356 ps, 445 ps | constrained at the top; record paths to `result_*` miss setup at SS | match_resolve_11b | 9b462c3 |
+| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group +10.9 ps; top +14.0 ps; flat +5.2 ps | table_group_13g and match_resolve_16 sign-off; flat timing on that pair | 3248176, this commit |
+| Hold at FF | >= 0 | group +9.1 ps; top +11.4 ps; flat +11.2 ps | as above | 3248176, this commit |
+| Hit input delay, result output delay | 356 ps, 445 ps | met at the top, output setup +43.8 ps at SS | match_resolve_16 sign-off | this commit |
 | Latency | exactly 10 cycles | 10 | sign-off bench, workload run | this commit, in CI |
 | Throughput | 1 lookup per cycle per table | 1 | sign-off bench, workload run | this commit, in CI |
-| Clock insertion, both levels | at most 600 ps | 490.4 ps SS, 336.5 ps FF | match_resolve_11b flat timing | 9b462c3 |
-| Port register skew | 5% of the period from the mean | group 20.9 ps (limit 44.45); top 14.8 ps | table_group_13g sign-off (repair alone); match_resolve_11b | 81e5330, 9b462c3 |
-| Partition utilization | 53% | 53.1% | table_group_13g sign-off | this commit |
-| Top channels | at most 12 um | 10.8 um | check_targets on match_resolve_11b | 9b462c3 |
-| SLVT share | at most 35% of cells | 10.7% of all cells | check_targets on match_resolve_11b | 9b462c3 |
-| Static IR drop | 0.5% group, 1.5% top, 1% at the sensor | group 0.215% (table_group_13g, repair alone); top 1.09%, sensor 0.18% (without the groups' current) | table_group_13d sign-off; match_resolve_11b | a68af20, 9b462c3 |
-| SRAM power | 2.0 mW per SRAM, sustained workload | 0.76 to 1.54 mW per SRAM with the clock gate (estimate); 3.18 mW before it | table_group_13d sign-off | a68af20 |
+| Clock insertion, both levels | at most 600 ps | 482.2 ps SS, 295.3 ps FF | flat timing of match_resolve_16 | this commit |
+| Port register skew | 5% of the period from the mean | group 20.9 ps, top 32.3 ps (limit 44.45) | table_group_13g, match_resolve_16 sign-off | 3248176, this commit |
+| Partition utilization | 53% | 53.05% | check_targets on table_group_13g | this commit |
+| Top channels | at most 12 um | 10.8 um | check_targets on match_resolve_16 | this commit |
+| SLVT share | at most 35% of cells | 9.9% of 98,886 cells | check_targets on match_resolve_16 | this commit |
+| Static IR drop | 0.5% group, 1.5% top, 1% at the sensor | group 0.215% (0.313% with all four SRAMs read every cycle); top 1.37% with the groups' current; sensor 0.240% | table_group_13g sign-off and stress run; match_resolve_16 sign-off and check_targets | 3248176, ad257de, this commit |
+| SRAM power | 2.0 mW per SRAM, sustained workload | 0.76 to 1.54 mW (estimate) | check_targets on table_group_13g | this commit |
 | RTL coverage | 90% lines and branches | 100%, 100% | sign-off coverage | this commit, in CI |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (default draw) | sign-off mutants | this commit, in CI |
-| Cells | about 24,000 per group, 15,000 top (locked ceilings 48,000 and 30,000) | group 18,268 synthesized; top 15,596 placed logic cells | table_group_13d, match_resolve_13 (early views) | 75d621a |
+| Cells | about 24,000 per group, 15,000 top (locked ceilings 48,000 and 30,000) | group 18,268 synthesized and 20,483 placed; top 14,645 synthesized and 16,954 placed | table_group_13g, match_resolve_16 sign-off | this commit |
 
 ## Status
 
-The design is not signed off. The top's figures in the table are from the
-first full pass (match_resolve_11b) and stay until they are replaced. Every open item stands in
-[signoff/pending](signoff/pending) with its figure.
+Both levels are signed off on one pair of databases. The group was built
+with gated SRAM clocks, scan chains stitched by clock leaf, the kit's delay
+cells for hold, spare cells and port budgets set from flat timing (records
+table_group_13 to 13g). The top was built on the group's final views
+(record match_resolve_16), after two fixes that this pair needed: the views
+now carry each input's capacitance range (record views_load_range), and
+the patch stage swaps the driver of a net that it leaves over the slew
+limit to a faster flavour.
 
-The group was rebuilt (record table_group_13) with gated SRAM clocks, scan
-chains stitched by clock leaf, the kit's delay cells for hold, strap pairs
-at the rows beside the SRAM columns, spare cells, and port budgets set from
-flat timing. Its routed repair works in rounds (records table_group_13e to
-13g): the first round routes every net again, and each later round routes
-only the nets that it changed over the kept wires. A new stage then patches
-what the repair commands leave with single buffers (record
-table_group_13g). On the repair alone, the whole sign-off run of
-table_group_13g left hold short by 2.4 ps at one scan input and 4 pins over
-the slew limit. The patch mended both, and after the patch stage was made to
-extract in a session of its own, the whole sign-off run of the group gave
-**SIGNOFF PASS** (setup +10.9 ps at SS, hold +9.1 ps at FF, power 11.14 mW),
-recorded in runs/signoff.csv. The top is not signed off.
+A clean checkout of commit fa1cb8c rebuilt the group with `make signoff`,
+and every database and view came out equal byte for byte to those of the
+signed-off build; its sign-off with `--release` gave SIGNOFF PASS. The top
+of that clean build was not finished in the same session, so release 1.0
+is not cut.
 
-The top has not yet been built on the group's final views. On early views
-of the group's detailed route (record match_resolve_14), the merge's record
-paths missed setup by 31.6 ps, because every group's valid flag passed the
-merge's priority grant and then fanned out to every field bit. The merge now
-ORs the fields of the mapped tables, which is exact because an invalid
-record is zero, and a collision, a configuration fault, carries the OR of
-the colliding records. The same early build then read -9.1 ps on its
-detailed route, before any routed repair, at the slot map's clock gate
-enables.
+What still stands is in [signoff/pending](signoff/pending), each with its
+figure:
+
+- Flat timing meets setup and hold in both modes at SS and FF, but `rst_n`
+  of two groups and `slot_index[11]` of one arrive 5.3 to 11.0 ps later
+  than the group's budget at SS. The paths meet because the group's own
+  paths have the slack.
+- The top's timing view agrees with its netlist except at `scan_in[0]` to
+  `scan_in[3]`, by up to 8.4 ps, and the cause was not found.
+- A whole `make signoff` takes about 6.5 hours on a shared machine.
+- The routed repair's first round still routes every net again, the
+  testbench's synchronizers have no metastability, and the top's IR figure
+  rests on an assumed bump plan.
 
 ## Tools
 
