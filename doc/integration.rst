@@ -9,8 +9,10 @@ registered inside the block, so the timing at the block's boundary is that
 of one flip-flop and its pin wiring, counted from the mean clock arrival at
 the block's registers.
 
-The block is not signed off. Where a figure below comes from a run, the run
-is named, and the runs are listed in the table of runs. Every timing figure
+Both levels pass sign-off on one pair of databases (runs table_group_13g
+and match_resolve_16), and the block is not yet released. Where a figure
+below comes from a run, the run is named, and the runs are listed in the
+table of runs. Every timing figure
 rests on the SRAM's typical-only timing view with a 10% derate, so it is an
 estimate.
 
@@ -47,7 +49,7 @@ SRAM.
 ============ ======== ======== ===================== ===================== ===========================
 Clock        func     shift    Insertion at SS (ps)  Insertion at FF (ps)  Run
 ============ ======== ======== ===================== ===================== ===========================
-``clk``      889 ps   10 ns    270.3 to 490.4        189.1 to 336.5        match_resolve_11b, flat
+``clk``      889 ps   10 ns    256.8 to 482.2        169.7 to 295.3        match_resolve_16, flat
 ``pclk``     10 ns    10 ns    153.2 to 192.9        90.6 to 115.4         match_resolve_11b, final
 ``sens_clk`` 10 ns    10 ns    196.4 to 241.0        116.3 to 147.7        match_resolve_11b, final
 ============ ======== ======== ===================== ===================== ===========================
@@ -55,8 +57,10 @@ Clock        func     shift    Insertion at SS (ps)  Insertion at FF (ps)  Run
 The ``clk`` figures are the earliest and latest arrivals at every flip-flop
 and SRAM of both levels, from flat timing across the top and its four
 groups, and stay within the 600 ps that the neighbouring stages allow. The
-``pclk`` and ``sens_clk`` figures are the top's own final reports, since no
-group register runs on those clocks. The port budgets count from the mean
+``pclk`` and ``sens_clk`` figures are the top's own final reports of run
+match_resolve_11b, since no group register runs on those clocks; sign-off of
+run match_resolve_16 gives a mean port-register arrival of 159.1 ps
+(``pclk``) and 194.5 ps (``sens_clk``) at SS. The port budgets count from the mean
 arrival at the top's ``clk`` registers, which was 364.4 ps at SS, 283.7 ps at
 TT and 240.3 ps at FF when the views of run match_resolve_11b were written.
 
@@ -124,12 +128,12 @@ Chain     Clock        Flip-flops            Contents
 ========= ============ ===================== ========================================
 0 to 7    ``clk``      1,419 or 1,420 each   Chains 2g and 2g+1 run through group g
 8, 9      ``clk``      611 each              The spine's core registers
-10        ``pclk``     113                   The APB slave and sensor registers
+10        ``pclk``     114                   The APB slave and sensor registers
 11        ``sens_clk`` 29                    The sensor control logic
 ========= ============ ===================== ========================================
 
-The lengths are those of the final netlists of runs table_group_10 and
-match_resolve_11b. The chains invert, because the ASAP7 scan flip-flop has only an
+The lengths are those of the final netlists of runs table_group_13g and
+match_resolve_16, whose scan shift simulation passed on all 12 chains. The chains invert, because the ASAP7 scan flip-flop has only an
 inverted output, so the pattern generator must follow the chain order of
 the delivered netlists.
 
@@ -159,20 +163,21 @@ bump with no drop of its own.
 ================================ ===================== ===========================================
 Figure                           Value                 Run
 ================================ ===================== ===========================================
-Static drop, group               0.70% VDD, 0.65% VSS  table_group_10 sign-off
-Static drop, top                 1.09%                 match_resolve_11b sign-off, without the
-                                                       groups' current
-Static drop at the monitor       0.156% VDD, 0.179%    match_resolve_11b targets check, without
-                                 VSS                   the groups' current
-Power of one group               19.1 mW               table_group_10 sign-off, workload
-Power of the top's own logic     9.99 mW               match_resolve_11b sign-off, workload
+Static drop, group               0.215% VDD, 0.203%    table_group_13g sign-off
+                                 VSS
+Static drop, group, stress       0.223% VDD, 0.313%    table_group_13g, every SRAM read in every
+                                 VSS                   cycle
+Static drop, top                 1.11% VDD, 1.37% VSS  match_resolve_16 sign-off, with each
+                                                       group's current
+Static drop at the monitor       0.204% VDD, 0.240%    match_resolve_16 targets check
+                                 VSS
+Power of one group               11.14 mW              table_group_13g sign-off, workload
+Power of the block               52.7 mW               match_resolve_16 sign-off, workload
 ================================ ===================== ===========================================
 
-The group's drop misses its 0.5% budget, and the top's figures leave out
-the groups' current, so the block's own drop is not yet known. The
-power of one block is about 86 mW on the workload (the top's own logic and
-four groups), 12.7 mW of each group's share in the SRAMs' typical view,
-which charges every clock edge, so the figure is an estimate.
+The group's drop stays under its 0.5% share and the top's under its 1.5%.
+Of the block's 52.7 mW on the workload, 44.9 mW is in the four groups. Every
+power figure rests on the SRAM's typical view and is an estimate.
 
 Views
 -----
@@ -245,7 +250,11 @@ where the view is later than the netlist, because the late comparison holds
 the same arc both ways. On the views written from the final database of run
 match_resolve_11b, setup and late clock-to-output agree within 2.4 ps at
 every corner, hold within 3.2 ps, with two scan inputs just over the 3 ps
-tolerance at SS, and every early clock-to-output is covered. The check does
+tolerance at SS, and every early clock-to-output is covered. On the views of
+the final pair the group's views agree at every pin and corner, and the
+top's at every pin but ``scan_in[0]`` to ``scan_in[3]``, where the view's
+setup and hold lie up to 8.4 ps from the netlist's (run match_resolve_16).
+Until that is mended, time those four inputs with 8.5 ps of margin. The check does
 not compare the crossings between clocks, the clock pin's slew, or the shift
 mode.
 
@@ -316,6 +325,15 @@ from run match_resolve_11b, where a group scan input arrived with 533 ps of
 slew before the view limited it, and the newer pair used 618.6 ps. The
 configuration master needs ``cfg_ack`` held 40.2 ps after the mean at SS as
 well (run match_resolve_11b), which the -45 ps covers.
+
+On the final pair (flat timing of run match_resolve_16) the worst use at SS
+was 692.3 ps at ``record_valid``, 503.1 ps at ``slot_index``, 463.1 ps at
+``slot_flag``, 657.8 ps at ``scan_in``, 656.8 ps at ``scan_out`` and
+588.8 ps at ``rst_n``, and every ``-min`` budget held at FF with at least
+9.5 ps to spare. Three checks at SS exceed their budget: ``rst_n`` of
+``u_group0`` and ``u_group1`` by 8.8 and 11.0 ps, and ``slot_index[11]`` of
+``u_group2`` by 5.3 ps. Those paths still meet, because the group's own paths
+from those pins have the slack.
 
 The level skew, spine registers minus the group port registers that they
 exchange data with, was -2.1 to +3.6 ps on average at SS and -27.1 to
