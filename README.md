@@ -59,9 +59,11 @@ limit to a faster flavour.
 
 A clean checkout of commit fa1cb8c rebuilt the group with `make signoff`,
 and every database and view came out equal byte for byte to those of the
-signed-off build; its sign-off with `--release` gave SIGNOFF PASS. The top
-of that clean build was not finished in the same session, so release 1.0
-is not cut.
+signed-off build; its sign-off with `--release` gave SIGNOFF PASS. The
+same clean build then made the top's final database byte for byte equal to
+that of match_resolve_16. Its sign-off with `--release` and the project's
+checks on it had not ended when this was written, so release 1.0 is not
+cut.
 
 What still stands is in [signoff/pending](signoff/pending), each with its
 figure:
