@@ -78,4 +78,4 @@ match_resolve_16,match_resolve,"sign-off after the patch (FAIL: 6 pins of net557
 table_group_13g,table_group,"clean checkout of commit fa1cb8c, make signoff at 8 threads (each database and view equal byte for byte to the earlier build's, the GDS in all but 870 bytes of record dates; sign-off --release SIGNOFF PASS, 28 checks)",10.9,0.0,9.1,0,0,,,fa1cb8c
 match_resolve_16,match_resolve,"patch with the driver flavour swap (net5573 on BUFx6f_SL) and sign-off with --record (SIGNOFF PASS; 29 checks)",14.0,0.0,11.4,,0,2173,80.2,this commit
 match_resolve_16,both levels,"flat timing of the final pair (setup and hold met in both modes at SS and FF; insertion 482.2 and 295.3 ps; 3 group port budget checks short at func SS)",5.2,0.0,11.2,,,,,this commit
-match_resolve_16,match_resolve,"clean checkout (commits fa1cb8c to ca6319a), make signoff at 8 threads: final database equal byte for byte to the signed-off build; its --release sign-off unfinished at landing",,,,,,,,ca6319a
+match_resolve_16,match_resolve,"clean checkout (commits fa1cb8c to ca6319a), make signoff at 8 threads: final database equal byte for byte to the signed-off build; first --release sign-off read the old pending rows and no record (FAIL on those alone), rerun at 6edb014 SIGNOFF PASS, 29 checks",,,,,,,,ca6319a

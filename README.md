@@ -61,9 +61,10 @@ A clean checkout of commit fa1cb8c rebuilt the group with `make signoff`,
 and every database and view came out equal byte for byte to those of the
 signed-off build; its sign-off with `--release` gave SIGNOFF PASS. The
 same clean build then made the top's final database byte for byte equal to
-that of match_resolve_16. Its sign-off with `--release` and the project's
-checks on it had not ended when this was written, so release 1.0 is not
-cut.
+that of match_resolve_16, and its sign-off with `--release` gave SIGNOFF
+PASS (29 checks) once the clean checkout held the top's record. Flat timing
+on that clean pair gave the same figures and the same three budget misses,
+and the top's view check fails there as above, so release 1.0 is not cut.
 
 What still stands is in [signoff/pending](signoff/pending), each with its
 figure:
