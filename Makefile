@@ -50,9 +50,11 @@ match_resolve_views := $(group_view_files) $(monitor_view_files)
 # below and the content of the previous stage's output, so a stage that
 # rewrites the same output stops the chain of reruns. The views are hashed
 # at every stage, because a new group view changes the top's timing but not
-# its floorplan.
+# its floorplan. A level with partitions also hashes its budget bounds and the
+# partition's constraints, whose input budgets they read.
 settings = $(THREADS) $(VT_LIST) $(CLOCK_PERIOD)
-session_scripts = flow/kit.tcl flow/setup.tcl flow/$(1)/config.tcl $($(1)_views)
+session_scripts = flow/kit.tcl flow/setup.tcl flow/$(1)/config.tcl $($(1)_views) \
+  $(if $(wildcard flow/$(1)/budgets.tcl),flow/$(1)/budgets.tcl $(call sdc,table_group,func))
 
 # Constraints of a level and mode, or the stand-in until they exist
 sdc = $(if $(wildcard constraints/$(1).$(2).sdc),constraints/$(1).$(2).sdc,$(BUILD)/$(1)/clock_only.sdc)

@@ -57,6 +57,7 @@ detailed_placement
 
 # Repair setup
 estimate_parasitics -placement
+repair_budgets
 repair_timing -setup -repair_tns 100
 
 # Repair hold

@@ -14,10 +14,14 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell [vt_cell BUFx2 [lindex $vt_list 0]]
 free_scan_enable
 repair_design
+if {[buffer_far_inputs [vt_cell BUFx2 [lindex $vt_list 0]] 10.0]} {
+  repair_design
+}
 hold_scan_enable 0
 
 # Repair setup
 estimate_parasitics -placement
+repair_budgets
 repair_timing -setup -repair_tns 100
 
 # Legalize

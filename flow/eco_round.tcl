@@ -136,6 +136,7 @@ global_route -end_incremental
 free_scan_enable
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 hold_scan_enable 0
+repair_budgets
 repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 repair_hold $eco_hold_margin
 

@@ -41,6 +41,7 @@ global_route -end_incremental -resistance_aware -congestion_report_file $congest
 
 # Repair setup, then hold
 estimate_parasitics -global_routing
+repair_budgets
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_hold $hold_margin
 global_route -start_incremental

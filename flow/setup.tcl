@@ -212,6 +212,74 @@ proc rename_output_nets {} {
   }
 }
 
+# Buffer the inputs that buffer_ports passed over
+# buffer_ports leaves a port whose one load is already a buffer, and the
+# timing-driven placement had put that buffer beside its far load: the top's
+# scan_in[0] to scan_in[3] each drove 100 um of wire to a buffer beside the
+# group pins. A view gives such a pin one capacitance (14 fF), which cannot
+# model the wire, and the top's view missed its netlist by up to 8.4 ps there
+# (check_views, run match_resolve_16). After the design repair has buffered
+# the scan enable's tree, an input whose loads lie farther than the distance
+# from its pin gets a buffer at the pin, which the detailed placement then
+# legalizes, and the count is returned so that the caller can repair again.
+proc buffer_far_inputs {buffer_cell distance_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set core [$block getCoreArea]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set buffered {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set farthest 0.0
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getBBox]
+      set distance [expr {(abs(([$cell xMin] + [$cell xMax]) / 2 - $x)
+        + abs(([$cell yMin] + [$cell yMax]) / 2 - $y)) / double($dbu)}]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+    if {$farthest <= $distance_um} {
+      continue
+    }
+    set inside_x [expr {min(max($x, [$core xMin] + $dbu), [$core xMax] - $dbu) / double($dbu)}]
+    set inside_y [expr {min(max($y, [$core yMin] + $dbu), [$core yMax] - $dbu) / double($dbu)}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set net_option [expr {[llength $loads] > 1 ? [list -net [get_nets [$net getName]]] : {}}]
+    insert_buffer {*}$net_option -load_pins $loads -buffer_cell $buffer_cell \
+      -buffer_name port_buffer -net_name port_net -location [list $inside_x $inside_y]
+    lappend buffered [format "%s (%.1f um)" [$bterm getName] $farthest]
+  }
+  puts "ports: [llength $buffered] inputs with loads beyond $distance_um um buffered at their pins[expr {[llength $buffered] ? ": [join $buffered {, }]" : ""}]"
+  return [llength $buffered]
+}
+
+# Hold the partitions' inputs to their budgets during setup repair
+# A level with partitions gives the bounds in flow/LEVEL/budgets.tcl.
+proc repair_budgets {} {
+  set file flow/$::level/budgets.tcl
+  if {![file exists $file]} {
+    return
+  }
+  if {![llength [info procs hold_group_budgets]]} {
+    source $file
+  }
+  hold_group_budgets
+}
+
 # Write a checkpoint
 proc write_checkpoint {name} {
   puts "checkpoint: writing $::build_dir/$name.odb"
