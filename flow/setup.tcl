@@ -213,15 +213,11 @@ proc rename_output_nets {} {
 }
 
 # Buffer the inputs that buffer_ports passed over
-# buffer_ports leaves a port whose one load is already a buffer, and the
-# timing-driven placement had put that buffer beside its far load: the top's
-# scan_in[0] to scan_in[3] each drove 100 um of wire to a buffer beside the
-# group pins. A view gives such a pin one capacitance (14 fF), which cannot
-# model the wire, and the top's view missed its netlist by up to 8.4 ps there
-# (check_views, run match_resolve_16). After the design repair has buffered
-# the scan enable's tree, an input whose loads lie farther than the distance
-# from its pin gets a buffer at the pin, which the detailed placement then
-# legalizes, and the count is returned so that the caller can repair again.
+# buffer_ports skips a port whose one load is a buffer, and the placement had
+# put the buffers of the top's scan_in[0] to scan_in[3] beside the group pins,
+# 100 um away. A view's single pin capacitance cannot model that wire, and
+# the top's view missed its netlist there by up to 8.4 ps (match_resolve_16).
+# The count is returned, so that the caller can repair the new nets.
 proc buffer_far_inputs {buffer_cell distance_um} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]

@@ -1,26 +1,16 @@
-# Group input budgets for the top's setup repair
-#
-# The group was closed on the input budgets of its own constraints: each
-# input arrives at most a set share of the period after the group's mean
-# register arrival. The top times a group through its view, whose setup at
-# an input is the group's own path from that input, so where that path has
-# slack to spare the top may deliver the input later than its budget. Flat
-# timing of match_resolve_16 on table_group_13g found rst_n of u_group0 and
-# u_group1 and slot_index[11] of u_group2 8.8, 11.0 and 5.3 ps over their
-# budgets, on paths that the top's repair never looked at.
-#
-# Before each setup repair, every group input whose budget is tighter than
-# its view's check gets a path delay bound that moves its required time to
-# the budget: the late clock arrival at the copy's clock pin, plus the view's
-# register latency, plus the budget, less a margin. Before the clock tree is
-# built every clock is ideal, and the top's registers, which the tree later
-# balances to that same arrival, launch at zero, so the budget counts from
-# zero. Flat timing measures from
-# the copy's mean register arrival in the group's netlist, which lay 6.6 ps
-# before the view's figure at u_group0 at SS (run match_resolve_16), and at
-# the first cells inside the group, so the margin is 15 ps. The bounds are
-# for repair only: sign-off and the views take the constraints as written.
+# Group input budgets
 
+# Bound the group inputs to their budgets during setup repair
+# A view's setup at an input is the group's own path from it, which often has
+# slack beyond the budget, so the top's repair left rst_n of two copies and
+# slot_index[11] of one up to 11.0 ps over their budgets in flat timing
+# (match_resolve_16). Each input whose budget is tighter than its view check
+# gets a path delay bound at the copy's clock pin arrival, plus the view's
+# register latency and the budget. The 15 ps margin covers the view's
+# latency, which lay 6.6 ps after flat timing's mean at SS, and the group's
+# wire from the pin. Before the tree is built every clock is ideal, so the
+# budget counts from zero. Sign-off and the views take the constraints as
+# written.
 set ::budget_margin_ps 15.0
 
 # Read the group's input budgets from its constraints of the mode
