@@ -79,3 +79,6 @@ table_group_13g,table_group,"clean checkout of commit fa1cb8c, make signoff at 8
 match_resolve_16,match_resolve,"patch with the driver flavour swap (net5573 on BUFx6f_SL) and sign-off with --record (SIGNOFF PASS; 29 checks)",14.0,0.0,11.4,,0,2173,80.2,this commit
 match_resolve_16,both levels,"flat timing of the final pair (setup and hold met in both modes at SS and FF; insertion 482.2 and 295.3 ps; 3 group port budget checks short at func SS)",5.2,0.0,11.2,,,,,this commit
 match_resolve_16,match_resolve,"clean checkout (commits fa1cb8c to ca6319a), make signoff at 8 threads: final database equal byte for byte to the signed-off build; first --release sign-off read the old pending rows and no record (FAIL on those alone), rerun at 6edb014 SIGNOFF PASS, 29 checks",,,,,,,,ca6319a
+match_resolve_17,match_resolve,"global route with port buffers and group input budget bounds (bounds met before the route's repair, worst +6.2 ps; flat estimate 4 func SS budget misses against 9)",22.6,0.0,15.1,0,,68644,80,3d631e6
+match_resolve_17,match_resolve,"routed repair in three rounds and patch, sign-off (SIGNOFF PASS, 29 checks; drop 1.37%, port skew 35.8 ps)",13.4,0.0,10.9,,0,,,3d631e6
+match_resolve_17,both levels,"flat timing on table_group_13g (setup and hold met in both modes; insertion 488.0 and 299.1 ps; every input budget met, scan_out[1] of u_group1 0.4 ps short of its output budget); top view check PASS at SS, TT and FF",4.9,0.0,10.9,,,,,3d631e6

@@ -66,15 +66,25 @@ PASS (29 checks) once the clean checkout held the top's record. Flat timing
 on that clean pair gave the same figures and the same three budget misses,
 and the top's view check fails there as above, so release 1.0 is not cut.
 
+A top rebuilt on the same group with two flow changes (commit 3d631e6,
+record match_resolve_17) also gives SIGNOFF PASS (29 checks, setup +13.4 ps
+at SS, hold +10.9 ps at FF). Its inputs that drove long wires are now
+buffered at their pins, so its timing view passes the view check at every
+pin and corner. Its setup repair now holds every group input to the group's
+budget, so flat timing meets every input budget, and it misses only the
+output budget of `scan_out[1]` of one group, by 0.4 ps. That top is not
+the one that release 1.0 is built from, since a release comes from one
+clean `make signoff`.
+
 What still stands is in [signoff/pending](signoff/pending), each with its
 figure:
 
-- Flat timing meets setup and hold in both modes at SS and FF, but `rst_n`
-  of two groups and `slot_index[11]` of one arrive 5.3 to 11.0 ps later
-  than the group's budget at SS. The paths meet because the group's own
-  paths have the slack.
-- The top's timing view agrees with its netlist except at `scan_in[0]` to
-  `scan_in[3]`, by up to 8.4 ps, and the cause was not found.
+- On the signed-off pair, flat timing meets setup and hold in both modes at
+  SS and FF, but `rst_n` of two groups and `slot_index[11]` of one arrive
+  5.3 to 11.0 ps later than the group's budget at SS, and the top's timing
+  view misses its netlist at `scan_in[0]` to `scan_in[3]` by up to 8.4 ps.
+  Both are fixed in match_resolve_17, which misses one output budget by
+  0.4 ps instead.
 - A whole `make signoff` takes about 6.5 hours on a shared machine.
 - The routed repair's first round still routes every net again, the
   testbench's synchronizers have no metastability, and the top's IR figure
