@@ -104,7 +104,16 @@ leaves the top 667.2 ps of the period against the group's 666.8 ps (0.75),
 0.4 ps short, where match_resolve_16 had 9.9 ps to spare. The bounds cover
 the group's inputs only, so nothing in the top's repair holds the paths
 from a group's outputs to their budgets, and ``record_valid[2]`` of u_group1
-has 2.5 ps left. The same bound from each group output is the next change.
+has 2.5 ps left.
+
+A bound through each group output to the core clock was tried in sta on this
+run's extraction, and not committed. At register endpoints it read 20.7 to
+20.9 ps below flat timing's spare, which is the 15 ps margin and about 6 ps
+of model difference (``record_valid[2]`` of u_group1 -18.4 ps against +2.5 ps
+flat). At the top's output ports it read nonsense: ``scan_out[1]`` of
+u_group1 to ``scan_out[3]`` gave -435.5 ps against -0.4 ps flat, because
+under a path delay bound the port's output delay loses the register
+arrival that it counts from. A bound at a port needs that arrival added.
 
 The top of this run is not the one that the clean checkout of commit
 323af13 signs off, so it is not released. Scan shift, the four-state
