@@ -113,7 +113,13 @@ of model difference (``record_valid[2]`` of u_group1 -18.4 ps against +2.5 ps
 flat). At the top's output ports it read nonsense: ``scan_out[1]`` of
 u_group1 to ``scan_out[3]`` gave -435.5 ps against -0.4 ps flat, because
 under a path delay bound the port's output delay loses the register
-arrival that it counts from. A bound at a port needs that arrival added.
+arrival that it counts from. With the top's mean register arrival added to
+the bound at ports, ``scan_out[1]`` read -36.9 ps against -0.4 ps flat.
+Every bound then reads 21 to 37 ps below flat timing, and the record paths
+from ``record_valid`` are the top's critical paths (sign-off setup +13.4 ps
+is on one of them), so holding them some 18 ps tighter could cost the top
+its closure. The output bounds therefore wait for a run judged at global
+route, with a margin taken from these offsets.
 
 The top of this run is not the one that the clean checkout of commit
 323af13 signs off, so it is not released. Scan shift, the four-state
