@@ -19,14 +19,18 @@ pairs with their SRAMs at the outer edges, and the spine between them.
 
 ## Targets
 
-Both levels pass sign-off: `table_group` (run table_group_13g) and
-`match_resolve` (run match_resolve_16) each give **SIGNOFF PASS**, and their
-figures are recorded in runs/signoff.csv. The block is not yet released:
-flat timing across both levels meets setup and hold everywhere but finds
-three group ports short of their budgets, the top's timing view misses the
-view check at four scan inputs, and release 1.0 has not been cut from one
-`make signoff` of a clean checkout (see Status). Every timing and power
-figure rests on the SRAM's typical-only view, so it is an estimate.
+Release 1.0 is commit 323af13 (tag v1.0). One `make signoff` of a clean
+checkout of that commit, with `--release`, gave **SIGNOFF PASS** at
+`table_group` (28 checks) and at `match_resolve` (29 checks). Its databases
+are byte for byte those of runs table_group_13g and match_resolve_16, whose
+figures are in runs/signoff.csv. The block is **not signed off**, because
+two of the project's own checks failed in that run. Flat timing meets setup
+and hold everywhere but finds `rst_n` of two groups and `slot_index[11]` of
+one 5.3 to 11.0 ps short of the group's budgets. The top's timing view also
+misses its netlist at `scan_in[0]` to `scan_in[3]` by up to 8.4 ps. The
+four-state simulation, scan shift, check_targets, check_spares and every
+planted-fault check passed in that run. Every timing and power figure rests
+on the SRAM's typical-only view, so it is an estimate.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -48,7 +52,7 @@ figure rests on the SRAM's typical-only view, so it is an estimate.
 
 ## Status
 
-Both levels are signed off on one pair of databases. The group was built
+Both levels pass sign-off on one pair of databases. The group was built
 with gated SRAM clocks, scan chains stitched by clock leaf, the kit's delay
 cells for hold, spare cells and port budgets set from flat timing (records
 table_group_13 to 13g). The top was built on the group's final views
@@ -57,14 +61,9 @@ now carry each input's capacitance range (record views_load_range), and
 the patch stage swaps the driver of a net that it leaves over the slew
 limit to a faster flavour.
 
-A clean checkout of commit fa1cb8c rebuilt the group with `make signoff`,
-and every database and view came out equal byte for byte to those of the
-signed-off build; its sign-off with `--release` gave SIGNOFF PASS. The
-same clean build then made the top's final database byte for byte equal to
-that of match_resolve_16, and its sign-off with `--release` gave SIGNOFF
-PASS (29 checks) once the clean checkout held the top's record. Flat timing
-on that clean pair gave the same figures and the same three budget misses,
-and the top's view check fails there as above, so release 1.0 is not cut.
+The release run took 6 h 44 min at 8 threads (group 2 h 53 min to its
+sign-off, top 3 h 23 min, project checks 28 min). Every database came out
+equal to the signed-off build's.
 
 A top rebuilt on the same group with two flow changes (commit 3d631e6,
 record match_resolve_17) also gives SIGNOFF PASS (29 checks, setup +13.4 ps
@@ -72,9 +71,9 @@ at SS, hold +10.9 ps at FF). Its inputs that drove long wires are now
 buffered at their pins, so its timing view passes the view check at every
 pin and corner. Its setup repair now holds every group input to the group's
 budget, so flat timing meets every input budget, and it misses only the
-output budget of `scan_out[1]` of one group, by 0.4 ps. That top is not
-the one that release 1.0 is built from, since a release comes from one
-clean `make signoff`.
+output budget of `scan_out[1]` of one group, by 0.4 ps. That top was not
+built by the release run, so it is not part of release 1.0. The next clean
+`make signoff` of the current commit builds it.
 
 What still stands is in [signoff/pending](signoff/pending), each with its
 figure:
@@ -85,7 +84,8 @@ figure:
   view misses its netlist at `scan_in[0]` to `scan_in[3]` by up to 8.4 ps.
   Both are fixed in match_resolve_17, which misses one output budget by
   0.4 ps instead.
-- A whole `make signoff` takes about 6.5 hours on a shared machine.
+- A whole `make signoff` takes 6 h 44 min, which fits in a session but not
+  well within one.
 - The routed repair's first round still routes every net again, the
   testbench's synchronizers have no metastability, and the top's IR figure
   rests on an assumed bump plan.
