@@ -83,3 +83,4 @@ match_resolve_17,match_resolve,"global route with port buffers and group input b
 match_resolve_17,match_resolve,"routed repair in three rounds and patch, sign-off (SIGNOFF PASS, 29 checks; drop 1.37%, port skew 35.8 ps)",13.4,0.0,10.9,,0,,,3d631e6
 match_resolve_17,both levels,"flat timing on table_group_13g (setup and hold met in both modes; insertion 488.0 and 299.1 ps; every input budget met, scan_out[1] of u_group1 0.4 ps short of its output budget); top view check PASS at SS, TT and FF",4.9,0.0,10.9,,,,,3d631e6
 release_1.0,both levels,"clean checkout of commit 323af13, make signoff with SIGNOFF_FLAGS=--release at 8 threads, 6 h 44 min (every database equal to table_group_13g and match_resolve_16; SIGNOFF PASS at the group, 28 checks, and the top, 29 checks; four-state, scan shift, check_targets 12 of 12, check_spares and planted faults pass; flat timing FAIL on 3 input budgets, top view check FAIL at scan_in[0..3])",14.0,0.0,11.4,,0,,,323af13
+match_resolve_18,match_resolve,"global route with the group outputs held to their budgets by moving the views' clock-to-output arcs (outputs met before the route's repair, worst +23.3 ps; flat estimate func SS setup +2.0 ps against -12.5 ps and 1 budget miss against 4, on the group of the clean run of c95cb11)",23.3,0.0,15.1,,,68644,80,this commit

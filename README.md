@@ -72,8 +72,15 @@ buffered at their pins, so its timing view passes the view check at every
 pin and corner. Its setup repair now holds every group input to the group's
 budget, so flat timing meets every input budget, and it misses only the
 output budget of `scan_out[1]` of one group, by 0.4 ps. That top was not
-built by the release run, so it is not part of release 1.0. The next clean
-`make signoff` of the current commit builds it.
+built by the release run, so it is not part of release 1.0.
+
+The current commit also holds the group outputs to their budgets in the
+top's repair, from the tree on, by moving each output's late arrival in the
+views to the latest time that its budget allows (record
+match_resolve_18). At global route that top meets every output budget with
+23.3 ps to spare, and the flat estimate there misses one budget at func SS
+where the flow without it misses four. No final database of this flow
+exists yet; the next clean `make signoff` of the current commit builds one.
 
 What still stands is in [signoff/pending](signoff/pending), each with its
 figure:
@@ -83,7 +90,7 @@ figure:
   5.3 to 11.0 ps later than the group's budget at SS, and the top's timing
   view misses its netlist at `scan_in[0]` to `scan_in[3]` by up to 8.4 ps.
   Both are fixed in match_resolve_17, which misses one output budget by
-  0.4 ps instead.
+  0.4 ps instead, and the current commit holds the outputs too.
 - A whole `make signoff` takes 6 h 44 min, which fits in a session but not
   well within one.
 - The routed repair's first round still routes every net again, the
