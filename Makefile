@@ -295,10 +295,19 @@ signoff-table_group: table_group-final views table_group-report
 	$(SIGNOFF) run signoff/table_group.toml --out $(signoff_runs)/table_group -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 signoff-match_resolve: match_resolve-final match_resolve-report
 	$(SIGNOFF) run signoff/match_resolve.toml --out $(signoff_runs)/match_resolve -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+# The top is built while the group is signed off, and the project's checks
+# run while the top is signed off, two jobs at a time. check-targets reads
+# both levels' sign-off results, so it runs last. Each step goes on after a
+# failure, and the run fails if any step failed.
+signoff_steps := "table_group-final views" \
+  "-k -j2 signoff-table_group match_resolve-final" \
+  "-k -j2 signoff-match_resolve $(filter-out check-targets,$(own_checks))" \
+  "$(filter check-targets,$(own_checks))"
 signoff:
 	@status=0; \
-	for target in signoff-table_group signoff-match_resolve $(own_checks); do \
-	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	for step in $(signoff_steps); do \
+	  [ -n "$$step" ] || continue; \
+	  $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -109,7 +109,7 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 |---|---|
 | `make ci` | The CI checks: sign-off's lock, design, bench, mutant and coverage checks on the RTL, the group through global placement and scan stitching, early sign-off of both levels, and the floorplan check with its planted faults. This is the test command. |
 | `make place` | Both levels through detailed placement, with the group's views for the top. |
-| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on the group and the top, and the project's own checks. |
+| `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on the group and the top, and the project's own checks. The top is built while the group is signed off, and the own checks run while the top is signed off, two jobs at a time; no whole run has used this order yet. |
 | `make four-state`, `make scan-shift`, `make flat-timing`, `make check-targets` | The project's own checks of what `signoff` does not measure. |
 | `make check-views`, `make check-spares` | The project's checks of each level's timing views against its own netlist and parasitics, and of the spare cells on the final databases. |
 | `make views`, `make handoff` | The group's views for the top, and the release set of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, monitor views) in `build/release` with a manifest. |
