@@ -102,7 +102,9 @@ final pair of match_resolve_17.
 What is still open
 ------------------
 
-The build went on to detailed routing. Whether the outputs' budgets also
+The build went on through detailed routing and was stopped in the first
+round of its routed repair, because it could not end within the session
+and it slowed the clean run beside it. Whether the outputs' budgets also
 hold after the routed repair, and so whether flat timing passes, is known
 only once a final database of this flow exists, and the next clean
 make signoff of this commit builds one.
