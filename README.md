@@ -98,10 +98,12 @@ figure:
   SS and FF, but `rst_n` of two groups and `slot_index[11]` of one arrive
   5.3 to 11.0 ps later than the group's budget at SS, and the top's timing
   view misses its netlist at `scan_in[0]` to `scan_in[3]` by up to 8.4 ps.
-  Both are fixed in match_resolve_17, which misses one output budget by
-  0.4 ps instead, and the current commit holds the outputs too.
-- A whole `make signoff` takes 6 h 44 min, which fits in a session but not
-  well within one.
+  Both are fixed in match_resolve_17 and in the clean run of c95cb11, whose
+  view check passes; flat timing there misses one output budget by 0.4 ps
+  instead, and the current commit holds the outputs too.
+- A whole `make signoff` took 6 h 44 min for release 1.0, and the clean run
+  of c95cb11 reached the top's final database after 6 h 48 min, so it does
+  not fit well within a session.
 - The routed repair's first round still routes every net again, the
   testbench's synchronizers have no metastability, and the top's IR figure
   rests on an assumed bump plan.
