@@ -84,4 +84,4 @@ match_resolve_17,match_resolve,"routed repair in three rounds and patch, sign-of
 match_resolve_17,both levels,"flat timing on table_group_13g (setup and hold met in both modes; insertion 488.0 and 299.1 ps; every input budget met, scan_out[1] of u_group1 0.4 ps short of its output budget); top view check PASS at SS, TT and FF",4.9,0.0,10.9,,,,,3d631e6
 release_1.0,both levels,"clean checkout of commit 323af13, make signoff with SIGNOFF_FLAGS=--release at 8 threads, 6 h 44 min (every database equal to table_group_13g and match_resolve_16; SIGNOFF PASS at the group, 28 checks, and the top, 29 checks; four-state, scan shift, check_targets 12 of 12, check_spares and planted faults pass; flat timing FAIL on 3 input budgets, top view check FAIL at scan_in[0..3])",14.0,0.0,11.4,,0,,,323af13
 match_resolve_18,match_resolve,"global route with the group outputs held to their budgets by moving the views' clock-to-output arcs (outputs met before the route's repair, worst +23.3 ps; flat estimate func SS setup +2.0 ps against -12.5 ps and 1 budget miss against 4, on the group of the clean run of c95cb11)",23.3,0.0,15.1,,,68644,80,this commit
-clean_c95cb11,both levels,"clean checkout of commit c95cb11, make signoff with SIGNOFF_FLAGS=--release at 8 threads: group final in 3 h 11 min and SIGNOFF PASS (28 checks, figures equal to table_group_13g), top final at 6 h 48 min (3 h 21 min from its synthesis, partly beside build match_resolve_18) and SIGNOFF PASS (29 checks; setup +13.4 ps, hold +10.9 ps, port skew 35.8 ps, 52.7 mW, equal to match_resolve_17); check-views PASS at SS, TT and FF and flat timing as match_resolve_17 (setup +4.9 ps, hold +10.9 ps, insertion 488.0 and 299.1 ps; scan_out[1] of u_group1 0.4 ps short of its output budget), both run on a copy of its build with its scripts; its own make steps had not ended at landing",13.4,0.0,10.9,,0,,,c95cb11
+clean_c95cb11,both levels,"clean checkout of commit c95cb11, make signoff with SIGNOFF_FLAGS=--release at 8 threads: group final in 3 h 11 min and SIGNOFF PASS (28 checks, figures equal to table_group_13g), top final at 6 h 48 min (3 h 21 min from its synthesis, partly beside build match_resolve_18) and SIGNOFF PASS (29 checks; setup +13.4 ps, hold +10.9 ps, port skew 35.8 ps, 52.7 mW, equal to match_resolve_17); check-views PASS at SS, TT and FF and flat timing as match_resolve_17 (setup +4.9 ps, hold +10.9 ps, insertion 488.0 and 299.1 ps; scan_out[1] of u_group1 0.4 ps short of its output budget), both run first on a copy of its build with its scripts; its own make steps then gave the same, with four-state, scan shift, check_targets (12 of 12), check_spares and every planted-fault check passing, flat-timing the one failed step, ending at 7 h 35 min",13.4,0.0,10.9,,0,,,c95cb11

@@ -78,10 +78,10 @@ A clean `make signoff` of commit c95cb11, which has those two flow changes,
 rebuilt that pair: SIGNOFF PASS with `--release` at both levels (28 and 29
 checks) with the figures of table_group_13g and match_resolve_17. On its
 databases the view check passes at SS, TT and FF, and flat timing again
-misses only the output budget of `scan_out[1]` by 0.4 ps (both run on a copy
-of that run's build with its scripts, since its own make steps had not
-ended at landing). It is not cut as a release, since the current commit
-differs from it.
+misses only the output budget of `scan_out[1]` by 0.4 ps. Four-state,
+scan shift, check_targets (12 of 12), check_spares and every planted-fault
+check pass in that run, which ended after 7 h 35 min. It is not cut as a
+release, since the current commit differs from it.
 
 The current commit also holds the group outputs to their budgets in the
 top's repair, from the tree on, by moving each output's late arrival in the
