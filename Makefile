@@ -289,6 +289,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 signoff_runs := $(BUILD)/signoff
 own_checks := four-state scan-shift check-faults-own check-faults-targets check-spares \
+  metastability check-faults-metastability \
   $(if $(wildcard flow/flat_timing.mk),flat-timing check-targets check-faults-flat) \
   $(if $(wildcard flow/views.mk),check-views check-faults-views)
 signoff-table_group: table_group-final views table_group-report

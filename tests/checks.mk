@@ -82,3 +82,22 @@ check-faults-targets:
 	@echo "check-faults-targets: PASS"
 
 .PHONY: four-state scan-shift table_group-scan-shift match_resolve-scan-shift check-faults-own check-faults-targets
+
+# Testbench with synchronizers that pass a change one edge late at random,
+# on seeds other than the bench's own
+metastability:
+	tests/metastability/run.sh --out $(checks_build)/metastability
+
+# A core acknowledge sent as a pulse that covers one pclk edge. The plain bench
+# must pass it, and a metastable edge that misses the pulse hangs the transfer.
+metastability_fault_patch := tests/cases/metastability_acknowledge_pulse.patch
+metastability_fault := tests/metastability/run.sh --patch $(metastability_fault_patch) \
+  --tests "access errors" --seeds "101 102" --out $(checks_build)/metastability_fault
+
+check-faults-metastability:
+	tests/metastability/run.sh --ideal --seeds bench --patch $(metastability_fault_patch) \
+	  --out $(checks_build)/metastability_fault_ideal
+	$(call expect_failure,metastability_fault,$(metastability_fault),transfer to [0-9a-f]{4}: no PREADY)
+	@echo "check-faults-metastability: PASS"
+
+.PHONY: metastability check-faults-metastability
