@@ -38,7 +38,10 @@ check-spares: table_group-final match_resolve-final
 	DATABASE=$(BUILD)/table_group/6_final.odb SPARES=1 $(floorplan_check)
 	DATABASE=$(BUILD)/match_resolve/6_final.odb SPARES=1 $(floorplan_check)
 
-ci: ci-function ci-place ci-early ci-floorplan
-	@echo "ci: 4 passed, 0 failed"
+# Run the testbench with metastable synchronizers, and its planted fault
+ci-metastability: metastability check-faults-metastability
 
-.PHONY: ci ci-function ci-early ci-floorplan check-spares
+ci: ci-function ci-place ci-early ci-floorplan ci-metastability
+	@echo "ci: 5 passed, 0 failed"
+
+.PHONY: ci ci-function ci-early ci-floorplan ci-metastability check-spares

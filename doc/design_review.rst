@@ -7,7 +7,8 @@ errors and mode changes, and budgets. A second reading of the plan added the
 cases R8 to R10, and the reset handshake analysis during the interface
 specification added R11. A review of the changes that the first full pass
 brought to the plan (the SRAM clock gate, the grid and the clock reference of
-the two levels) added R12 to R14. Each finding below was worked through as a concrete
+the two levels) added R12 to R14, and a review of the reset bounds with a
+metastable synchronizer added R16. Each finding below was worked through as a concrete
 case, and the plan was fixed without easing a requirement. The last column
 names the test or run that covers it. Where that test has not yet passed, the
 open item is listed in ``signoff/pending``.
@@ -211,3 +212,23 @@ open item is listed in ``signoff/pending``.
        core reset, clk stopped, and APB resets while a completed write's
        handshake returns to idle. Run ``test=apb_reset``: the first transfer
        after a minimum APB reset at 889 ps. Passes.
+   * - R16
+     - Medium
+     - A reset input changes inside the setup and hold window of its
+       synchronizer's first flip-flop, which settles to the old value, so the
+       change passes at the third edge. After a core reset of the minimum
+       width the result fields clear one edge after ``rst_n`` rises, and
+       transfers that start 3 pclk cycles after ``sens_rst_n`` falls can still
+       complete normally, although the reset bounds promised otherwise.
+     - Every reset bound counts each synchronizer on its path as 3 cycles:
+       ``result_valid`` low from the fourth clk edge after ``rst_n`` falls and
+       the fields from the fifth, refusals from 3 clk plus 2 pclk cycles after
+       ``rst_n`` falls and from 3 sens_clk plus 2 pclk cycles after
+       ``sens_rst_n`` falls, and a ``SENS_CTRL`` write accepted before that is
+       cleared, so it must be rewritten after every sensor reset. No logic
+       changes.
+     - ``make metastability``: every testbench run on four seeds with a
+       synchronizer model that passes a change at its second or, at random,
+       its third edge, and windows from these counts. Passes (52 of 52). Its
+       planted fault, a core acknowledge sent as a pulse, passes the main
+       testbench and fails this check.

@@ -340,7 +340,9 @@ Each clock domain has its own reset input, which must be held low for at least
 four cycles of its own clock. Each reset is synchronized by two flip-flops in
 its domain and then acts synchronously. In the descriptions below, k is the
 first edge of the domain's clock at which its reset input is sampled high.
-The domain's logic runs from edge k+2. Inside ``table_group`` it runs from edge
+A first flip-flop that goes metastable can settle to the old value, so k can
+be the second edge after the reset input rises. The domain's logic runs from
+edge k+2, which is the fourth edge after the rise at the latest. Inside ``table_group`` it runs from edge
 k+3, because the group registers its reset once more.
 
 The cycle counts in this section allow a two-flop synchronizer up to 3 cycles
@@ -358,15 +360,30 @@ Core reset (``rst_n``)
   is disabled, and clears the pipeline's valid flags and every pending
   indirection access. The indirection memory and ``ACC_DATA`` keep their
   contents.
-* ``result_valid`` and every result field are low by the end of a reset of the
-  minimum width, and stay low until a table is enabled.
+* ``result_valid`` is low from the fourth clk edge after ``rst_n`` falls, and
+  every result field from the fifth. Both stay low until a table is enabled.
+  Note that after a reset of the minimum width the fields can clear one edge
+  after ``rst_n`` rises.
 * The hit vector sampled at edge k+2 is the first that is resolved.
 * A core register transfer that starts while the pclk side sees the core reset
   completes in the second access cycle with PSLVERR and has no effect. If the
   slave still sees the acknowledge of the previous core transfer high, the
   transfer first waits until it sees it low, at most 4 clk cycles plus 3 pclk
   cycles after ``rst_n`` falls, and it is performed normally if the slave no
-  longer sees the core reset by then. Outside an APB reset, the pclk side
+  longer sees the core reset by then. The slave's copy shows the core reset
+  at most 3 clk cycles plus 3 pclk cycles after ``rst_n`` falls, and the slave
+  decides on the value after the setup phase. By when its setup phase starts,
+  measured from the fall of ``rst_n``, a transfer completes as follows:
+
+  - Earlier than 3 clk cycles plus 2 pclk cycles: normally, with its effect,
+    which the reset then clears, or with PSLVERR and no effect.
+  - From then on while ``rst_n`` is still low, but earlier than 4 clk cycles
+    plus 2 pclk cycles: with PSLVERR, or normally if it waits for the
+    acknowledge and the slave no longer sees the reset when the wait ends.
+  - From 4 clk cycles plus 2 pclk cycles on while ``rst_n`` is still low: with
+    PSLVERR in its second access cycle.
+
+  Outside an APB reset, the pclk side
   never withdraws a request that it has raised. A request that is high when
   the clk side leaves reset is answered with PSLVERR and not performed, and a
   request that rises after that is performed normally. A register write that
@@ -549,6 +566,16 @@ Sensor reset (``sens_rst_n``)
   ``SENS_DATA`` reads complete with PSLVERR, and ``SENS_CTRL`` and
   ``SENS_DATA`` (VALID included) are cleared.
 * A control update that was under way is acknowledged without effect.
+* The pclk side sees the sensor reset at most 3 sens_clk cycles plus 3 pclk
+  cycles after ``sens_rst_n`` falls. A sensor register transfer whose setup
+  phase starts 3 sens_clk cycles plus 2 pclk cycles or more after the fall,
+  while ``sens_rst_n`` is still low, completes with PSLVERR. One that starts
+  earlier completes either normally or with PSLVERR, and a ``SENS_CTRL``
+  write accepted then is cleared when the pclk side sees the reset, so you
+  must rewrite ``SENS_CTRL`` after every sensor reset. A ``SENS_CTRL`` write
+  that waits for the previous control update completes with PSLVERR once the
+  pclk side sees the reset. A sensor reset of the minimum width (40 ns at
+  10 ns) can end before that bound, so it need not refuse any transfer.
 * A sensor register transfer whose setup phase starts 3 sens_clk cycles plus
   2 pclk cycles or more after ``sens_rst_n`` rises is not refused for the
   sensor reset. That is 50 ns at the 10 ns clocks. The sensor reset reaches

@@ -221,11 +221,19 @@ write's request 4 times, as does ``test=core_reset`` at 889 ps. The run
 APB reset of the minimum width at 889 ps and starts a transfer at edge k.
 
 The testbench uses the RTL synchronizers, which have no metastability and pass
-every change at their second edge, so the runs exercise only the two-edge
-path through each synchronizer. The 48 joint resets hold ``rst_n`` low for the
-first margin plus up to 2 ns after the later fall. The three-edge worst cases
-that the margins and the other reset bounds allow for rest on the derivation
-in the document Match resolve interface, section Resets, and not on a run.
+every change at their second edge. The 48 joint resets hold ``rst_n`` low for
+the first margin plus up to 2 ns after the later fall. ``make metastability``
+builds the same testbench with a synchronizer model that passes each change at
+its second edge or, at random, its third, and runs every test on four more
+seeds with ``+metastable``. In that mode each check that counts synchronizer
+edges allows each synchronizer on its path the cycles that the document Match
+resolve interface, section Resets, counts, and no more. The model can add the
+third edge to any change, not only to one inside the first flip-flop's setup
+and hold window, so it is pessimistic in the same way as those counts. Its
+checks therefore accept a refusal wherever the counts allow one, including
+the one after an APB reset at 889 ps that the interface rules out because the
+acknowledge arrives far outside that window. ``make metastability`` runs in
+``make ci`` and in ``make signoff``.
 
 Floorplan
 ---------

@@ -243,6 +243,9 @@ package match_resolve_ref;
     sticky_t range_error [NUM_TABLES];
     sticky_t collision [NUM_BUSES];
 
+    // Synchronizers that may take a third edge, set by +metastable
+    bit metastable;
+
     // Core reset state, and the registers that lookups caught by it still read
     bit reset_low;
     longint reset_edge;
@@ -331,6 +334,7 @@ package match_resolve_ref;
       clear_flags();
       for (int i = 0; i < 16; i++)
         lookup_used[i] = 0;
+      metastable = 0;
       reset_low = 0;
       reset_edge = -100;
       open_valid = 0;
@@ -1176,6 +1180,8 @@ package match_resolve_ref;
       record_t seen;
       bit ok;
       bit transition;
+      bit late_valid;
+      int reset_edges;
       bit in_window;
       int match_count;
       int choice;
@@ -1195,7 +1201,10 @@ package match_resolve_ref;
         return;
       checked_cycles++;
       in_window = window_start >= 0 && lookup_sample_edge[cur] >= window_start && (window_end < 0 || lookup_sample_edge[cur] < window_end);
-      transition = lookup_killed[cur] && at_edge <= lookup_kill_edge[cur] + 4;
+      // A third edge at the clk reset synchronizer clears result_valid at the fourth edge
+      // after rst_n falls and the fields at the fifth
+      reset_edges = metastable ? 5 : 4;
+      transition = lookup_killed[cur] && at_edge <= lookup_kill_edge[cur] + reset_edges;
       for (int b = 0; b < NUM_BUSES; b++) begin
         seen = observed[at_edge % 64][b];
         ok = 0;
@@ -1223,6 +1232,9 @@ package match_resolve_ref;
           if (!lookup_bus_candidate[cur][b][0].data_known && seen.valid)
             unchecked_fields++;
         end
+        late_valid = metastable && lookup_killed[cur] && at_edge == lookup_kill_edge[cur] + 5 && seen.valid;
+        if (late_valid)
+          ok = 0;
         if (ok && !lookup_killed[cur] && flux_macro >= 0 && choice >= 0)
           order_check(flux_macro, choice, lookup_sample_edge[cur] + 4);
         if (ok && seen.valid)
@@ -1234,6 +1246,8 @@ package match_resolve_ref;
                               record_text(seen));
           if (lookup_killed[cur] && !transition)
             message = {message, "; expected zero after core reset"};
+          else if (late_valid)
+            message = {message, "; expected result_valid low from the fourth edge of a core reset"};
           else
             foreach (lookup_bus_candidate[cur][b][i])
               message = {message, $sformatf("; expected %s%s from table %0d", record_text(lookup_bus_candidate[cur][b][i].record),
@@ -1346,6 +1360,10 @@ package match_resolve_ref;
 
     logic [6:0] control;
     longint clear_time;
+
+    // Controls that the pclk side keeps until it sees a sensor reset
+    logic [6:0] held_control;
+    longint held_setup_end;
     bit count_valid;
     int last_count;
     longint count_from;
@@ -1360,6 +1378,8 @@ package match_resolve_ref;
     function new();
       control = 0;
       clear_time = 0;
+      held_control = 0;
+      held_setup_end = -1;
       count_valid = 0;
       errors = 0;
       conversion_ps = 150_000;
@@ -1398,6 +1418,24 @@ package match_resolve_ref;
       control = {data[6:4], 3'b000, data[0]};
       add_setting(at_time, data[0], int'(data[6:4]));
       clear_time = at_time;
+    endfunction
+
+    // Keep the controls for transfers whose setup phase starts before setup_end,
+    // which the pclk side may answer before it sees a sensor reset
+    function void hold_control(longint setup_end);
+      held_control = control;
+      held_setup_end = setup_end;
+    endfunction
+
+    function bit held(longint setup_time);
+      return setup_time < held_setup_end;
+    endfunction
+
+    // A SENS_CTRL write taken before the pclk side saw a sensor reset, which then clears it
+    function void control_write_held(logic [31:0] data, longint at_time);
+      control_write(data, at_time);
+      held_control = control;
+      reset(at_time);
     endfunction
 
     // A reset that clears SENS_CTRL and SENS_DATA

@@ -125,6 +125,7 @@ module match_resolve_tb;
   longint core_fall;
   longint core_rise;
   bit core_low;
+  longint apb_fall;
   longint apb_rise;
   longint sens_fall;
   longint sens_rise;
@@ -306,6 +307,13 @@ module match_resolve_tb;
   longint refuse_until;
   int refusals;
 
+  // Handshake bounds of a +metastable run
+  bit metastable;
+  longint handshake_idle;
+  longint apb_running;
+  longint last_end_time;
+  longint last_answer_limit;
+
   // Register addresses
   function automatic logic [15:0] table_address(int t, int offset);
     return 16'(((1 + t / TABLES_PER_GROUP) << 12) + (t % TABLES_PER_GROUP) * 'h80 + offset);
@@ -361,23 +369,62 @@ module match_resolve_tb;
     return macro_address(m, 'h10 + 4 * i);
   endfunction
 
+  // Time of the n-th pclk edge after a given time. An edge at that very time does not count.
+  // The grid is taken from an edge seen, because the clock process reads pclk_phase before
+  // the main process sets it.
+  longint pclk_edge_time;
+
+  always @(posedge pclk)
+    pclk_edge_time = $time;
+
+  function automatic longint pclk_edge_after(longint at_time, int n);
+    longint offset;
+    offset = pclk_edge_time % pclk_period;
+    return offset + ((at_time - offset) / pclk_period + n) * pclk_period;
+  endfunction
+
+  // A cut request that has fallen by fall_by refuses transfers that complete up to one
+  // cycle later. Its handshake is idle 3 pclk and 4 clk cycles after that completion.
+  function automatic void cut_request_falls(longint fall_by);
+    refuse_until = fall_by + pclk_period;
+    if (handshake_idle < fall_by + 4 * pclk_period + 4 * clk_period)
+      handshake_idle = fall_by + 4 * pclk_period + 4 * clk_period;
+  endfunction
+
+  // Run clk again. The clk stages of the handshake resume, so it is idle at most
+  // 4 clk and 4 pclk cycles later.
+  function automatic void restart_clk();
+    clk_stopped = 0;
+    if (handshake_idle < $time + 4 * clk_period + 4 * pclk_period)
+      handshake_idle = $time + 4 * clk_period + 4 * pclk_period;
+  endfunction
+
   // Response rules around the resets, for a setup phase starting at setup_time.
   // The windows are the specification's bounds after each reset rises
   function automatic void core_reset_rules(longint setup_time, longint end_time, output bit overlap,
                                            output bit performed_before, output bit must_error,
-                                           output bit stale);
+                                           output bit prompt, output bit stale);
     longint rise;
     longint launch;
     longint after_rise;
     longint seen_low;
+    longint at_once;
     rise = core_low ? end_time : core_rise;
     after_rise = 2 * pclk_period + 3 * clk_period;
     seen_low = 2 * pclk_period + 3 * clk_period;
     if (seen_low < 3 * pclk_period)
       seen_low = 3 * pclk_period;
+    at_once = seen_low;
+    if (metastable) begin
+      // Reset seen through the clk reset synchronizer and the pclk one, 3 cycles each
+      seen_low = 3 * clk_period + 2 * pclk_period;
+      // Answered at once when the last acknowledge is seen low too, 4 clk and 3 pclk cycles after rst_n falls
+      at_once = 4 * clk_period + 2 * pclk_period;
+    end
     overlap = core_fall >= 0 && core_fall <= end_time && rise + after_rise > setup_time;
     performed_before = overlap && core_fall >= setup_time;
     must_error = core_low && core_fall + seen_low <= setup_time;
+    prompt = must_error && core_fall + at_once <= setup_time;
 
     // A request raised at the launch edge into a reset that the clk side already
     // sees, and that lasts past its arrival, is still high at reset exit (R8)
@@ -388,9 +435,12 @@ module match_resolve_tb;
   function automatic void sens_reset_rules(longint setup_time, longint end_time, output bit overlap,
                                            output bit must_error);
     longint rise;
+    longint seen;
     rise = sens_low ? end_time : sens_rise;
     overlap = sens_fall >= 0 && sens_fall <= end_time && rise + 2 * pclk_period + 3 * sens_period > setup_time;
-    must_error = sens_low && sens_fall + 3 * pclk_period <= setup_time;
+    // sens_clk reset synchronizer, then the pclk one, 3 cycles each
+    seen = metastable ? 3 * sens_period + 2 * pclk_period : 3 * pclk_period;
+    must_error = sens_low && sens_fall + seen <= setup_time;
   endfunction
 
   // One APB3 transfer, checked against the models
@@ -405,7 +455,13 @@ module match_resolve_tb;
     bit overlap;
     bit performed_before;
     bit must_error;
+    bit prompt;
     bit stale;
+    longint request_time;
+    longint core_end_limit;
+    longint answer_limit;
+    bit answered_in_time;
+    logic [6:0] control_seen;
     bit sens_overlap;
     bit sens_must_error;
     response_t expected;
@@ -463,13 +519,33 @@ module match_resolve_tb;
     if (last_aborted) begin
       if (core && write && expected != RESPONSE_ERROR)
         model.end_write(0, 1, clk_edge);
-      if (core)
+      if (core) begin
         refuse_until = $time + 10 * clk_period + 5 * pclk_period;
+        // clk request and pclk acknowledge synchronizers, 3 cycles each: the cut request rises
+        // by the third pclk edge after presetn falls and falls at most 7 clk and 4 pclk cycles later
+        if (metastable)
+          cut_request_falls(pclk_edge_after(apb_fall, 3) + 7 * clk_period + 4 * pclk_period);
+      end
       return;
     end
 
+    // Latest completion of a core transfer in a metastable run. Its request rises at the end
+    // of the first access cycle, at edge k+2 of an APB reset or once the handshake is idle,
+    // and the request and acknowledge synchronizers take 3 cycles each.
+    request_time = setup_time + 2 * pclk_period;
+    if (request_time < apb_running)
+      request_time = apb_running;
+    if (request_time < handshake_idle)
+      request_time = handshake_idle;
+    core_end_limit = request_time + 5 * pclk_period + 7 * clk_period;
+
+    // Latest answer in the second access cycle, or at edge k+3 of an APB reset (APB reset synchronizer, 3 cycles)
+    answer_limit = setup_time + 3 * pclk_period;
+    if (answer_limit < apb_running + pclk_period)
+      answer_limit = apb_running + pclk_period;
+
     // Check the response and its timing
-    core_reset_rules(setup_time, end_time, overlap, performed_before, must_error, stale);
+    core_reset_rules(setup_time, end_time, overlap, performed_before, must_error, prompt, stale);
     sens_reset_rules(setup_time, end_time, sens_overlap, sens_must_error);
     if (cycles == 2)
       fail($sformatf("transfer to %04h: PREADY high in the first access cycle", address));
@@ -478,9 +554,9 @@ module match_resolve_tb;
         expected = RESPONSE_EITHER;
       if (must_error || stale)
         expected = RESPONSE_ERROR;
-      if (must_error && cycles > 3)
+      if (prompt && cycles > 3)
         fail($sformatf("transfer to %04h during core reset took %0d cycles, not at once", address, cycles));
-      if (!overlap && cycles > core_cycles_limit)
+      if (!overlap && (metastable ? end_time > core_end_limit : cycles > core_cycles_limit))
         fail($sformatf("core transfer to %04h took %0d pclk cycles", address, cycles));
       if (!overlap && cycles > core_cycles_max)
         core_cycles_max = cycles;
@@ -502,7 +578,8 @@ module match_resolve_tb;
 
     // Take a refusal while a cut request may still be up, which has no effect. The
     // first transfer after an APB reset completes one cycle later.
-    if (expected == RESPONSE_OKAY && error && cycles <= 4 && end_time <= refuse_until) begin
+    answered_in_time = metastable ? end_time <= answer_limit : cycles <= 4;
+    if (expected == RESPONSE_OKAY && error && answered_in_time && end_time <= refuse_until) begin
       refusals++;
       if (core && write)
         model.end_write(1, 0, clk_edge);
@@ -522,15 +599,24 @@ module match_resolve_tb;
       model.check_read(address, rdata, start_edge, clk_edge);
     if (sensor_region && !error) begin
       if (write && target.kind == REG_SENS_CTRL) begin
-        sensor.control_write(wdata, end_time);
+        if (sensor.held(setup_time))
+          sensor.control_write_held(wdata, end_time);
+        else
+          sensor.control_write(wdata, end_time);
       end else if (!write && target.kind == REG_SENS_CTRL) begin
-        if (rdata != {25'h0, sensor.control})
-          fail($sformatf("SENS_CTRL reads %08h, expected %08h", rdata, {25'h0, sensor.control}));
+        control_seen = sensor.held(setup_time) ? sensor.held_control : sensor.control;
+        if (rdata != {25'h0, control_seen})
+          fail($sformatf("SENS_CTRL reads %08h, expected %08h", rdata, {25'h0, control_seen}));
       end else if (!write && target.kind == REG_SENS_DATA) begin
         sensor.reading(rdata, end_time);
       end
     end
+    // Handshake idle 3 pclk and 4 clk cycles after a core transfer completes
+    if (core && handshake_idle < end_time + 3 * pclk_period + 4 * clk_period)
+      handshake_idle = end_time + 3 * pclk_period + 4 * clk_period;
     last_cycles = cycles;
+    last_end_time = end_time;
+    last_answer_limit = answer_limit;
   endtask
 
   // Transfers are queued to one process, so the transfer code is built once
@@ -673,6 +759,9 @@ module match_resolve_tb;
     sens_rst_n = 0;
     sens_low = 1;
     sens_fall = $time;
+    // sens_clk reset synchronizer, then the pclk one, 3 cycles each
+    if (metastable)
+      sensor.hold_control(sens_fall + 3 * sens_period + 2 * pclk_period);
     sensor.reset($time);
     #(low_time);
     sens_rst_n = 1;
@@ -684,6 +773,7 @@ module match_resolve_tb;
   // are free to change
   task automatic apb_reset_to(input longint low_time, input logic [15:0] address, input logic [31:0] data);
     presetn = 0;
+    apb_fall = $time;
     apb_psel <= 0;
     apb_penable <= 0;
     apb_pwrite <= 1;
@@ -693,6 +783,8 @@ module match_resolve_tb;
     #(low_time);
     presetn = 1;
     apb_rise = $time;
+    // Edge k+2, with k the second edge after the rise at a third edge of the APB reset synchronizer
+    apb_running = pclk_edge_after(apb_rise, 4);
   endtask
 
   task automatic apb_reset(input longint low_time);
@@ -708,7 +800,8 @@ module match_resolve_tb;
       apb_low_edges <= 0;
     if (judge && !apb_pready && (apb_prdata != 0 || apb_pslverr))
       fail($sformatf("PRDATA %08h PSLVERR %0d while PREADY is low", apb_prdata, apb_pslverr));
-    if (judge && !presetn && apb_low_edges >= (test_mode ? 1 : 2) && apb_pready)
+    // A metastable run checks from the fourth edge, after 3 edges at the APB reset synchronizer
+    if (judge && !presetn && apb_low_edges >= (test_mode ? 1 : metastable ? 4 : 2) && apb_pready)
       fail("PREADY high while the APB slave is in reset");
   end
 
@@ -827,6 +920,7 @@ module match_resolve_tb;
     clk_edge = 0;
     rst_n = 0;
     presetn = 0;
+    apb_fall = 0;
     sens_rst_n = 0;
     core_low = 1;
     sens_low = 1;
@@ -865,6 +959,7 @@ module match_resolve_tb;
     #($urandom_range(9999, 0));
     presetn = 1;
     apb_rise = $time;
+    apb_running = pclk_edge_after(apb_rise, 4);
     judge = 1;
     repeat (6) @(posedge pclk);
     note("reset done");
@@ -2021,7 +2116,7 @@ module match_resolve_tb;
       cycles = last_cycles;
       if (cycles < 4)
         fail($sformatf("apb reset: first transfer completed after %0d cycles, before edge k+3", cycles));
-      if (i % 2 == 1 && cycles > 4)
+      if (i % 2 == 1 && (metastable ? last_end_time > last_answer_limit : cycles > 4))
         fail($sformatf("apb reset: first sensor transfer took %0d cycles", cycles));
       note($sformatf("apb reset %0d: first transfer completed %0d cycles after its setup edge", i, cycles - 1));
 
@@ -2099,7 +2194,9 @@ module match_resolve_tb;
         end
       join
       cut = last_aborted;
-      refuse_until = $time + 8 * pclk_period;
+      // A metastable run keeps the bound of the cut, and a write that completed leaves no request
+      if (!metastable)
+        refuse_until = $time + 8 * pclk_period;
       cycles = refusals;
       apb_access(0, i % 2 ? SENS_CTRL : slots_address(12 + i % 4), 0, data, error);
       note($sformatf("apb reset: minimum reset %0s the write, first transfer %0s after %0d cycles",
@@ -2547,12 +2644,12 @@ module match_resolve_tb;
       // Read a sensor register with clk stopped
       if (stop) begin
         apb_access(0, SENS_CTRL, 0, data, error);
-        if (error || last_cycles != 4) begin
+        if (error || (metastable ? last_cycles < 4 || last_end_time > last_answer_limit : last_cycles != 4)) begin
           wrong++;
           fail($sformatf("reset after a write: sensor read with clk stopped took %0d cycles, PSLVERR %0d",
                          last_cycles, error));
         end
-        clk_stopped = 0;
+        restart_clk();
         read_register(target, data);
         if (data != value) begin
           wrong++;
@@ -2694,7 +2791,7 @@ module match_resolve_tb;
       // Read both registers, which the model now expects at zero. A request left up
       // through the core reset is answered at its end, so refusals are taken until then.
       model.open_valid = 0;
-      refuse_until = $time + 4 * clk_period + 5 * pclk_period;
+      cut_request_falls($time + 4 * clk_period + 4 * pclk_period);
       read_after_cut(decoy, data);
       if (data != 0)
         spurious++;
@@ -2761,7 +2858,7 @@ module match_resolve_tb;
       join
 
       model.open_valid = 0;
-      refuse_until = $time + 4 * clk_period + 5 * pclk_period;
+      cut_request_falls($time + 4 * clk_period + 4 * pclk_period);
       read_after_cut(decoy, data);
       read_after_cut(target, data);
     end
@@ -2818,8 +2915,12 @@ module match_resolve_tb;
         waited++;
 
       // Run clk again and check both registers
-      clk_stopped = 0;
+      restart_clk();
       refuse_until = $time + 10 * clk_period + 5 * pclk_period;
+      // The cut request falls at most 7 clk and 4 pclk cycles after clk runs again (request and
+      // acknowledge synchronizers, 3 cycles each)
+      if (metastable)
+        cut_request_falls($time + 7 * clk_period + 4 * pclk_period);
       read_after_cut(decoy, data);
       if (data != decoy_value)
         fail($sformatf("clk stopped: %04h reads %08h, not %08h", decoy, data, decoy_value));
@@ -2978,6 +3079,12 @@ module match_resolve_tb;
     sens_phase = $urandom_range(9999, 0);
     model = new();
     sensor = new();
+    metastable = $test$plusargs("metastable");
+    model.metastable = metastable;
+    handshake_idle = -1;
+    apb_running = -1;
+    last_end_time = -1;
+    last_answer_limit = -1;
     bench_errors = 0;
     transfers = 0;
     core_cycles_max = 0;
@@ -2988,6 +3095,8 @@ module match_resolve_tb;
     sens_rise = -1;
     $display("BENCH test %s seed %0d clk %0d ps pclk phase %0d ps sens_clk %0d ps phase %0d ps", test_name, seed,
              clk_period, pclk_phase, sens_period, sens_phase);
+    if (metastable)
+      note("synchronizer windows allow 3 cycles per synchronizer");
     start_up();
     case (test_name)
       "workload": run_workload();

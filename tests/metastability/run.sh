@@ -80,8 +80,10 @@ for test in $tests; do
   [ -n "${bench_args[$test]}" ] || stop "tb/bench.mk has no BENCH_ARGS_$test"
 done
 
-# Options that the bench rules give every run
+# Options that the bench rules give every run. With the model in place the bench
+# allows each synchronizer its third edge.
 run_options="+period_ns=0.889 +verilator+error+limit+50"
+[ $ideal -eq 0 ] && run_options="$run_options +metastable"
 
 mkdir -p "$out/logs"
 rm -f "$out"/logs/*

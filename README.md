@@ -104,9 +104,10 @@ figure:
 - A whole `make signoff` took 6 h 44 min for release 1.0, and the clean run
   of c95cb11 reached the top's final database after 6 h 48 min, so it does
   not fit well within a session.
-- The routed repair's first round still routes every net again, the
-  testbench's synchronizers have no metastability, and the top's IR figure
-  rests on an assumed bump plan.
+- The routed repair's first round still routes every net again, and the
+  top's IR figure rests on an assumed bump plan.
+- The testbench's pclk and sens_clk phases are printed but never applied, so
+  the two clocks share their edges in every run but one.
 
 ## Tools
 
@@ -118,10 +119,11 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI checks: sign-off's lock, design, bench, mutant and coverage checks on the RTL, the group through global placement and scan stitching, early sign-off of both levels, and the floorplan check with its planted faults. This is the test command. |
+| `make ci` | The CI checks: sign-off's lock, design, bench, mutant and coverage checks on the RTL, the group through global placement and scan stitching, early sign-off of both levels, the floorplan check with its planted faults, and the metastability runs with theirs. This is the test command. |
 | `make place` | Both levels through detailed placement, with the group's views for the top. |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on the group and the top, and the project's own checks. The top is built while the group is signed off, and the own checks run while the top is signed off, two jobs at a time; no whole run has used this order yet. |
 | `make four-state`, `make scan-shift`, `make flat-timing`, `make check-targets` | The project's own checks of what `signoff` does not measure. |
+| `make metastability` | The testbench with synchronizers that pass a change at their second or, at random, their third edge, on four seeds per test, with the reset bounds' windows. It runs in `make ci` and `make signoff`. |
 | `make check-views`, `make check-spares` | The project's checks of each level's timing views against its own netlist and parasitics, and of the spare cells on the final databases. |
 | `make views`, `make handoff` | The group's views for the top, and the release set of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, monitor views) in `build/release` with a manifest. |
 | `make LEVEL-grid-drop`, `make LEVEL-hold-buffers` | A supply drop estimate and a count of hold buffers by endpoint class on a level's global route, to judge a run before detailed routing. |
