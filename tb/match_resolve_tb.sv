@@ -84,9 +84,13 @@ module match_resolve_tb;
 
   // Clocks
   bit clk_stopped;
+  bit clocks_drawn = 0;
 
+  // Wait for the main process to set each period and phase, because a clock process
+  // can run before it at time 0
   initial begin
     clk = 0;
+    wait (clocks_drawn);
     forever begin
       #(clk_period / 2);
       clk = 1;
@@ -98,6 +102,7 @@ module match_resolve_tb;
 
   initial begin
     pclk = 0;
+    wait (clocks_drawn);
     #(pclk_phase);
     forever begin
       pclk = 1;
@@ -109,6 +114,7 @@ module match_resolve_tb;
 
   initial begin
     sens_clk = 0;
+    wait (clocks_drawn);
     #(sens_phase);
     forever begin
       sens_clk = 1;
@@ -370,17 +376,10 @@ module match_resolve_tb;
   endfunction
 
   // Time of the n-th pclk edge after a given time. An edge at that very time does not count.
-  // The grid is taken from an edge seen, because the clock process reads pclk_phase before
-  // the main process sets it.
-  longint pclk_edge_time;
-
-  always @(posedge pclk)
-    pclk_edge_time = $time;
-
   function automatic longint pclk_edge_after(longint at_time, int n);
-    longint offset;
-    offset = pclk_edge_time % pclk_period;
-    return offset + ((at_time - offset) / pclk_period + n) * pclk_period;
+    longint edges;
+    edges = (at_time + pclk_period - pclk_phase) / pclk_period;
+    return pclk_phase + (edges + n - 1) * pclk_period;
   endfunction
 
   // A cut request that has fallen by fall_by refuses transfers that complete up to one
@@ -947,7 +946,10 @@ module match_resolve_tb;
     for (int b = 0; b < NUM_BLOCKS; b++)
       block_rate[b] = 0;
     model.core_reset_assert(0);
-    #((6 * clk_period > 60_000 ? 6 * clk_period : 60_000) + $urandom_range(9999, 0));
+
+    // Hold the resets from the first pclk edge on, because the power-up margins count
+    // only time in which both clocks run
+    #(pclk_phase + (6 * clk_period > 60_000 ? 6 * clk_period : 60_000) + $urandom_range(9999, 0));
     rst_n = 1;
     core_low = 0;
     core_rise = $time;
@@ -1337,6 +1339,7 @@ module match_resolve_tb;
       fail("fields: too few valid records");
 
     sweep_offsets();
+    sweep_buses();
 
     repeat (16) @(posedge clk);
     for (int i = 0; i < NUM_TABLES; i++)
@@ -1413,6 +1416,42 @@ module match_resolve_tb;
       fail($sformatf("fields: %0d sweep records read unwritten data", unknown));
     if (records < steps * NUM_TABLES * 2)
       fail($sformatf("fields: sweep gave %0d valid records, expected at least %0d", records, steps * NUM_TABLES * 2));
+  endtask
+
+  // Move every table over every bus with all its field bits high, so that each table
+  // drives a one into every bit of every bus. Tables t and t + 8 share a bus and hit
+  // on alternate cycles.
+  task automatic sweep_buses();
+    longint records;
+
+    // Give every field a length of 0 and a base of all ones
+    for (int t = 0; t < NUM_TABLES; t++)
+      for (int f = 0; f < NUM_FIELDS; f++) begin
+        write_register(pos_address(t, f), 32'($urandom_range(63, 0)));
+        write_register(base_address(t, f), (32'h1 << field_width(f)) - 1);
+      end
+    for (int p = 0; p < B; p++) begin
+      pair_table[p][0] = p;
+      pair_table[p][1] = p + B;
+    end
+    note("fields: sweep of every table over every bus");
+
+    // Rotate the buses and look up the sweep row. The tables stay enabled while their
+    // buses move, because the hits have drained.
+    records = model.valid_records;
+    for (int turn = 0; turn < B; turn++) begin
+      for (int t = 0; t < NUM_TABLES; t++)
+        write_register(table_bus_address(t), 32'h100 | ((t + turn) % B));
+      sweep_cycle = 0;
+      traffic = TRAFFIC_SWEEP;
+      repeat (8) @(posedge clk);
+      traffic = TRAFFIC_OFF;
+      repeat (12) @(posedge clk);
+    end
+    records = model.valid_records - records;
+    note($sformatf("fields: bus sweep checked %0d valid records", records));
+    if (records < B * NUM_TABLES * 3)
+      fail($sformatf("fields: bus sweep gave %0d valid records, expected at least %0d", records, B * NUM_TABLES * 3));
   endtask
 
   // ---------------------------------------------------------------------
@@ -3077,6 +3116,7 @@ module match_resolve_tb;
     sens_period = sens_ps;
     pclk_phase = $urandom_range(9999, 0);
     sens_phase = $urandom_range(9999, 0);
+    clocks_drawn = 1;
     model = new();
     sensor = new();
     metastable = $test$plusargs("metastable");

@@ -106,8 +106,6 @@ figure:
   not fit well within a session.
 - The routed repair's first round still routes every net again, and the
   top's IR figure rests on an assumed bump plan.
-- The testbench's pclk and sens_clk phases are printed but never applied, so
-  the two clocks share their edges in every run but one.
 
 ## Tools
 
