@@ -85,3 +85,5 @@ match_resolve_17,both levels,"flat timing on table_group_13g (setup and hold met
 release_1.0,both levels,"clean checkout of commit 323af13, make signoff with SIGNOFF_FLAGS=--release at 8 threads, 6 h 44 min (every database equal to table_group_13g and match_resolve_16; SIGNOFF PASS at the group, 28 checks, and the top, 29 checks; four-state, scan shift, check_targets 12 of 12, check_spares and planted faults pass; flat timing FAIL on 3 input budgets, top view check FAIL at scan_in[0..3])",14.0,0.0,11.4,,0,,,323af13
 match_resolve_18,match_resolve,"global route with the group outputs held to their budgets by moving the views' clock-to-output arcs (outputs met before the route's repair, worst +23.3 ps; flat estimate func SS setup +2.0 ps against -12.5 ps and 1 budget miss against 4, on the group of the clean run of c95cb11)",23.3,0.0,15.1,,,68644,80,this commit
 clean_c95cb11,both levels,"clean checkout of commit c95cb11, make signoff with SIGNOFF_FLAGS=--release at 8 threads: group final in 3 h 11 min and SIGNOFF PASS (28 checks, figures equal to table_group_13g), top final at 6 h 48 min (3 h 21 min from its synthesis, partly beside build match_resolve_18) and SIGNOFF PASS (29 checks; setup +13.4 ps, hold +10.9 ps, port skew 35.8 ps, 52.7 mW, equal to match_resolve_17); check-views PASS at SS, TT and FF and flat timing as match_resolve_17 (setup +4.9 ps, hold +10.9 ps, insertion 488.0 and 299.1 ps; scan_out[1] of u_group1 0.4 ps short of its output budget), both run first on a copy of its build with its scripts; its own make steps then gave the same, with four-state, scan shift, check_targets (12 of 12), check_spares and every planted-fault check passing, flat-timing the one failed step, ending at 7 h 35 min",13.4,0.0,10.9,,0,,,c95cb11
+match_resolve_19,match_resolve,"final database with the group outputs held to their budgets, on the group of the clean run of c95cb11 (byte for byte that of the clean run of 9a550b0); SIGNOFF PASS with --record (28 checks; setup +11.5 ps, hold +13.3 ps, port skew 33.2 ps, IR 1.37%, 52.7 mW); check_targets 12 of 12; first --record run FAIL at levels on the group GDS's header dates",11.5,0.0,13.3,,0,,,9a550b0
+match_resolve_19,both levels,"flat timing on table_group_13g: PASS in both modes at SS and FF (func SS setup +10.9 and hold +33.8 ps, func FF +146.5 and +11.2 ps; insertion 481.5 and 294.0 ps; every group port meets its budget, least output spare +1.3 ps at scan_out[0] of u_group0); top view check PASS at SS, TT and FF",10.9,0.0,11.2,,,,,9a550b0

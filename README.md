@@ -14,7 +14,7 @@ which holds four 256x128 SRAMs.
 
 <img src="doc/images/match_resolve_routed.png" width="240" alt="Routed top">
 
-The routed top of run match_resolve_16: the four groups as two mirrored
+The routed top of run match_resolve_19: the four groups as two mirrored
 pairs with their SRAMs at the outer edges, and the spine between them.
 
 ## Targets
@@ -34,8 +34,8 @@ on the SRAM's typical-only view, so it is an estimate.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group +10.9 ps; top +14.0 ps; flat +5.2 ps | table_group_13g and match_resolve_16 sign-off; flat timing on that pair | 3248176, this commit |
-| Hold at FF | >= 0 | group +9.1 ps; top +11.4 ps; flat +11.2 ps | as above | 3248176, this commit |
+| Core clock, setup at SS with OCV | 889 ps, WNS >= 0 | group +10.9 ps; top +11.5 ps; flat +10.9 ps | table_group_13g and match_resolve_19 sign-off; flat timing on that pair | 3248176, 9a550b0 |
+| Hold at FF | >= 0 | group +9.1 ps; top +13.3 ps; flat +11.2 ps | as above | 3248176, 9a550b0 |
 | Hit input delay, result output delay | 356 ps, 445 ps | met at the top, output setup +43.8 ps at SS | match_resolve_16 sign-off | this commit |
 | Latency | exactly 10 cycles | 10 | sign-off bench, workload run | this commit, in CI |
 | Throughput | 1 lookup per cycle per table | 1 | sign-off bench, workload run | this commit, in CI |
@@ -51,6 +51,24 @@ on the SRAM's typical-only view, so it is an estimate.
 | Cells | about 24,000 per group, 15,000 top (locked ceilings 48,000 and 30,000) | group 18,268 synthesized and 20,483 placed; top 14,645 synthesized and 16,954 placed | table_group_13g, match_resolve_16 sign-off | this commit |
 
 ## Status
+
+The current flow holds the group outputs to their budgets, and its top
+(record match_resolve_19, commit 9a550b0, on the group of table_group_13g)
+closes the last flat-timing miss. Its `signoff run --record` gives
+**SIGNOFF PASS** (28 checks: setup +11.5 ps, hold +13.3 ps, port skew
+33.2 ps, IR 1.37%, 52.7 mW), and on that pair flat timing passes in both
+modes at SS and FF with every group port within its budget (least spare
++1.3 ps), the view check passes at SS, TT and FF, and check_targets passes
+12 of 12. That top was built beside a clean `make signoff` of 9a550b0, not
+by it. The clean run's group gave SIGNOFF PASS with `--release` and the
+figures of table_group_13g, and its top was in its routed repair when this
+was written, so the block is not yet signed off by one clean run, and
+flat_timing stays in signoff/pending until it is.
+
+The testbench now also runs with metastable synchronizers (`make
+metastability`, 52 of 52 runs), its pclk and sens_clk start at their drawn
+phases, and the reset bounds of the interface count a third synchronizer
+edge (design review R16). These change no RTL or flow script.
 
 Both levels pass sign-off on one pair of databases. The group was built
 with gated SRAM clocks, scan chains stitched by clock leaf, the kit's delay
