@@ -12,8 +12,9 @@ flat_corners := ss ff
 flat_netlist = $(BUILD)/$(1)/6_final.v
 flat_spef = $(BUILD)/$(1)/6_final_$(2).spef
 
-# Time the final levels, each mode and corner in its own session
-flat-timing:
+# Time the final levels, each mode and corner in its own session.
+# The final reports write the parasitics, so wait for both levels' reports.
+flat-timing: $(BUILD)/table_group/reports/6_figures.txt $(BUILD)/match_resolve/reports/6_figures.txt
 	@mkdir -p $(flat_build)/logs
 	@status=0; \
 	for mode in $(flat_modes); do \
