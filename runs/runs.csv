@@ -87,3 +87,4 @@ match_resolve_18,match_resolve,"global route with the group outputs held to thei
 clean_c95cb11,both levels,"clean checkout of commit c95cb11, make signoff with SIGNOFF_FLAGS=--release at 8 threads: group final in 3 h 11 min and SIGNOFF PASS (28 checks, figures equal to table_group_13g), top final at 6 h 48 min (3 h 21 min from its synthesis, partly beside build match_resolve_18) and SIGNOFF PASS (29 checks; setup +13.4 ps, hold +10.9 ps, port skew 35.8 ps, 52.7 mW, equal to match_resolve_17); check-views PASS at SS, TT and FF and flat timing as match_resolve_17 (setup +4.9 ps, hold +10.9 ps, insertion 488.0 and 299.1 ps; scan_out[1] of u_group1 0.4 ps short of its output budget), both run first on a copy of its build with its scripts; its own make steps then gave the same, with four-state, scan shift, check_targets (12 of 12), check_spares and every planted-fault check passing, flat-timing the one failed step, ending at 7 h 35 min",13.4,0.0,10.9,,0,,,c95cb11
 match_resolve_19,match_resolve,"final database with the group outputs held to their budgets, on the group of the clean run of c95cb11 (byte for byte that of the clean run of 9a550b0); SIGNOFF PASS with --record (28 checks; setup +11.5 ps, hold +13.3 ps, port skew 33.2 ps, IR 1.37%, 52.7 mW); check_targets 12 of 12; first --record run FAIL at levels on the group GDS's header dates",11.5,0.0,13.3,,0,,,9a550b0
 match_resolve_19,both levels,"flat timing on table_group_13g: PASS in both modes at SS and FF (func SS setup +10.9 and hold +33.8 ps, func FF +146.5 and +11.2 ps; insertion 481.5 and 294.0 ps; every group port meets its budget, least output spare +1.3 ps at scan_out[0] of u_group0); top view check PASS at SS, TT and FF",10.9,0.0,11.2,,,,,9a550b0
+clean_9a550b0,both levels,"clean checkout of commit 9a550b0, make signoff with SIGNOFF_FLAGS=--release at 8 threads, 6 h 15 min: group final in 3 h 16 min and SIGNOFF PASS (28 checks, figures equal to table_group_13g), top final at 5 h 48 min, byte for byte match_resolve_19, and SIGNOFF PASS (29 checks; setup +11.5 ps, hold +13.3 ps, 52.7 mW); four-state, scan shift, check_spares, check-views and the planted-fault checks pass; flat timing FAIL because it started before the top's final reports had written its parasitics (missing 6_final_ss.spef), so check_targets FAIL on the missing insertion; the same make steps run again on that build 14 min later: flat timing PASS (as match_resolve_19), check-faults-flat PASS, check_targets 12 of 12",11.5,0.0,13.3,,0,,,9a550b0

@@ -52,18 +52,21 @@ on the SRAM's typical-only view, so it is an estimate.
 
 ## Status
 
-The current flow holds the group outputs to their budgets, and its top
-(record match_resolve_19, commit 9a550b0, on the group of table_group_13g)
-closes the last flat-timing miss. Its `signoff run --record` gives
-**SIGNOFF PASS** (28 checks: setup +11.5 ps, hold +13.3 ps, port skew
-33.2 ps, IR 1.37%, 52.7 mW), and on that pair flat timing passes in both
-modes at SS and FF with every group port within its budget (least spare
-+1.3 ps), the view check passes at SS, TT and FF, and check_targets passes
-12 of 12. That top was built beside a clean `make signoff` of 9a550b0, not
-by it. The clean run's group gave SIGNOFF PASS with `--release` and the
-figures of table_group_13g, and its top was in its routed repair when this
-was written, so the block is not yet signed off by one clean run, and
-flat_timing stays in signoff/pending until it is.
+The current flow holds the group outputs to their budgets. A clean `make
+signoff` of commit 9a550b0 with `--release` (run clean_9a550b0, 6 h 15 min
+at 8 threads) gave **SIGNOFF PASS** at `table_group` (28 checks, the figures
+of table_group_13g) and at `match_resolve` (29 checks: setup +11.5 ps, hold
++13.3 ps, port skew 33.2 ps, IR 1.37%, 52.7 mW). Its top is byte for byte
+that of record match_resolve_19, whose `--record` run gives the top's rows
+in runs/signoff.csv. Four-state, scan shift, check_spares, the view check
+and every planted-fault check passed in that run. Flat timing did not run,
+because it started before the top's final reports had written the
+parasitics it reads, and check_targets then failed on the missing insertion.
+Run again on the same build, flat timing passes in both modes at SS and FF
+with every group port within its budget (least spare +1.3 ps), and
+check_targets passes 12 of 12. Commit 65cbca1 fixes the order. The block is
+therefore **not yet signed off**: no single clean run of one commit has
+passed every step, and flat_timing stays in signoff/pending until one does.
 
 The testbench now also runs with metastable synchronizers (`make
 metastability`, 52 of 52 runs), its pclk and sens_clk start at their drawn
