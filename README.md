@@ -19,6 +19,10 @@ pairs with their SRAMs at the outer edges, and the spine between them.
 
 ## Targets
 
+The table gives the figures of the newest pair where they changed: the top
+of run clean_9a550b0 (equal to match_resolve_19) on the group of
+table_group_13g. The Status section says where that run stands.
+
 Release 1.0 is commit 323af13 (tag v1.0). One `make signoff` of a clean
 checkout of that commit, with `--release`, gave **SIGNOFF PASS** at
 `table_group` (28 checks) and at `match_resolve` (29 checks). Its databases
