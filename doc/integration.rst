@@ -9,12 +9,12 @@ registered inside the block, so the timing at the block's boundary is that
 of one flip-flop and its pin wiring, counted from the mean clock arrival at
 the block's registers.
 
-Both levels pass sign-off on one pair of databases (runs table_group_13g
-and match_resolve_16), and the block is not yet released. Where a figure
-below comes from a run, the run is named, and the runs are listed in the
-table of runs. Every timing figure
-rests on the SRAM's typical-only timing view with a 10% derate, so it is an
-estimate.
+Both levels pass sign-off on the final pair of databases, the group of run
+table_group_13g and the top of run match_resolve_19. The README names the
+release and its run, and says whether the block is signed off. Where a
+figure below comes from a run, the run is named, and the runs are listed in
+the table of runs. Every timing figure rests on the SRAM's typical-only
+timing view with a 10% derate, so it is an estimate.
 
 Outline and pins
 ----------------
@@ -34,7 +34,7 @@ North        ``clk``, ``hit_*``, ``apb_*``, ``pclk``,           265     M5 and M
 South        ``result_*``, ``scan_out``                         548     M5 and M7
 ============ ================================================== ======= ================
 
-The abstract written from the final database of run match_resolve_11b was
+The abstract written from the final database of run match_resolve_19 was
 checked against this plan: every signal pin is on the north or south edge
 and on M5 or M7 (430 on M5, 383 on M7).
 
@@ -49,20 +49,20 @@ SRAM.
 ============ ======== ======== ===================== ===================== ===========================
 Clock        func     shift    Insertion at SS (ps)  Insertion at FF (ps)  Run
 ============ ======== ======== ===================== ===================== ===========================
-``clk``      889 ps   10 ns    256.8 to 482.2        169.7 to 295.3        match_resolve_16, flat
-``pclk``     10 ns    10 ns    153.2 to 192.9        90.6 to 115.4         match_resolve_11b, final
-``sens_clk`` 10 ns    10 ns    196.4 to 241.0        116.3 to 147.7        match_resolve_11b, final
+``clk``      889 ps   10 ns    259.0 to 481.5        169.7 to 294.0        match_resolve_19, flat
+``pclk``     10 ns    10 ns    139.3 to 186.8        88.3 to 122.1         match_resolve_19, final
+``sens_clk`` 10 ns    10 ns    156.9 to 236.5        98.6 to 141.6         match_resolve_19, final
 ============ ======== ======== ===================== ===================== ===========================
 
 The ``clk`` figures are the earliest and latest arrivals at every flip-flop
 and SRAM of both levels, from flat timing across the top and its four
 groups, and stay within the 600 ps that the neighbouring stages allow. The
-``pclk`` and ``sens_clk`` figures are the top's own final reports of run
-match_resolve_11b, since no group register runs on those clocks; sign-off of
-run match_resolve_16 gives a mean port-register arrival of 159.1 ps
-(``pclk``) and 194.5 ps (``sens_clk``) at SS. The port budgets count from the mean
-arrival at the top's ``clk`` registers, which was 364.4 ps at SS, 283.7 ps at
-TT and 240.3 ps at FF when the views of run match_resolve_11b were written.
+``pclk`` and ``sens_clk`` figures come from the top's own final reports of
+run match_resolve_19, because no group register runs on those clocks. Its
+sign-off gives a mean port-register arrival of 158.8 ps (``pclk``) and
+195.2 ps (``sens_clk``) at SS. The port budgets count from the mean arrival
+at the top's ``clk`` registers, which was 351.8 ps at SS, 270.6 ps at TT and
+227.3 ps at FF when the views of run match_resolve_19 were written.
 
 Modes
 -----
@@ -133,9 +133,10 @@ Chain     Clock        Flip-flops            Contents
 ========= ============ ===================== ========================================
 
 The lengths are those of the final netlists of runs table_group_13g and
-match_resolve_16, whose scan shift simulation passed on all 12 chains. The chains invert, because the ASAP7 scan flip-flop has only an
-inverted output, so the pattern generator must follow the chain order of
-the delivered netlists.
+match_resolve_19, whose scan shift simulation passed on all 12 chains. The
+chains invert, because the ASAP7 scan flip-flop has only an inverted output,
+so the pattern generator must follow the chain order of the delivered
+netlists.
 
 Power
 -----
@@ -167,12 +168,12 @@ Static drop, group               0.215% VDD, 0.203%    table_group_13g sign-off
                                  VSS
 Static drop, group, stress       0.223% VDD, 0.313%    table_group_13g, every SRAM read in every
                                  VSS                   cycle
-Static drop, top                 1.11% VDD, 1.37% VSS  match_resolve_16 sign-off, with each
+Static drop, top                 1.11% VDD, 1.37% VSS  match_resolve_19 sign-off, with each
                                                        group's current
-Static drop at the monitor       0.204% VDD, 0.240%    match_resolve_16 targets check
+Static drop at the monitor       0.204% VDD, 0.241%    match_resolve_19 targets check
                                  VSS
 Power of one group               11.14 mW              table_group_13g sign-off, workload
-Power of the block               52.7 mW               match_resolve_16 sign-off, workload
+Power of the block               52.7 mW               match_resolve_19 sign-off, workload
 ================================ ===================== ===========================================
 
 The group's drop stays under its 0.5% share and the top's under its 1.5%.
@@ -225,21 +226,21 @@ cell derate, as the block's constraints do for its four groups::
 With the 5% early derate alone, hold paths from the block would be timed up
 to 41 ps too kindly at SS (``scan_out[1]``). The lowest ratio of the
 netlist's early clock-to-output to the view's arc, over every output, was as
-follows on the views of the final databases of runs match_resolve_11b and
-table_group_10 (run views_early_derate).
+follows in the view check of the final pair (runs match_resolve_19 and
+table_group_13g).
 
 ============== ======= ======= =======
 Level          SS      TT      FF
 ============== ======= ======= =======
-match_resolve  0.893   0.898   0.898
-table_group    0.891   0.897   0.900
+match_resolve  0.894   0.898   0.898
+table_group    0.887   0.894   0.897
 ============== ======= ======= =======
 
 With 0.88, the view's early arrival at every output of either level lies
-3.4 ps or more before the netlist's, and on average 11.6 ps (SS) to 9.2 ps
+2.1 ps or more before the netlist's, and on average 11.6 ps (SS) to 9.3 ps
 (FF) before it at the block's outputs. A single figure for all three
 corners costs 4 to 7 ps of pessimism on average beyond an exact figure for
-each corner.
+each corner (run views_early_derate).
 
 The project's view check times each level's netlist with its parasitics and
 then its Liberty view, at the drivers and loads of its constraints, and
@@ -247,16 +248,12 @@ compares setup and hold at every input and the late and early
 clock-to-output at every output. The view is timed with the early derate of
 its instances in the level above, and the early clock-to-output fails only
 where the view is later than the netlist, because the late comparison holds
-the same arc both ways. On the views written from the final database of run
-match_resolve_11b, setup and late clock-to-output agree within 2.4 ps at
-every corner, hold within 3.2 ps, with two scan inputs just over the 3 ps
-tolerance at SS, and every early clock-to-output is covered. On the views of
-the final pair the group's views agree at every pin and corner, and the
-top's at every pin but ``scan_in[0]`` to ``scan_in[3]``, where the view's
-setup and hold lie up to 8.4 ps from the netlist's (run match_resolve_16).
-Until that is mended, time those four inputs with 8.5 ps of margin. The check does
-not compare the crossings between clocks, the clock pin's slew, or the shift
-mode.
+the same arc both ways. On the views of the final pair (runs
+table_group_13g and match_resolve_19), both levels agree with their
+netlists at every pin at SS, TT and FF. Setup agrees within 1.0 ps, hold
+within 0.7 ps and late clock-to-output within 2.0 ps, and every early
+clock-to-output is covered. The check does not compare the crossings
+between clocks, the clock pin's slew, or the shift mode.
 
 The constraints source the sign-off tool's port budget procedures
 (``at_mean_arrival``), which place every port delay at the register nearest
@@ -326,24 +323,25 @@ slew before the view limited it, and the newer pair used 618.6 ps. The
 configuration master needs ``cfg_ack`` held 40.2 ps after the mean at SS as
 well (run match_resolve_11b), which the -45 ps covers.
 
-On the final pair (flat timing of run match_resolve_16) the worst use at SS
-was 692.3 ps at ``record_valid``, 503.1 ps at ``slot_index``, 463.1 ps at
-``slot_flag``, 657.8 ps at ``scan_in``, 656.8 ps at ``scan_out`` and
-588.8 ps at ``rst_n``, and every ``-min`` budget held at FF with at least
-9.5 ps to spare. Three checks at SS exceed their budget: ``rst_n`` of
-``u_group0`` and ``u_group1`` by 8.8 and 11.0 ps, and ``slot_index[11]`` of
-``u_group2`` by 5.3 ps. Those paths still meet, because the group's own paths
-from those pins have the slack.
+On the final pair (flat timing of run match_resolve_19) every group pin
+meets its budget in every copy, in both modes at SS and FF. At the inputs
+the worst use at SS was 465.9 ps at ``slot_flag``, 458.9 ps at
+``slot_index``, 258.8 ps at the configuration inputs, 541.2 ps at ``rst_n``
+and 634.4 ps at ``scan_in``. At the outputs it was 518.2 ps at ``cfg_ack``,
+522.1 ps at ``cfg_err`` and ``cfg_rdata``, 662.5 ps at ``record_valid``,
+444.8 ps at the record fields and 665.4 ps at ``scan_out``. With 1.3 ps to
+spare, ``scan_out[0]`` of ``u_group0`` is the tightest output. Every
+``-min`` budget held at FF with at least 8.0 ps to spare (``slot_index[35]``
+of ``u_group1``).
 
 The level skew, spine registers minus the group port registers that they
-exchange data with, was -2.1 to +3.6 ps on average at SS and -27.1 to
--24.1 ps at FF in run match_resolve_11b, and -4.1 to +8.8 ps and -32.5 to
--21.2 ps on the detailed routes of the newer pair, with the worst register
-pair at 59.3 ps (SS) and 66.0 ps (FF), against a planned balance of 30 ps.
-The spine is balanced at SS, and the top's clock scales less than the
-group's from SS to FF, so at FF the spine clocks about 25 ps early. The top's
-hold repair covers that through the view's hold arcs. Flat timing on the
-final pair checks the budgets again.
+exchange data with, was -3.5 to +14.5 ps on average at SS and -23.7 to -9.2
+ps at FF on the final pair (flat timing of run match_resolve_19), with the
+worst register pair at +64.1 ps (SS) and -41.7 ps (FF), against a planned
+balance of 30 ps. The spine is balanced at SS, and the top's clock
+scales less than the group's from SS to FF, so at FF the spine clocks 9 to
+24 ps early. The top's hold repair covers that through the view's hold
+arcs.
 
 Spare cells
 -----------
