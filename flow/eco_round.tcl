@@ -94,8 +94,12 @@ proc same_footprint {first second} {
 
 # Note every cell and its nets before the repair
 set nets_before [dict create]
+set wired_before [dict create]
 foreach net [$block getNets] {
   dict set nets_before [$net getName] 1
+  if {[$net getWire] ne "NULL"} {
+    dict set wired_before [$net getName] 1
+  }
 }
 proc pin_nets {inst} {
   set pins [dict create]
@@ -218,15 +222,31 @@ if {$eco_round == 1} {
   }
   incr changed $moved_clock_pins
 }
+
+# Count the nets that lost their wires
+# A flavour swap in place removed the wires of the swapped cell's four nets,
+# although outline and metal are the same (record
+# table_group_14_incremental_first_round). Their guides stay, so the round's
+# detailed route picks them up, and a round with no other change must route
+# them too.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" && [dict exists $wired_before [$net getName]]} {
+    incr unwired
+  }
+}
+if {$unwired} {
+  puts "eco: round $eco_round: $unwired nets lost their wires in the repair"
+}
 puts "eco: round $eco_round: $changed cells changed, $swapped of them swapped in place,\
   $rewired only connected again, [dict size $touched] nets changed"
 set status [open $build_dir/reports/5_3_eco_round$eco_round.txt w]
-puts $status "changed $changed nets [dict size $touched]"
+puts $status "changed $changed nets [expr {[dict size $touched] + $unwired}]"
 close $status
 if {!$changed} {
   exit
 }
-if {![dict size $touched]} {
+if {![dict size $touched] && !$unwired} {
   puts "eco: round $eco_round changed only cells of the same outline and metal, every wire kept"
   write_checkpoint 5_3_eco_round$eco_round
   exit
