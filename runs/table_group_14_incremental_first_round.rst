@@ -84,13 +84,18 @@ The top
 
 The same setting on a copy of the top's detailed route from the clean run
 of commit 9a550b0 (byte for byte that of match_resolve_19) routed round 1
-over kept wires (run match_resolve_20) in two tries and 60 minutes
-(600 nets, 17,629 wires kept), where the whole reroute of the release
-run took 44 minutes. Setup on the extraction went from -11.11 to -4.57 ps and hold from +11.00 to +11.19 ps,
-and round 2 changed 3 cells and routed 4 nets again, which took another
-pass over the whole block. Over both levels the route over kept wires saves
-no time, because every route, however few its nets, costs whole iterations
-of the detailed router.
+over kept wires (run match_resolve_20) in two tries and 60 minutes (600
+nets, 17,629 wires kept), where the whole reroute of the release run took
+44 minutes. Setup on the extraction went from -11.11 to -4.57 ps and hold
+from +11.00 to +11.19 ps. Round 2 changed 3 cells, and the route of its 4
+nets took 45 minutes. Round 3 swapped one cell in place and wrote its
+database without a route, before the mend above, and its extraction found
+one more driver without parasitics (154 against 153), which is the same
+open net. The repair ended at +12.42 ps of setup and +11.25 ps of hold, 110
+minutes after the detailed route, where the release run's repair took 73
+minutes. Over both levels the route over kept wires saves no time, because
+every route, however few its nets, costs whole iterations of the detailed
+router.
 
 What is not known
 -----------------
