@@ -75,9 +75,13 @@ fix::
     eco: round 2: 4 nets lost their wires in the repair
     eco: round 2: 1 cells changed, 1 of them swapped in place, 0 only connected again, 0 nets changed
 
-Its route of the four nets over every other wire was still running when
-this record was written, and each of its iterations again visits the whole
-block. No sign-off of the mended group has run.
+The route was clean after four iterations (276, 232, 227 and then no
+violations), 216 nets routed again and 20,772 wires kept, and round 3
+changed nothing. The extraction found 188 drivers without parasitics, as on
+the database of round 1, where the open round had 192. Setup ended at
++10.22 ps and hold at +4.16 ps. The round took 48 minutes at 6 threads and
+low priority, so the mend costs a whole pass of the detailed router even
+for four nets.
 
 The top
 -------
