@@ -83,6 +83,14 @@ the database of round 1, where the open round had 192. Setup ended at
 low priority, so the mend costs a whole pass of the detailed router even
 for four nets.
 
+``signoff run`` on the mended group (``-j 6``) passed routing, LVS and
+parasitics, and failed only the clock slew, at the same pin::
+
+    SIGNOFF FAIL table_group (not signed off): 27 passed; failed: clocks
+    60.102 ps (at most 60), g_macro[0].u_macro.ram_chip_enable/CLK; 1 of 2851 pins over
+
+Its setup was +9.6 ps at SS and its hold +6.7 ps at FF.
+
 The top
 -------
 
