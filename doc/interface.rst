@@ -106,7 +106,7 @@ wrap-around, and the row is ``w[7:0]``. Entry i of a word occupies bits
 
 The lookup is *in range* when m is below 4 and ``MACRO_OWNER[m]`` is enabled
 and names table t. A lookup of an enabled table that hits and is out of range
-sets the table's ``RANGE_ERROR`` flag and gives an invalid record.
+sets the table's ``RANGE_ERROR`` flag at edge n+4 and gives an invalid record.
 
 Extraction
 ~~~~~~~~~~
@@ -144,7 +144,8 @@ number of ``NUM_BUSES`` or more drives no bus. In each cycle a bus carries the
 valid record of the table mapped to it. If no mapped table has a valid record,
 ``result_valid[b]`` is low and every field of bus b is zero. If two or more
 mapped tables have valid records in the same cycle, the bus carries the
-bitwise OR of their records and bit b of ``BUS_COLLISION`` is set. The
+bitwise OR of their records and bit b of ``BUS_COLLISION`` is set at edge n+9,
+together with the result registers. The
 configuration is expected to make tables that share a bus exclusive, so a
 collision indicates a configuration fault, and you must discard the records
 of a bus whose collision flag is set.
@@ -157,8 +158,9 @@ record of the lookup sampled at edge n is driven on the result ports from edge
 n+9 until edge n+10, so the action unit samples it at edge n+10. The latency is
 exactly 10 cycles.
 
-A register takes effect from the clk edge at which it is written. A lookup in
-flight reads each register at the stage that uses it:
+A register written at clk edge e holds its new value after e, so a lookup
+that reads it at edge e sees the old value. A lookup in flight reads each
+register at the stage that uses it:
 
 ============================= ==============================================
 Register                      Read by the lookup at
@@ -176,8 +178,14 @@ Register                      Read by the lookup at
 You must change a table's registers only while the table is disabled, and you
 must not change ``SLOT_MAP`` or ``MACRO_OWNER`` while a table that uses them is
 enabled. A lookup that meets such a change may give either the old or the new
-outcome in each field. Disabling a table makes every lookup whose stage 4 comes
-after the write invalid. Lookups that have passed stage 4 complete.
+outcome in each field, except that a change of ``SIZE`` between edges n+4 and
+n+7 takes the word by the old size and the entry within it by the new one.
+Disabling a table makes every lookup whose stage 4 comes after the write
+invalid. Lookups that have passed stage 4 complete with the registers that
+they read at the edges of this table, so you must change a disabled table's
+other registers no earlier than 6 clk cycles after the write that disabled
+it. A single ``TABLE_CTRL`` write that clears EN and changes ``SIZE`` breaks
+this rule.
 
 APB
 ---
@@ -188,9 +196,10 @@ one wait state. ``apb_pslverr`` and ``apb_prdata`` are meaningful only in the
 cycle in which ``apb_pready`` is high, and are zero otherwise. A read that
 completes with ``apb_pslverr`` returns zero.
 
-A sensor register transfer completes in the second access cycle, unless it
-waits as described under Sensor. A core register transfer is carried to the clk
-domain by a four-phase handshake. Its request rises at the end of the first
+A sensor register transfer, or one to an unmapped region, completes in the
+second access cycle, unless it waits as described under Sensor or APB reset.
+A core register transfer is carried to the clk domain by a four-phase
+handshake. Its request rises at the end of the first
 access cycle, and the transfer completes at most 5 pclk cycles plus 7 clk
 cycles after that. The slave raises a request only after it has seen the
 acknowledge of the previous one low, and the handshake returns to idle at
@@ -231,7 +240,9 @@ transfer wait for clk with ``apb_pready`` low.
 Register map
 ------------
 
-``apb_paddr[15:12]`` selects a region.
+``apb_paddr[15:12]`` selects a region. In every register, unlisted bits read
+as zero and ignore writes, and a flag of a W1C register that is set by
+hardware in the cycle in which software clears it stays set.
 
 ========== ============ ===================================================
 Region     Domain       Contents
@@ -254,9 +265,6 @@ Register           Address    Access Fields (reset value)
 ``SLOT_MAP1``      0x0014     RW     ``[4s+3:4s]`` block of slot s+8 (0xFEDCBA98)
 ``TABLE_BUS[t]``   0x0040+4t  RW     ``[8]`` EN (0), ``[3:0]`` BUS (0), t = 0 to 15
 ================== ========== ====== ===================================================
-
-A flag of a W1C register that is set by hardware in the cycle in which software
-clears it stays set. Unlisted bits read as zero and ignore writes.
 
 Group registers
 ~~~~~~~~~~~~~~~
@@ -321,12 +329,13 @@ words and then ``ACC_CMD`` with WRITE = 1. To read, you write ``ACC_ROW`` and
 then ``ACC_CMD`` with WRITE = 0, poll ``ACC_CMD`` until BUSY is clear, and read
 ``ACC_DATA``. Writing ``ACC_CMD`` sets BUSY.
 
-A pending access is issued to the macro at stage 5 in the first clk cycle in
-which no lookup of the macro's owner table reads the macro. A lookup reads the
-macro only if the lookup is valid up to stage 5 and in range for that macro.
-BUSY clears when the write has been performed, or when the read word has been
-loaded into ``ACC_DATA``. An access is never lost, but it waits for as long as
-the owner table reads the macro in every cycle. To force idle cycles, disable
+A pending access is issued to the macro at stage 5 in the first clk cycle
+after the ``ACC_CMD`` write in which no lookup of the macro's owner table reads
+the macro. A lookup reads the macro only if the lookup is valid up to stage 5
+and in range for that macro. BUSY clears one clk edge after the stage 5 edge
+of a write, and two clk edges after that of a read, at the edge at which
+``ACC_DATA`` takes the read word. An access is never lost, but it waits for
+as long as the owner table reads the macro in every cycle. To force idle cycles, disable
 the owner table or clear ``MACRO_OWNER[m].EN``.
 
 A write affects every lookup whose stage 5 comes after the write's stage 5 and
@@ -435,7 +444,9 @@ APB reset (``presetn``)
   and the request has fallen, every transfer completes in the second access
   cycle with PSLVERR and has no effect, sensor transfers included, because the
   slave still holds the cut transfer's address. You must repeat a refused
-  transfer.
+  transfer. A transfer whose setup phase ends at the pclk edge at which the
+  cut request falls is not refused, and a sensor or unmapped one then
+  completes in its third access cycle.
 * With clk running and the core out of reset, the cut request falls at most 7
   clk cycles plus 4 pclk cycles after it rose. It rises at the third pclk edge
   after ``presetn`` falls at the latest, and edge k+2 is the seventh edge or a
@@ -446,8 +457,7 @@ APB reset (``presetn``)
   pclk cycle that the count allows is not needed. The request therefore falls
   at the sixth edge at the latest, before edge k+2, and no transfer is
   refused. The testbench saw no refusal there. With a slower clk the first
-  transfers after the reset can be refused. Refusals are rare, but you must
-  handle one at every clk period.
+  transfers after the reset can be refused.
 * While clk is stopped or the core is in reset, the cut request does not fall,
   and every transfer is refused, sensor reads included.
 * A core transfer that completed before the reset can still have its
@@ -607,15 +617,26 @@ VALID, so each sample is seen once. A sample that arrives in the same cycle as
 a read or a control write sets VALID, so it is not lost. Because the channel travels with its code,
 a sample taken before a channel change is identified by its CHANNEL field.
 
+Outside the resets, and with each synchronizer counted as described at the
+start of Resets, the sensor handshakes keep these bounds:
+
+======================================================= =================================
+Event                                                   At most
+======================================================= =================================
+Monitor takes the controls of a ``SENS_CTRL`` write     4 sens_clk cycles after the write completes
+A waiting ``SENS_CTRL`` write completes                 8 sens_clk cycles plus 8 pclk cycles after the previous ``SENS_CTRL`` write completed
+Sample that is not dropped is in ``SENS_DATA``          1 sens_clk cycle plus 4 pclk cycles after ``code_valid`` rises
+======================================================= =================================
+
 Partition ports
 ---------------
 
 ``table_group`` has these ports, all on its spine-facing edge. T is
 ``TABLES_PER_GROUP`` and P is ``GROUP_CHAINS`` = 2.
 
-===================== ===== ======= ============================================
+===================== ===== ======= ==========================================================================
 Port                  Dir   Width   Description
-===================== ===== ======= ============================================
+===================== ===== ======= ==========================================================================
 ``clk``               in    1       Core clock
 ``rst_n``             in    1       Synchronized core reset from the spine, active low
 ``slot_flag``         in    16      Slot flags, stage 2 register of the spine
@@ -632,12 +653,12 @@ Port                  Dir   Width   Description
 ``cfg_wdata``         in    32      Write data
 ``cfg_ack``           out   1       One-cycle acknowledge
 ``cfg_err``           out   1       Error, valid with ``cfg_ack``
-``cfg_rdata``         out   32      Read data, valid with ``cfg_ack``, else zero
+``cfg_rdata``         out   32      Read data with ``cfg_ack``, zero with ``cfg_err`` and without ``cfg_ack``
 ``scan_en``           in    1       Scan shift enable
 ``test_mode``         in    1       Test mode
 ``scan_in``           in    P       Scan chain inputs
 ``scan_out``          out   P       Scan chain outputs
-===================== ===== ======= ============================================
+===================== ===== ======= ==========================================================================
 
 Every group input is sampled by a register at the pin, and every output is
 driven by a register. The group records are the stage 9 registers. A
