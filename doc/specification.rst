@@ -301,28 +301,33 @@ enable and passes only the edges at which the macro is read or written. Its
 test enable takes ``scan_en``, so the macro is clocked on every edge during
 shift.
 
-Each SRAM instance may draw at most 2.0 mW. The figure is judged on the
-sustained workload, which is the run of the testbench that gives the activity
-for power, and is read from each macro's row of the group's power report. You
-judge it with ``make check-targets``, which fails any instance above the
-budget and refuses a report that was made on another workload.
+The specification allows 2.0 mW per SRAM instance. The block meets that on
+the sustained workload, which is the run of the testbench that gives the
+activity for power, and misses it in its worst legal case. You judge the
+workload figure with ``make check-targets``, which reads each macro's row of
+the group's power report, fails any instance above 2.0 mW and refuses a
+report that was made on another workload.
 
-The budget holds on average and not for every traffic pattern. The worst legal
-case is one macro read in every cycle, which draws what every macro drew
-before the gate, 3.18 mW on the SRAM's typical view (run table_group_10). That
-figure is an estimate, because the macro has a typical view only. On average,
-at most 8 records leave the block per cycle, one per result bus, and they are
-read from 16 macros, so a macro is read in at most half of the cycles. That
-gives about 1.66 mW per macro on the same view (half of the 3.05 mW dynamic
-power plus 0.13 mW of leakage).
+The worst legal case is one macro read in every cycle, as a table alone on
+its result bus whose hits keep landing in one macro gives (a catch-all TCAM
+entry that hits in every cycle, for example). The macro's chip enable is then
+high in every cycle and its clock gate passes every edge. Such a macro draws
+3.26 to 3.38 mW on the final group (stress run of table_group_13g), which is
+up to 1.38 mW over the limit. Nothing in the block bounds the reads of one
+macro, so this is a miss of the specification's limit, not a configuration
+fault. The figure is an estimate, because the macro has a typical view only.
+On average, at most 8 records leave the block per cycle, one per result bus,
+and they are read from 16 macros, so the average macro is read in at most
+half of the cycles. That gives about 1.66 mW per macro on the same view (half
+of the 3.05 mW dynamic power plus 0.13 mW of leakage).
 
 The group's grid is not thinned on the strength of the gate. Both grids
 stay sized for every macro read in every cycle. The group's IR drop is also
 judged on a stress run of the testbench (``+test=stress``), in which all four
 macros of ``u_group0`` are read in every cycle of the measured window, with
 its own sign-off configuration of the group for power and IR. On the final
-group of run table_group_13g that run drew 22.6 mW, 3.26 to 3.38 mW in each
-macro, and dropped 0.22% on VDD and 0.31% on VSS against the group's 0.5%
+group of run table_group_13g that run drew 22.6 mW and dropped 0.22% on VDD
+and 0.31% on VSS against the group's 0.5%
 (record table_group_13g_stress_ir; estimates on the SRAM's typical view).
 
 Timing budgets

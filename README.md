@@ -25,8 +25,11 @@ PASS** at `table_group` (28 checks) and at `match_resolve` (29 checks), and
 every check of the project's own passed in the same run (run
 clean_44f9e44, 6 h 16 min). Its databases are byte for byte those of runs
 table_group_13g and match_resolve_19, whose rows are in runs/signoff.csv.
-The block is therefore signed off at both levels. Every timing and power
-figure rests on the SRAM's typical-only view, so it is an estimate.
+Both levels are therefore signed off, but the block misses one target of
+the specification: a macro read in every cycle, which a legal configuration
+gives, draws up to 3.38 mW against 2.0 mW per SRAM (row SRAM power below).
+Every timing and power figure rests on the SRAM's typical-only view, so it
+is an estimate.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,7 +45,7 @@ figure rests on the SRAM's typical-only view, so it is an estimate.
 | SLVT share | at most 35% of cells | 9.9% of 98,889 cells | check_targets |
 | Static IR drop | 0.5% group, 1.5% top, 1% at the sensor | group 0.215%, top 1.37% with the groups' current, sensor 0.241% | sign-off of both levels, check_targets |
 | Static IR drop, every SRAM read in every cycle | 0.5% group | 0.313% | stress run table_group_13g (commit ad257de) |
-| SRAM power | 2.0 mW per SRAM, sustained workload | 0.76 to 1.54 mW | check_targets |
+| SRAM power | 2.0 mW per SRAM | **missed**: 3.26 to 3.38 mW per macro read in every cycle, the worst legal case; 0.76 to 1.54 mW on the sustained workload | stress run table_group_13g (record table_group_13g_stress_ir); check_targets for the workload |
 | Block power | none | 52.7 mW (group 11.14 mW) on the workload at TT | sign-off of both levels |
 | RTL coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20, group 30 of 30 and 19 of 20 | sign-off mutants with `--release` |
@@ -66,8 +69,11 @@ beside the project's checks, and check_targets last. Every step passed:
 | check_targets | 12 of 12 |
 | Planted faults of every own check | each fails as planted |
 
-What stays open is in [signoff/pending](signoff/pending). None of it is a
-failed check:
+What stays open is in [signoff/pending](signoff/pending):
+
+- SRAM power misses 2.0 mW per SRAM in the worst legal case, one macro read
+  in every cycle (3.26 to 3.38 mW, estimates). check_targets judges the
+  sustained workload only, on which it passes.
 
 - A whole `make signoff` takes 6 h 16 min at 8 threads, which does not fit
   well within an eight-hour window.
