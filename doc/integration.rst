@@ -173,12 +173,17 @@ Static drop, top                 1.11% VDD, 1.37% VSS  match_resolve_19 sign-off
 Static drop at the monitor       0.204% VDD, 0.241%    match_resolve_19 targets check
                                  VSS
 Power of one group               11.14 mW              table_group_13g sign-off, workload
+Power of one group, stress       22.6 mW, 3.26 to      table_group_13g, every SRAM read in every
+                                 3.38 mW per SRAM      cycle
 Power of the block               52.7 mW               match_resolve_19 sign-off, workload
 ================================ ===================== ===========================================
 
 The group's drop stays under its 0.5% share and the top's under its 1.5%.
-Of the block's 52.7 mW on the workload, 44.9 mW is in the four groups. Every
-power figure rests on the SRAM's typical view and is an estimate.
+Of the block's 52.7 mW on the workload, 44.9 mW is in the four groups. An
+SRAM read in every cycle draws more than the specification's 2.0 mW, and a
+configuration that keeps one table's hits in one macro gives that case, so
+plan the supply for the stress figure. Every power figure rests on the SRAM's
+typical view and is an estimate.
 
 Views
 -----
