@@ -73,17 +73,17 @@
     "seconds": 26,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=fields +seed=2",
-      "+test=ranges +seed=3",
-      "+test=access +seed=4",
-      "+test=core_reset +seed=5",
-      "+test=apb_reset +seed=6",
-      "+test=sensor_reset +seed=7",
-      "+test=sensor +seed=8 +sens_ps=10037 +clk_ps=20011",
-      "+test=errors +seed=9",
-      "+test=test_mode +seed=10",
-      "+test=slow_core +seed=11 +clk_ps=20011",
-      "+test=slow_apb_reset +seed=12 +clk_ps=20011"
+      "+test=fields +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=ranges +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=access +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=core_reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=apb_reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=sensor_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=sensor +seed=8 +sens_ps=10037 +clk_ps=20011 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=errors +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=test_mode +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=slow_core +seed=11 +clk_ps=20011 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=slow_apb_reset +seed=12 +clk_ps=20011 +verilator+rand+reset+2 +verilator+seed+12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -409,7 +409,11 @@ The self-checking top-level testbench drives the block from the interface
 document against an untimed reference model (tb/match_resolve_ref.sv). Its
 sustained workload run prints ``FIGURE lookups_per_cycle`` (1.0 required)
 and ``FIGURE latency_cycles`` (10 required) and gives the activity for power.
-The groups are tested where they stand, by the top's testbench.
+The groups are tested where they stand, by the top's testbench. Every run
+except the workload and stress runs starts from random flip-flop states
+(``+verilator+rand+reset+2``), and first maps every table to one bus with one
+table hitting, so that a record field left from power-up in any other table
+shows on that bus.
 
 Spare cells
 -----------

@@ -91,3 +91,4 @@ clean_9a550b0,both levels,"clean checkout of commit 9a550b0, make signoff with S
 table_group_14,table_group,"routed repair with its first round over kept wires, on the detailed route of the clean run of 9a550b0 (6 threads, low priority): round 1 clean in 3 tries and 82 min, round 2 one flavour swap and no route, patch had nothing to do; signoff run FAIL on 4 open nets (the swapped cell's wires were removed by the swap) and one clock pin at 60.116 ps against 60 ps at TT; the round now routes nets that lose their wires; round 2 run again with that mend routed them (48 min) and signoff run then FAIL only on clocks (60.102 ps at the same pin; setup +9.6 ps, hold +6.7 ps)",9.6,0.0,6.7,,0,,,f26831c
 match_resolve_20,match_resolve,"routed repair with its first round over kept wires, on the detailed route of the clean run of 9a550b0 (6 threads, low priority): round 1 clean in 2 tries and 60 min against 44 min for the whole reroute, setup -4.57 ps and hold +11.19 ps on its extraction; round 2 changed 3 cells and routed 4 nets in 45 min, round 3 swapped one cell and left one net without wires; repair stage 110 min against 73 min in the release run, ending at setup +12.42 ps and hold +11.25 ps",12.4,0.0,11.3,,0,,,44f9e44
 clean_44f9e44,both levels,"release 1.1: clean checkout of commit 44f9e44, make signoff with SIGNOFF_FLAGS=--release at 8 threads, 6 h 16 min: group final in 2 h 50 min, byte for byte table_group_13g, and SIGNOFF PASS (28 checks); top final 2 h 52 min later, byte for byte match_resolve_19, and SIGNOFF PASS (29 checks; setup +11.5 ps, hold +13.3 ps, port skew 33.2 ps, IR 1.37%, 52.7 mW); flat timing PASS in both modes at SS and FF (func SS setup +10.9 ps and hold +33.8 ps, func FF hold +11.2 ps, insertion 481.5 and 294.0 ps, 0 budget failures, least spare +1.3 ps at scan_out[0] of u_group0); check-views, four-state, scan shift, metastability (52 runs), check-spares, every planted-fault check and check_targets (12 of 12) PASS; no step failed",11.5,0.0,13.3,,0,,,44f9e44
+function_random_starts,both levels,"sign-off bench, coverage and mutants with --only (sign-off refuses --release with --only) on the testbench whose runs but the workload and stress start from random flip-flop states and first check records left from power-up, with field position read-backs at reset and in the offset sweep: bench PASS at both levels (12 and 11 runs, 54 s in all at a load of about 15), coverage 100% of lines and branches at both levels, group mutants 30 of 30 and 20 of 20 by the main bench alone, top 30 of 30 and 20 of 20 (default draw and --seed 2), 29 of 30 and 20 of 20 (--seed 3 and --seed 4, one survivor each: a record gate held open, the sensor copy gate held open); metastability 52 runs PASS; no gate-level run",,,,,,,,this commit

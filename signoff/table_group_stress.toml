@@ -58,8 +58,7 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
-# The group's own testbench reaches the record gate's enable, which the top's
-# merge never passes through
+# Group testbench at the group's own ports, from random power-up starts
 [[extra_bench]]
 top = "table_group_tb"
 files = ["tb/table_group_tb.sv"]

@@ -19,19 +19,20 @@ BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 BENCH_BINARY := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 # Arguments of each run
+# Every run but the power runs starts from random flip-flop states.
 BENCH_ARGS_workload := +test=workload +seed=1
-BENCH_ARGS_fields := +test=fields +seed=2
-BENCH_ARGS_ranges := +test=ranges +seed=3
-BENCH_ARGS_access := +test=access +seed=4
-BENCH_ARGS_core_reset := +test=core_reset +seed=5
-BENCH_ARGS_apb_reset := +test=apb_reset +seed=6
-BENCH_ARGS_sensor_reset := +test=sensor_reset +seed=7
-BENCH_ARGS_sensor := +test=sensor +seed=8 +sens_ps=10037 +clk_ps=20011
-BENCH_ARGS_errors := +test=errors +seed=9
-BENCH_ARGS_test_mode := +test=test_mode +seed=10
-BENCH_ARGS_slow_core := +test=slow_core +seed=11 +clk_ps=20011
+BENCH_ARGS_fields := +test=fields +seed=2 +verilator+rand+reset+2 +verilator+seed+2
+BENCH_ARGS_ranges := +test=ranges +seed=3 +verilator+rand+reset+2 +verilator+seed+3
+BENCH_ARGS_access := +test=access +seed=4 +verilator+rand+reset+2 +verilator+seed+4
+BENCH_ARGS_core_reset := +test=core_reset +seed=5 +verilator+rand+reset+2 +verilator+seed+5
+BENCH_ARGS_apb_reset := +test=apb_reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6
+BENCH_ARGS_sensor_reset := +test=sensor_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7
+BENCH_ARGS_sensor := +test=sensor +seed=8 +sens_ps=10037 +clk_ps=20011 +verilator+rand+reset+2 +verilator+seed+8
+BENCH_ARGS_errors := +test=errors +seed=9 +verilator+rand+reset+2 +verilator+seed+9
+BENCH_ARGS_test_mode := +test=test_mode +seed=10 +verilator+rand+reset+2 +verilator+seed+10
+BENCH_ARGS_slow_core := +test=slow_core +seed=11 +clk_ps=20011 +verilator+rand+reset+2 +verilator+seed+11
 BENCH_ARGS_stress := +test=stress +seed=12
-BENCH_ARGS_slow_apb_reset := +test=slow_apb_reset +seed=12 +clk_ps=20011
+BENCH_ARGS_slow_apb_reset := +test=slow_apb_reset +seed=12 +clk_ps=20011 +verilator+rand+reset+2 +verilator+seed+12
 
 # Group testbench at the group's own ports, from random power-up states
 GROUP_BENCH_TOP := table_group_tb

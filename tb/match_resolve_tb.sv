@@ -968,6 +968,52 @@ module match_resolve_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // Records left from power-up
+  // ---------------------------------------------------------------------
+
+  // Map every table to one bus and let one of them alone deliver valid records, all of
+  // whose fields are zero. The other tables have had no valid record since power-up, so a
+  // field bit that one of them still holds shows on the bus. Only a random start can
+  // leave such bits, which is why most runs start from one.
+  task automatic check_power_up_records();
+    int active;
+    int bus;
+    int macro;
+    active = $urandom_range(NUM_TABLES - 1, 0);
+    bus = $urandom_range(B - 1, 0);
+    macro = active / TABLES_PER_GROUP * MACROS_PER_GROUP;
+    note($sformatf("power-up records: every table on bus %0d, table %0d valid", bus, active));
+
+    // Map every table to the bus
+    for (int t = 0; t < NUM_TABLES; t++)
+      write_register(table_bus_address(t), 32'h100 | bus);
+
+    // Give the active table the first macro of its group, with a known word in row 0
+    write_register(owner_address(macro), 32'h100 | (active % TABLES_PER_GROUP));
+    write_word(macro, 0, random_word());
+    enable_table(active, 1);
+
+    // Hit slot 0, owned by every table after reset, with an index that reads row 0
+    index_pool[0].delete();
+    index_pool[0].push_back($urandom_range(15, 0));
+    block_rate[0] = 50;
+    traffic = TRAFFIC_RANDOM;
+    repeat (40) @(posedge clk);
+    traffic = TRAFFIC_OFF;
+    repeat (14) @(posedge clk);
+    block_rate[0] = 0;
+    index_pool[0].delete();
+    note($sformatf("power-up records: %0d valid records checked", model.valid_records));
+
+    // Return every register to its reset value. Drop rst_n between clk edges, because
+    // in test mode the pin reaches the registers without its synchronizer.
+    @(negedge clk);
+    core_reset(10 * clk_period);
+    bench_ctrl[active] = 0;
+    repeat (6) @(posedge pclk);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Run: workload
   // ---------------------------------------------------------------------
 
@@ -1284,6 +1330,12 @@ module match_resolve_tb;
     int parity;
     set_pools(2);
 
+    // Read every field position at its reset value of zero, which shows any
+    // read-back bit that is stuck at 1
+    for (int t = 0; t < NUM_TABLES; t++)
+      for (int f = 0; f < NUM_FIELDS; f++)
+        check_register(pos_address(t, f));
+
     // Permute the slot crossbar and give each table one macro
     for (int s = 0; s < NUM_SLOTS; s++)
       map[s] = s;
@@ -1320,8 +1372,10 @@ module match_resolve_tb;
     enable_but_one(0);
     repeat (400) @(posedge clk);
 
-    // Move every field within the entry, keeping long lengths
+    // Move every field within the entry, keeping long lengths, on a third entry size
     traffic = TRAFFIC_OFF;
+    for (int i = 0; i < NUM_TABLES; i++)
+      bench_ctrl[i] = (bench_ctrl[i] & ~32'h30) | (((i + 3) % 4) << 4);
     disable_all();
     for (int i = 0; i < NUM_TABLES; i++)
       for (int f = 0; f < NUM_FIELDS; f++) begin
@@ -1401,6 +1455,13 @@ module match_resolve_tb;
           offset = offsets[(step + t + 3 * f) % steps];
           write_register(pos_address(t, f), {width[4:0], 2'b00, offset[5:0]});
         end
+
+      // Read every field position back at the first step
+      if (step == 0)
+        for (int t = 0; t < NUM_TABLES; t++)
+          for (int f = 0; f < NUM_FIELDS; f++)
+            check_register(pos_address(t, f));
+
       sweep_cycle = 0;
       traffic = TRAFFIC_SWEEP;
       repeat (8) @(posedge clk);
@@ -3138,6 +3199,11 @@ module match_resolve_tb;
     if (metastable)
       note("synchronizer windows allow 3 cycles per synchronizer");
     start_up();
+
+    // Leave the power runs as they were, so that their measured windows stay put
+    if (test_name != "workload" && test_name != "stress")
+      check_power_up_records();
+
     case (test_name)
       "workload": run_workload();
       "fields": run_fields();

@@ -48,7 +48,7 @@ is an estimate.
 | SRAM power | 2.0 mW per SRAM | **missed**: 3.26 to 3.38 mW per macro read in every cycle, the worst legal case; 0.76 to 1.54 mW on the sustained workload | stress run table_group_13g (record table_group_13g_stress_ir); check_targets for the workload |
 | Block power | none | 52.7 mW (group 11.14 mW) on the workload at TT | sign-off of both levels |
 | RTL coverage | 90% lines and branches | 100%, 100% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20, group 30 of 30 and 19 of 20 | sign-off mutants with `--release` |
+| Mutants | 85% of 30, 70% of 20 in control | top 30 of 30 and 20 of 20, group 30 of 30 and 20 of 20 by the main bench alone | sign-off mutants of the testbench after the release (run function_random_starts) |
 | Cells | about 24,000 per group, 15,000 top (locked ceilings 48,000 and 30,000) | group 18,268 synthesized and 20,483 placed, top 14,645 and 16,957 | sign-off of both levels |
 
 Each figure comes from run clean_44f9e44 unless the table names another.
@@ -74,7 +74,6 @@ What stays open is in [signoff/pending](signoff/pending):
 - SRAM power misses 2.0 mW per SRAM in the worst legal case, one macro read
   in every cycle (3.26 to 3.38 mW, estimates). check_targets judges the
   sustained workload only, on which it passes.
-
 - A whole `make signoff` takes 6 h 16 min at 8 threads, which does not fit
   well within an eight-hour window.
 - The routed repair's first round routes every net again. A route over
@@ -83,15 +82,24 @@ What stays open is in [signoff/pending](signoff/pending):
   table_group_14_incremental_first_round).
 - The routed repair times the nets that it changes on Steiner estimates.
 - The top's IR figures rest on an assumed bump plan.
-- The sign-off bench's RTL runs take 16 to 34 s, depending on the
-  machine's load, near the 40 s that gate-level and mutant runs allow.
-- One mutant of the sensor control survives the draw of `--seed 4`.
+- The sign-off bench's RTL runs take 16 to 54 s, depending on the
+  machine's load, against the 40 s that gate-level and mutant runs allow.
+- Two mutants survive other draws at the top: a record gate held open
+  (`--seed 3`), which changes no port, and the sensor control's copy gate
+  held open (`--seed 4`).
 
-Commits after the release change documents and records, and one flow
-script. A repair round whose only change is a flavour swap in place now
-routes the nets that lost their wires in the swap (record
-table_group_14_incremental_first_round). The release run never took that
-path, and no whole run of the change exists yet.
+Commits after the release change documents, records, one flow script and
+the testbench. The testbench now starts every run but the workload and
+stress runs from random flip-flop states, and first checks that no record
+field left from power-up reaches a result bus. This catches the record
+gate's mutants with the main bench alone, which counts at a release. Its
+bench, coverage and mutant checks pass at both levels (run
+function_random_starts), but sign-off allows no `--release` with
+`--only`, and no gate-level or release run of it exists yet. A repair round
+whose only change is a flavour swap in place now routes the nets that lost
+their wires in the swap (record table_group_14_incremental_first_round).
+The release run never took that path, and no whole run of the change exists
+yet.
 
 ## Tools
 
