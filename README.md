@@ -75,7 +75,9 @@ What stays open is in [signoff/pending](signoff/pending):
   in every cycle (3.26 to 3.38 mW, estimates). check_targets judges the
   sustained workload only, on which it passes.
 - A whole `make signoff` takes 6 h 16 min at 8 threads, which does not fit
-  well within an eight-hour window.
+  well within an eight-hour window. On a slower machine the group's
+  detailed route and first repair round each took about twice as long (run
+  clean_6f8376b), so the run would not fit at all.
 - The routed repair's first round routes every net again. A route over
   kept wires keeps the timing but is slower, because each iteration of the
   detailed router visits the whole block (record
