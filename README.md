@@ -100,8 +100,8 @@ function_random_starts), but sign-off allows no `--release` with
 `--only`, and no gate-level or release run of it exists yet. A repair round
 whose only change is a flavour swap in place now routes the nets that lost
 their wires in the swap (record table_group_14_incremental_first_round).
-The release run never took that path, and no whole run of the change exists
-yet.
+Neither the release run nor the clean run of commit 6f8376b, whose group
+repair ended as table_group_13g's, took that path.
 
 ## Tools
 
