@@ -97,7 +97,9 @@ field left from power-up reaches a result bus. This catches the record
 gate's mutants with the main bench alone, which counts at a release. Its
 bench, coverage and mutant checks pass at both levels (run
 function_random_starts), but sign-off allows no `--release` with
-`--only`, and no gate-level or release run of it exists yet. A repair round
+`--only`. Its gate-level runs pass at the group, on the netlists of the
+clean run of commit 6f8376b (run gatesim_random_starts), but no gate-level
+run at the top and no release run of it exist yet. A repair round
 whose only change is a flavour swap in place now routes the nets that lost
 their wires in the swap (record table_group_14_incremental_first_round).
 Neither the release run nor the clean run of commit 6f8376b, whose group
