@@ -92,5 +92,5 @@ table_group_14,table_group,"routed repair with its first round over kept wires, 
 match_resolve_20,match_resolve,"routed repair with its first round over kept wires, on the detailed route of the clean run of 9a550b0 (6 threads, low priority): round 1 clean in 2 tries and 60 min against 44 min for the whole reroute, setup -4.57 ps and hold +11.19 ps on its extraction; round 2 changed 3 cells and routed 4 nets in 45 min, round 3 swapped one cell and left one net without wires; repair stage 110 min against 73 min in the release run, ending at setup +12.42 ps and hold +11.25 ps",12.4,0.0,11.3,,0,,,44f9e44
 clean_44f9e44,both levels,"release 1.1: clean checkout of commit 44f9e44, make signoff with SIGNOFF_FLAGS=--release at 8 threads, 6 h 16 min: group final in 2 h 50 min, byte for byte table_group_13g, and SIGNOFF PASS (28 checks); top final 2 h 52 min later, byte for byte match_resolve_19, and SIGNOFF PASS (29 checks; setup +11.5 ps, hold +13.3 ps, port skew 33.2 ps, IR 1.37%, 52.7 mW); flat timing PASS in both modes at SS and FF (func SS setup +10.9 ps and hold +33.8 ps, func FF hold +11.2 ps, insertion 481.5 and 294.0 ps, 0 budget failures, least spare +1.3 ps at scan_out[0] of u_group0); check-views, four-state, scan shift, metastability (52 runs), check-spares, every planted-fault check and check_targets (12 of 12) PASS; no step failed",11.5,0.0,13.3,,0,,,44f9e44
 function_random_starts,both levels,"sign-off bench, coverage and mutants with --only (sign-off refuses --release with --only) on the testbench whose runs but the workload and stress start from random flip-flop states and first check records left from power-up, with field position read-backs at reset and in the offset sweep: bench PASS at both levels (12 and 11 runs, 54 s in all at a load of about 15), coverage 100% of lines and branches at both levels, group mutants 30 of 30 and 20 of 20 by the main bench alone, top 30 of 30 and 20 of 20 (default draw and --seed 2), 29 of 30 and 20 of 20 (--seed 3 and --seed 4, one survivor each: a record gate held open, the sensor copy gate held open); metastability 52 runs PASS; no gate-level run",,,,,,,,this commit
-clean_6f8376b,table_group,"clean checkout of commit 6f8376b, make signoff with SIGNOFF_FLAGS=--release at 8 threads, on the machine of a later session: synthesis to global route in 18 min, detailed route 1 h 34 min (3,248 and 2,601 violations after its first two iterations, as in table_group_13), repair round 1 rerouted every net clean on the first try in 1 h 38 min and ended at -49.35 and -3.91 ps as in table_group_13g, round 2 changed 203 cells, rerouted 53 nets clean on its second try and ended at +10.87 and -3.88 ps, round 3 changed nothing (all as in table_group_13g), so no round was a swap alone and the mend of f26831c was not exercised; the repair took 3 h 33 min (1 h 33 min in the release run), and the group reached its final database 6 h 12 min after the start (2 h 50 min in the release run); the top was still being built when this row was written",,,,,,,,6f8376b
+clean_6f8376b,table_group,"clean checkout of commit 6f8376b, make signoff with SIGNOFF_FLAGS=--release at 8 threads, on the machine of a later session: synthesis to global route in 18 min, detailed route 1 h 34 min (3,248 and 2,601 violations after its first two iterations, as in table_group_13), repair round 1 rerouted every net clean on the first try in 1 h 38 min and ended at -49.35 and -3.91 ps as in table_group_13g, round 2 changed 203 cells, rerouted 53 nets clean on its second try and ended at +10.87 and -3.88 ps, round 3 changed nothing (all as in table_group_13g), so no round was a swap alone and the mend of f26831c was not exercised; the repair took 3 h 33 min (1 h 33 min in the release run), and the group reached its final database 6 h 12 min after the start (2 h 50 min in the release run); group sign-off with --release SIGNOFF PASS (28 checks; setup +10.9 ps, hold +9.1 ps, 11.14 mW, IR 0.215%, as table_group_13g) 6 h 48 min after the start, on that commit's testbench; the top was still being built when this row was written",,,,,,,,6f8376b
 gatesim_random_starts,table_group,"sign-off gatesim with --only on the testbench of function_random_starts (commit 32359ad), with the synthesized netlist and final database of run clean_6f8376b: 22 of 22 runs pass (11 runs on each netlist, from sign-off's random and all-ones starts), 8 min at 6 cores",,,,,,,,32359ad

@@ -77,7 +77,9 @@ What stays open is in [signoff/pending](signoff/pending):
 - A whole `make signoff` takes 6 h 16 min at 8 threads, which does not fit
   well within an eight-hour window. On a slower machine the group's
   detailed route and first repair round each took about twice as long (run
-  clean_6f8376b), so the run would not fit at all.
+  clean_6f8376b), so the run would not fit at all. That run's group gave
+  SIGNOFF PASS with `--release` and the figures of table_group_13g after
+  6 h 48 min, and its top was not reached.
 - The routed repair's first round routes every net again. A route over
   kept wires keeps the timing but is slower, because each iteration of the
   detailed router visits the whole block (record
