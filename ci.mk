@@ -5,9 +5,10 @@ SIGNOFF_CORES ?= 4
 ci_out := $(BUILD)/signoff
 floorplan_check = $(OPENROAD) -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-# Run the testbench, its coverage and mutants, and the design description on the RTL
+# Run the testbench, its coverage and mutants, the design description and the
+# planted faults that the bench must catch, on the RTL
 ci-function:
-	$(SIGNOFF) run signoff/match_resolve.toml --only lock,design,bench,mutants,coverage \
+	$(SIGNOFF) run signoff/match_resolve.toml --only lock,design,bench,mutants,coverage,faults \
 	  -j $(SIGNOFF_CORES) --out $(ci_out)/ci_function
 
 # Hold each level's constraints and taps to the limits before routing

@@ -575,7 +575,9 @@ Sensor reset (``sens_rst_n``)
 * While the pclk side sees it, ``SENS_CTRL`` reads and writes and
   ``SENS_DATA`` reads complete with PSLVERR, and ``SENS_CTRL`` and
   ``SENS_DATA`` (VALID included) are cleared.
-* A control update that was under way is acknowledged without effect.
+* A control update that was under way is acknowledged without effect. The
+  reset raises no other acknowledge, so a ``SENS_CTRL`` write after it waits
+  only for such an update.
 * The pclk side sees the sensor reset at most 3 sens_clk cycles plus 3 pclk
   cycles after ``sens_rst_n`` falls. A sensor register transfer whose setup
   phase starts 3 sens_clk cycles plus 2 pclk cycles or more after the fall,

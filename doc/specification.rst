@@ -413,7 +413,11 @@ The groups are tested where they stand, by the top's testbench. Every run
 except the workload and stress runs starts from random flip-flop states
 (``+verilator+rand+reset+2``), and first maps every table to one bus with one
 table hitting, so that a record field left from power-up in any other table
-shows on that bus.
+shows on that bus. The sensor reset run ends with 40 sensor resets, each
+followed by a ``SENS_CTRL`` write at one of 10 pclk edges after
+``sens_rst_n`` rises, with 4 reset widths a quarter sens_clk cycle apart. Each write must complete in its second access cycle,
+since no control update is under way, and the monitor must then deliver a
+sample of the channel of each write that was taken.
 
 Spare cells
 -----------

@@ -2355,7 +2355,48 @@ module match_resolve_tb;
     read_register(SENS_DATA, data);
     if (!data[31])
       fail("sensor reset: no sample after enabling again");
+
+    // Write SENS_CTRL at a sweep of pclk edges and phases after the end of a sensor reset
+    for (int i = 0; i < 40; i++)
+      write_after_sensor_reset(i);
     traffic = TRAFFIC_OFF;
+  endtask
+
+  // Reset the sensor with no control update under way, then write SENS_CTRL a number of
+  // pclk edges after sens_rst_n rises. The handshake is idle, so the write waits for
+  // nothing: it completes in its second access cycle, with PSLVERR while the pclk side
+  // still sees the reset, and the monitor takes the controls of a write that is accepted.
+  task automatic write_after_sensor_reset(input int attempt);
+    logic [31:0] data;
+    bit error;
+    int channel;
+    int polls;
+    channel = (attempt * 3 + 1) % 8;
+
+    // Let the previous update's handshake return to idle, at most 4 synchronizers of
+    // 3 cycles after its write completed
+    repeat (12) @(posedge pclk);
+    sens_reset(4 * sens_period + (attempt % 4) * sens_period / 4 + $urandom_range(999, 0));
+    repeat (attempt / 4) @(posedge pclk);
+    apb_access(1, SENS_CTRL, 32'h1 | (channel << 4), data, error);
+    if (last_cycles != 3)
+      fail($sformatf("sensor reset: SENS_CTRL write %0d pclk edges after sens_rst_n rose took %0d cycles, expected 3",
+                     attempt / 4, last_cycles));
+    // A write that the pclk side took before it saw the reset is cleared with SENS_CTRL,
+    // which the sensor model has recorded
+    if (error || sensor.control != {3'(channel), 3'b000, 1'b1})
+      return;
+
+    // Poll for a sample of the new channel
+    polls = 0;
+    do begin
+      repeat (3) @(posedge pclk);
+      read_register(SENS_DATA, data);
+      polls++;
+    end while (!(data[31] && data[18:16] == 3'(channel)) && polls < 20);
+    if (polls >= 20)
+      fail($sformatf("sensor reset: no sample of channel %0d after a SENS_CTRL write %0d pclk edges after sens_rst_n rose",
+                     channel, attempt / 4));
   endtask
 
   // ---------------------------------------------------------------------

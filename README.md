@@ -107,6 +107,17 @@ their wires in the swap (record table_group_14_incremental_first_round).
 Neither the release run nor the clean run of commit 6f8376b, whose group
 repair ended as table_group_13g's, took that path.
 
+The sensor reset run of the testbench now ends with 40 sensor resets, each
+followed by a `SENS_CTRL` write a sweep of pclk edges after `sens_rst_n`
+rises. Each write must complete in its second access cycle, and the monitor
+must deliver a sample of the channel of each write that was taken.
+Sign-off's faults check plants a sensor side that acknowledges before it is
+armed (tests/cases/sensor_unarmed_acknowledge.patch), which delays such
+writes, and requires that run to fail; it does, in `make ci` too. Bench,
+coverage, mutants (default draw and `--seed 4`), faults and the 52
+metastability runs pass at the top on this testbench (run
+sensor_reset_writes); it has had no gate-level or release run.
+
 ## Tools
 
 You need the machine's `signoff` command, which is the project's sign-off,
@@ -117,7 +128,7 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI checks: sign-off's lock, design, bench, mutant and coverage checks on the RTL, the group through global placement and scan stitching, early sign-off of both levels, the floorplan check with its planted faults, and the metastability runs with theirs. This is the test command. |
+| `make ci` | The CI checks: sign-off's lock, design, bench, mutant, coverage and planted-fault checks on the RTL, the group through global placement and scan stitching, early sign-off of both levels, the floorplan check with its planted faults, and the metastability runs with theirs. This is the test command. |
 | `make place` | Both levels through detailed placement, with the group's views for the top. |
 | `make signoff` | Every level from a clean checkout to GDS, then `signoff run` on the group and the top, and the project's own checks. The top is built while the group is signed off, and the own checks run while the top is signed off, two jobs at a time, with check_targets last. |
 | `make four-state`, `make scan-shift`, `make flat-timing`, `make check-targets` | The project's own checks of what `signoff` does not measure. |
