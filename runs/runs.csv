@@ -94,4 +94,4 @@ clean_44f9e44,both levels,"release 1.1: clean checkout of commit 44f9e44, make s
 function_random_starts,both levels,"sign-off bench, coverage and mutants with --only (sign-off refuses --release with --only) on the testbench whose runs but the workload and stress start from random flip-flop states and first check records left from power-up, with field position read-backs at reset and in the offset sweep: bench PASS at both levels (12 and 11 runs, 54 s in all at a load of about 15), coverage 100% of lines and branches at both levels, group mutants 30 of 30 and 20 of 20 by the main bench alone, top 30 of 30 and 20 of 20 (default draw and --seed 2), 29 of 30 and 20 of 20 (--seed 3 and --seed 4, one survivor each: a record gate held open, the sensor copy gate held open); metastability 52 runs PASS; no gate-level run",,,,,,,,this commit
 clean_6f8376b,table_group,"clean checkout of commit 6f8376b, make signoff with SIGNOFF_FLAGS=--release at 8 threads, on the machine of a later session: synthesis to global route in 18 min, detailed route 1 h 34 min (3,248 and 2,601 violations after its first two iterations, as in table_group_13), repair round 1 rerouted every net clean on the first try in 1 h 38 min and ended at -49.35 and -3.91 ps as in table_group_13g, round 2 changed 203 cells, rerouted 53 nets clean on its second try and ended at +10.87 and -3.88 ps, round 3 changed nothing (all as in table_group_13g), so no round was a swap alone and the mend of f26831c was not exercised; the repair took 3 h 33 min (1 h 33 min in the release run), and the group reached its final database 6 h 12 min after the start (2 h 50 min in the release run); group sign-off with --release SIGNOFF PASS (28 checks; setup +10.9 ps, hold +9.1 ps, 11.14 mW, IR 0.215%, as table_group_13g) 6 h 48 min after the start, on that commit's testbench; the top was still being built when this row was written",,,,,,,,6f8376b
 gatesim_random_starts,table_group,"sign-off gatesim with --only on the testbench of function_random_starts (commit 32359ad), with the synthesized netlist and final database of run clean_6f8376b: 22 of 22 runs pass (11 runs on each netlist, from sign-off's random and all-ones starts), 8 min at 6 cores",,,,,,,,32359ad
-sensor_reset_writes,match_resolve,"sign-off design, bench, coverage, mutants and faults with --only on the testbench whose sensor reset run ends with 40 SENS_CTRL writes a sweep of pclk edges after sensor resets, and the planted fault sensor_unarmed_acknowledge: bench PASS (12 runs, 30.2 s at a load of about 8), coverage 100% of lines and branches, mutants 30 of 30 and 20 of 20 at the default draw and 29 of 30 and 20 of 20 at --seed 4 (the sensor copy gate survives, as before), the fault caught by the sensor reset run (SENS_CTRL write 3 pclk edges after sens_rst_n rose took 4 cycles); the same fault fails the sensor reset run at seeds 21 to 25 too (4 or 5 late writes of 40 each), which pass without it; make metastability 52 runs PASS in 115 s; the sweep lengthens the sensor reset run from about 15 to 31.7 us simulated; no gate-level run",,,,,,,,this commit
+sensor_reset_writes,match_resolve,"sign-off design, bench, coverage, mutants and faults with --only on the testbench whose sensor reset run ends with 40 SENS_CTRL writes a sweep of pclk edges after sensor resets, and the planted fault sensor_unarmed_acknowledge: bench PASS (12 runs, 30.2 s at a load of about 8), coverage 100% of lines and branches, mutants 30 of 30 and 20 of 20 at the default draw and --seed 2, 29 of 30 and 20 of 20 at --seed 3 and --seed 4 (the record gate reset term and the sensor copy gate survive, as before), the fault caught by the sensor reset run (SENS_CTRL write 3 pclk edges after sens_rst_n rose took 4 cycles); the same fault fails the sensor reset run at seeds 21 to 25 too (4 or 5 late writes of 40 each), which pass without it; make metastability 52 runs PASS in 115 s; the sweep lengthens the sensor reset run from about 15 to 31.7 us simulated; .ci/run passed at commit db0bf2c in a fresh clone with an empty HOME (ci: 5 passed, 0 failed) in 17 min 39 s beside the mutant runs; no gate-level run",,,,,,,,db0bf2c

@@ -114,8 +114,8 @@ must deliver a sample of the channel of each write that was taken.
 Sign-off's faults check plants a sensor side that acknowledges before it is
 armed (tests/cases/sensor_unarmed_acknowledge.patch), which delays such
 writes, and requires that run to fail; it does, in `make ci` too. Bench,
-coverage, mutants (default draw and `--seed 4`), faults and the 52
-metastability runs pass at the top on this testbench (run
+coverage, mutants (the four draws give the figures above), faults and the
+52 metastability runs pass at the top on this testbench (run
 sensor_reset_writes); it has had no gate-level or release run.
 
 ## Tools
